@@ -1,0 +1,196 @@
+Plumbago-EQ interface manual
+============================
+
+This manual gives what is seen at the ports and registers of ``plumbago_eq``.
+The arithmetic behind the LLRs is defined in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.1 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 300 MHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     -
+     - fabric reset, active low, asynchronous assertion
+   * - ``smp_valid``, ``smp_ready``
+     - in, out
+     - 1, 1
+     - core
+     - sample handshake
+   * - ``smp_data``
+     - in
+     - 96
+     - core
+     - four antennas of 12-bit I and Q, antenna k in bits ``[24k+23:24k]``, I low
+   * - ``smp_last``
+     - in
+     - 1
+     - core
+     - marks vector 255 of a block
+   * - ``pri_valid``, ``pri_ready``
+     - in, out
+     - 1, 1
+     - core
+     - prior handshake
+   * - ``pri_llr``
+     - in
+     - 192
+     - core
+     - four streams of eight 6-bit LLRs, stream k in bits ``[48k+47:48k]``
+   * - ``pri_tag``
+     - in
+     - 8
+     - core
+     - tag of the block that the priors belong to
+   * - ``pri_last``
+     - in
+     - 1
+     - core
+     - marks the 256th prior vector of a block
+   * - ``ext_valid``, ``ext_ready``
+     - out, in
+     - 1, 1
+     - core
+     - extrinsic handshake
+   * - ``ext_llr``
+     - out
+     - 192
+     - core
+     - extrinsic LLRs, same layout as ``pri_llr``
+   * - ``ext_tag``
+     - out
+     - 8
+     - core
+     - block tag, ``{epoch[1:0], number[5:0]}``
+   * - ``ext_pass``
+     - out
+     - 2
+     - core
+     - pass number 0, 1 or 2
+   * - ``ext_last``
+     - out
+     - 1
+     - core
+     - marks vector 255 of a pass
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``ahb_irq``
+     - out
+     - 1
+     - fabric
+     - interrupt, high while a sticky status bit and its mask bit are both set
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - both
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - both
+     - scan chains, 15 in the core domain (bits 0 to 14) and one in the fabric domain (bit 15)
+
+A transfer on a stream port happens at a rising edge of ``core_clk`` at which
+valid and ready are both high. Every port is registered at the block edge, and
+no output depends combinationally on an input. The flops of ``smp_ready``,
+``pri_ready`` and ``ext_valid`` are cleared as soon as ``core_rst_n`` is
+asserted.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. Only word accesses
+(``ahb_hsize`` = 2) to the listed addresses are accepted. Any other access ends
+with a two-cycle ERROR response. A read takes one wait state. A write to a
+register of the fabric domain takes none. Reserved bits read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x504C4551
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] enable, [2:1] modulation code (0 16-QAM, 1 64-QAM, 2 and 3 256-QAM)
+   * - 0x008
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - [0] sample framing, [1] prior framing, [2] prior tag drop (sticky, write 1 to clear);
+       [4] active bank, [5] swap pending, [6] core ready, [9:8] epoch (read only)
+   * - 0x00C
+     - ``IRQ_MASK``
+     - RW
+     - 0
+     - [2:0] mask of the sticky bits
+   * - 0x010 to 0x028
+     - ``THRESH0`` to ``THRESH6``
+     - RW
+     - 0
+     - [12:0] threshold ``T_i``
+   * - 0x040
+     - ``SWAP``
+     - W
+     -
+     - [0] bank to make active; reads 0
+   * - 0x044
+     - ``COEF_COMMIT``
+     - W
+     -
+     - [5:0] word address; writes the staging buffer to that word of the shadow bank; reads 0
+   * - 0x080 to 0x09C
+     - ``STAGE0`` to ``STAGE7``
+     - RW
+     - 0
+     - staging buffer, ``STAGEi`` holds bits ``[32i+31:32i]`` of the word
+
+``core ready`` is 1 when the core is out of reset and has its configuration.
+``active bank``, ``swap pending`` and ``epoch`` are the core's values as last
+reported by the status handshake.
+
+A write to ``CTRL`` or a ``THRESHi`` completes at once in the fabric domain and
+sends the whole configuration to the core in the background. A write to
+``SWAP`` or ``COEF_COMMIT`` holds ``ahb_hreadyout`` low until the core has
+acknowledged it, and ends with OKAY or ERROR as the table of collisions gives.

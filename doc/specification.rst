@@ -1,0 +1,602 @@
+Plumbago-EQ specification
+=========================
+
+Plumbago-EQ is the iterative soft-interference-canceling MMSE equalizer of a
+4x4 line-of-sight MIMO backhaul modem. It takes blocks of 256 received symbol
+vectors from the front end and sends each block three times through one
+datapath. Pass 0 is a linear MMSE filter. Passes 1 and 2 are turbo iterations,
+in which the decoder's prior LLRs are turned into symbol means, the
+interference that those means predict is subtracted, and a filter chosen for
+the remaining uncertainty is applied. Every pass returns 6-bit extrinsic LLRs to
+the decoder. The block is one flat level, ``plumbago_eq``, implemented on ASAP7
+at 1.1 GHz.
+
+The ports and registers are listed in the interface manual. This manual
+defines the function, the arithmetic to the bit, the block flow, the memories,
+the clocks and resets, the floorplan, the clock structure and the power grid.
+The reference model in ``model/`` implements the arithmetic and the block flow
+exactly as written here.
+
+Parameters
+----------
+
+``LANES`` in package ``eq_pkg`` sets the number of complex multipliers. It
+takes the values 7, 8 and 10, and the implemented value is given in the
+sizing record of ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cycles per vector
+     - coefficient words
+     - bank layout
+   * - 7
+     - 12 (5 rebuild, 7 filter)
+     - 61
+     - channel words shared by all sets
+   * - 8
+     - 10 (4 rebuild, 6 filter)
+     - 52
+     - channel words shared by all sets
+   * - 10
+     - 8 (80 slots packed)
+     - 64
+     - each set carries its own copy of the channel taps
+
+Nine lanes would need the cycle count of eight, and six lanes would need 70
+words, more than a bank holds, so neither is supported.
+
+Number formats
+--------------
+
+All values are two's complement unless called unsigned. ``>>>`` is an
+arithmetic right shift, which rounds toward minus infinity. ``sat(x, w)``
+clamps ``x`` to the range of a ``w``-bit signed value, and ``satllr(x)`` clamps
+it to -31 to +31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - notes
+   * - received sample ``y``
+     - 12-bit I and 12-bit Q
+     - antenna k in ``smp_data[24k+23:24k]``, I in the low 12 bits
+   * - LLR
+     - 6 bits, -32 to +31
+     - positive means bit 0 is more likely, 0.25 per LSB
+   * - stream LLR field
+     - 8 LLRs, 48 bits
+     - stream k in bits ``[48k+47:48k]``, LLR ``b`` in bits ``[6b+5:6b]`` of the field
+   * - soft bit ``t``
+     - 8 bits, -127 to +127
+     - expectation of ``1-2b``, scaled by 128
+   * - symbol mean ``m``
+     - 14-bit I and Q
+     - lane operand
+   * - residual ``r``
+     - 14-bit I and Q
+     - lane operand
+   * - lane coefficient ``c``
+     - 12-bit I and Q
+     - lane field of a coefficient word
+   * - filter output ``z``
+     - 16-bit I and Q
+     - demapper input
+   * - own-stream gain ``g``, edge gain ``ge``
+     - 12 bits unsigned
+     - 1.0 is 1024
+   * - LLR scale ``s``
+     - 8 bits unsigned
+     - 1.0 is 1024
+   * - normalized variance ``v``
+     - 13 bits unsigned
+     - 1.0 is 4096
+   * - thresholds ``T0`` to ``T6``
+     - 13 bits unsigned
+     - compared with ``v``
+
+Modulation
+----------
+
+The modulation code ``mod`` selects ``kb`` bits per real dimension.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mod
+     - constellation
+     - kb
+     - mean shift ``6-kb``
+     - ``N_kb``
+   * - 0
+     - 16-QAM
+     - 2
+     - 4
+     - 209715
+   * - 1
+     - 64-QAM
+     - 3
+     - 3
+     - 49932
+   * - 2 or 3
+     - 256-QAM
+     - 4
+     - 2
+     - 12336
+
+Code 3 behaves as code 2. In each stream's 8 LLRs, positions 0 to ``kb-1``
+belong to the I dimension and positions ``kb`` to ``2kb-1`` to the Q
+dimension. Position ``kb*d`` is the sign bit of dimension ``d``. Positions from
+``2kb`` up are unused: the mappers ignore them and the demapper sends zero.
+
+The labeling is the nested Gray code. With ``s_j = 1 - 2 b_j``, the point of a
+dimension is ``x = s_0 * G_1`` with ``G_kb = 1`` and
+``G_j = 2^(kb-j) + s_j * G_(j+1)``, which gives the odd integers from
+``-(2^kb - 1)`` to ``2^kb - 1``. Adjacent points differ in one bit. All three
+constellations are scaled to nearly the same peak, one PAM unit being
+``2^(13-kb)`` in the units of ``m``.
+
+Soft mapper
+-----------
+
+A 6-bit LLR ``L`` becomes a soft bit through a fixed table,
+``t = TANH[L] = sign(L) * floor(127 * tanh(|L| / 8) + 0.5)``.
+
+For one dimension with soft bits ``t_0`` to ``t_(kb-1)`` the mapper computes,
+in integers with 7 fractional bits:
+
+.. code-block:: text
+
+   g = 128
+   q = 128
+   for j = kb-1 down to 1:
+       e  = kb - j
+       tg = (t_j * g) >>> 7
+       q  = (1 << (2e + 7)) + (tg << (e + 1)) + q
+       g  = (1 << (e + 7)) + tg
+   mean = (t_0 * g) >>> 7
+   var  = max(0, q - ((mean * mean) >>> 7))
+
+``mean`` is the expectation of the point and ``var`` its variance, both scaled
+by 128. The lane operand is ``m = mean << (6 - kb)`` in each dimension. The
+symbol variance is ``var_I + var_Q``.
+
+The read-side mapper turns the prior vector of symbol ``n`` into ``m(n)`` for
+the four streams. In pass 0 there are no priors and every mean is zero.
+
+The write-side mapper computes the symbol variance of every prior vector as it
+is written and sums it over the 1024 symbols of the block into ``S`` (26 bits).
+When the 256th vector has been written, the normalized mean variance is
+``v = min(8191, ((S >> 10) * N_kb) >> 16)``. Pass 0 uses ``v = 4096``. The
+filter set of a pass is the number of thresholds ``T_i`` (i from 0 to 6) for
+which ``v < T_i``. Software writes the thresholds in descending order, and the
+hardware only counts.
+
+Pass arithmetic
+---------------
+
+The channel has two 4x4 taps, ``H0`` for crosstalk and ``H1`` for the ISI of
+the previous symbol. The coefficient bank holds them negated, so every row is a
+plain sum of products. Slot ``n`` of a pass rebuilds the residual of vector
+``n+2`` and filters vector ``n``:
+
+.. code-block:: text
+
+   r(n+2)[i] = sat( ((y(n+2)[i] << 12) + sum_j (-H0[i][j]) m(n+2)[j]
+                                        + sum_j (-H1[i][j]) m(n+1)[j]) >>> 10, 14)
+
+   z(n)[k]   = sat( (sum_j W(-1)[k][j] r(n-1)[j] + W(0)[k][j] r(n)[j]
+                     + W(+1)[k][j] r(n+1)[j] + gk * m(n)[k]) >>> 10, 16)
+
+Each complex product ``c * o`` is exact (27 bits per component), and each sum
+is exact before the shift. The I and Q components are shifted and saturated
+separately. ``gk`` is ``g[k]`` of the set for vectors 0 to 254 and ``ge[k]``
+for vector 255. The term ``gk * m(n)[k]`` restores the own stream, whose
+interference the rebuild removed along with the rest. Its product is a real
+gain times a complex mean, 26 bits per component.
+
+Blocks are separated by a guard, so ``m(-1)`` and ``r(-1)`` are zero. ``r(256)``
+is not formed and counts as zero. A prologue rebuilds ``r(0)`` and ``r(1)``
+before slot 0. In pass 0 all means are zero and each residual is ``4y``.
+
+Because vector 255 has no ``W(+1)`` term, its own-stream gain is the set's edge
+gain, which leaves its LLRs as free of its own prior as the other vectors'.
+
+Demapper
+--------
+
+For each stream ``k``, with gain ``gk`` as above and LLR scale ``s[k]`` of the
+set, each dimension ``d`` of ``z(n)[k]`` gives ``kb`` LLRs:
+
+.. code-block:: text
+
+   D_0 = z_d
+   D_j = |D_(j-1)| - (gk << (3 - j))        for j = 1 to kb-1
+   LLR_j = satllr((D_j * s[k]) >>> 10)
+
+``gk << (3-j)`` is the decision threshold of bit ``j`` scaled by the filter's
+own-stream gain, which removes the MMSE bias from the decisions. ``LLR_j`` goes
+to position ``kb*d + j`` of the stream's field.
+
+Coefficient banks
+-----------------
+
+A coefficient word is 256 bits. Lane ``l`` takes bits ``[24l+23:24l]``, the
+real part in the low 12 bits. The products of a vector are numbered in slots,
+ordered by row so that the slots of one cycle belong to at most two rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots
+     - coefficient
+     - operand
+   * - rebuild ``8i + j``, j from 0 to 3
+     - ``-H0[i][j]``
+     - ``m(n+2)[j]``
+   * - rebuild ``8i + 4 + j``
+     - ``-H1[i][j]``
+     - ``m(n+1)[j]``
+   * - filter ``12k + 4t + j``, t from 0 to 2
+     - ``W(t-1)[k][j]``
+     - ``r(n-1+t)[j]``
+
+With 7 or 8 lanes the bank begins with ``ceil(32/LANES)`` channel words, in
+which word ``a`` carries rebuild slot ``LANES*a + l`` in lane ``l``. Filter set
+``s`` (0 to 7) follows at word ``ceil(32/LANES) + s*ceil(48/LANES)``, and its
+word ``b`` carries filter slot ``LANES*b + l``. With 10 lanes set ``s`` starts
+at word ``8s``, and its word ``b`` carries packed slot ``u = 10b + l``, which
+is rebuild slot ``u`` below 32 and filter slot ``u - 32`` from 32 up. Lanes
+with no slot in a word have zero coefficients there.
+
+Each set carries 32 parameter bits per stream,
+``P[k] = {s[k], ge[k], g[k]}`` with ``g[k]`` in the low 12 bits. With 7 or 8
+lanes ``P[k]`` is bits ``[24*LANES+31:24*LANES]`` of set word ``k``. With 10
+lanes bits ``[255:240]`` of set word ``2k`` hold ``P[k][15:0]`` and those of
+word ``2k+1`` hold ``P[k][31:16]``. Every other bit of a word is ignored.
+
+In each cycle of a pass one word of the active bank is read. It reaches every
+lane's coefficient register in the next cycle, through the bank select and
+nothing else.
+
+Block flow
+----------
+
+Samples
+~~~~~~~
+
+The sample buffer has three slots. The front end writes one slot, vector by
+vector, and a block is complete when its 256th vector (count 255) arrives with
+``smp_last``. The block's modulation code and seven thresholds are copied into
+its slot when its first vector is written, and the mappers, the set choice and
+the demapper of all its passes use that copy.
+
+A ``smp_last`` on a vector other than count 255 discards the partly written
+block, sets the sample framing status bit, and makes the next vector count 0.
+A vector 255 without ``smp_last`` also discards the block, sets the bit, and
+every later vector up to and including the next one with ``smp_last`` is
+accepted and dropped. This realigns the block count with the front end after a
+core reset that came in mid-block.
+
+``smp_ready`` is low while no sample slot is free, for the cycle in which the
+last free slot closes, while the enable bit is 0, during a core reset, and
+after a core reset until the configuration has arrived again.
+
+Loop
+~~~~
+
+Two blocks at most are in the loop. A complete block enters the loop when one
+of the two loop slots is free, and gets an 8-bit tag ``{epoch, number}``: the
+2-bit epoch of the configuration and a 6-bit block number that counts blocks
+entering the loop from 0 after each core reset. The prior buffer has one slot
+for each loop slot.
+
+Passes run one at a time. A pass may start when its inputs are complete: the
+samples for pass 0, and all 256 prior vectors of the block for passes 1 and 2.
+When both loop blocks are ready, the one that has waited longer goes first, so
+passes alternate (A0, B0, A1, B1, A2, B2). A block leaves the loop when its
+pass 2 has read its last vector, and its sample slot is then free.
+
+The modulation code of a pass is latched when the pass starts and travels with
+its vectors down the pipeline to the demapper, together with the tag, the pass
+number and the gain select of vector 255. A sample slot that is freed and
+refilled while the last vectors of a pass are in the pipeline cannot change
+them.
+
+Priors
+~~~~~~
+
+After pass ``p`` (0 or 1) of a block has read its last vector, the block waits
+for priors for pass ``p+1``. The decoder returns them in vector order with
+``pri_tag`` equal to the block's tag. A prior vector whose tag matches a
+waiting block is written to that block's prior slot at the next address, and
+the 256th completes the block's priors. Since a waiting block is never read by
+a pass, priors are never written to a slot that a pass reads. A prior vector
+whose tag matches no waiting block is accepted with ``pri_ready`` high and
+dropped, and sets the tag status bit. A ``pri_last`` on any vector other than
+the 256th sets the prior framing status bit, and the block still closes on its
+256th vector.
+
+Each sticky status bit raises ``ahb_irq`` while its mask bit is set.
+
+Extrinsic LLRs
+~~~~~~~~~~~~~~
+
+Every vector of every pass leaves on the extrinsic port with its tag, pass
+number and ``ext_last`` on vector 255, in vector order and pass order. A FIFO
+after the demapper holds every vector in flight plus two for the registered
+``ext_ready`` (six at 8 lanes). A slot starts only when the FIFO has an entry
+for it and for every vector already in flight, so a stalled ``ext_ready`` stops
+a pass at a slot boundary and loses nothing.
+
+Pass schedule
+-------------
+
+At 8 lanes a vector takes 10 cycles, so a block of three passes takes 7,680
+cycles plus three pipeline fills, 36.7 M vectors per second. The fill, from the
+first buffer read of a pass to its first LLR at the port, is at most 40 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles at 8 lanes
+   * - prior read and soft mapper for m(0)
+     - 6
+   * - prologue rebuilds of r(0) and r(1)
+     - 8
+   * - rebuild of r(2), while r(1) leaves the lane and combine pipeline
+     - 5
+   * - filter of z(0)
+     - 6
+   * - lane and combine pipeline, own-stream restore
+     - 5
+   * - demapper, extrinsic FIFO (passed through when empty) and output register
+     - 5
+   * - total
+     - 35
+
+In every cycle lane ``l`` multiplies its coefficient by one operand from the
+window: the means during the rebuild, the residuals during the filter. A
+combine unit sums the products of one cycle with two masked adder trees, one
+for each row that the cycle touches, into row accumulators. The lane-to-row
+masks and the operand selects are constant functions of ``LANES`` and the cycle
+index. A vector's set parameters are taken from the words as they pass.
+
+The testbench measures the fill at the ports, from the transfer that completes
+a pass's inputs (``smp_last`` or the 256th prior) to the pass's first
+``ext_valid``, with no other pass running and ``ext_ready`` high. That interval
+includes the loop entry ahead of the first buffer read, so it bounds the fill
+from above.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - organization
+   * - sample buffer
+     - ``fakeram_256x64``
+     - 6
+     - 3 slots of 2 macros, antennas 0 and 1 in one, 2 and 3 in the other (48 of 64 bits)
+   * - prior buffer
+     - ``fakeram_256x64``
+     - 6
+     - 2 slots of 3 macros, 64 LLR bits each
+   * - coefficient banks
+     - ``fakeram7_64x256``
+     - 2
+     - active and shadow bank
+
+All are single-port. The address of a sample or prior macro is the vector
+number. Each is wrapped, ``eq_sram_256x64`` and ``eq_sram_64x256``, and its
+read data is used only in the cycle after a read with chip enable high.
+
+Software writes only the shadow bank, through a 256-bit staging buffer and a
+commit that names the word address. A swap request names the bank to make
+active. It is acknowledged as soon as the core has latched it, shows as pending
+in the status, and takes effect at the next pass boundary (at once if no pass
+runs). No pass reads the old bank after that boundary, so a block can finish
+its iterations on the new bank, which a near-static link allows. A coefficient
+commit or a second swap while a swap is pending ends with an ERROR response.
+The banks' clock gate opens for every commit, with or without a block in
+flight, and the commit is acknowledged after the write's clock edge.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 0.909 ns (1.1 GHz)
+     - datapath, memories, sequencer, stream ports
+   * - ``fabric_clk``
+     - 3.333 ns (300 MHz)
+     - AHB-Lite slave and register file
+
+The two clocks are asynchronous. Each domain has an active-low reset,
+``core_rst_n`` and ``fabric_rst_n``, asserted asynchronously and released
+through a two-stage synchronizer (``eq_reset_sync``) in its domain. Every other
+flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. The exceptions are the flops of ``smp_ready``, ``pri_ready``
+and ``ext_valid``, which clear the moment ``core_rst_n`` is asserted, so that
+no port accepts a transfer while the core is in reset, and the flop of
+``ahb_hreadyout``, which clears the moment ``fabric_rst_n`` is asserted.
+
+Every core clock gate is held open while the synchronized core reset is
+asserted, and the core's internal reset is held for 8 cycles after the
+synchronizer releases it. Gated flops therefore see reset edges even when
+their unit was idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - 0.909 ns and 3.333 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - both at 10 ns (100 MHz)
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+In ``scan_mode`` the reset synchronizers pass their port through, and
+``scan_en`` opens every clock gate. Scan chains never mix domains, so no lockup
+latch is needed.
+
+Configuration and crossings
+---------------------------
+
+The register file in the fabric domain holds the enable, the modulation code,
+the seven thresholds, the status, the interrupt mask and the coefficient
+staging buffer. Three commands cross to the core: the configuration (enable,
+modulation, thresholds and epoch, sent whole after any write to them), a
+coefficient commit (a word and its address) and a swap (the bank to make
+active). Each is idempotent and uses one four-phase request and acknowledge
+handshake with ``eq_sync2`` on each level. The data is held until the
+acknowledge returns. Status returns through a second handshake from the core,
+which carries the active bank, the pending swap, the epoch and the sticky error
+events, and is sent whenever it changes and after every fabric reset.
+
+Each side ignores the other while the other's synchronized reset is asserted.
+``ahb_hreadyout`` is low while an access waits for the core. An access that
+needs the core while the core is in reset, or that would wait more than 64
+fabric cycles, ends with an ERROR response.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset empties every slot, drops any pass, ends output traffic at once,
+and clears ``ext_valid``, ``smp_ready`` and ``pri_ready`` until the release.
+The banks keep their contents. From its reset until the configuration has
+arrived again the core holds a configuration-needed level, which crosses to the
+fabric domain. Whenever the fabric side sees that level it advances the epoch
+and sends the whole configuration and the active-bank index, also after a reset
+of its own. A core reset that the fabric side could not see directly, because
+it was short or fell inside a fabric reset, is therefore still answered.
+``smp_ready`` stays low until the configuration has arrived.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A fabric reset restores the register defaults and aborts a pending handshake
+without sending anything, while the core completes its blocks with the
+configuration that it holds. ``ahb_hreadyout`` is low during the slave's
+internal reset. An access whose address phase was cut off by the reset, or was
+presented during it, ends with a two-cycle ERROR response after the release.
+After the release the core sends its status, and the fabric side takes the
+active bank, the pending swap and the epoch from it. Until it has done so, a
+coefficient commit or a swap waits, and no configuration is sent.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side east to west, sized for 53%
+utilization of cells and macros over the core area. The estimate was 7,800
+um2 of cells after scan and repair plus 11,540 um2 of macros, a core of about
+234 um by 156 um. The figure is recomputed from the routed cell area at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - pins on its edge
+   * - west, 50 um
+     - sample buffer in two columns of three macros, ``eq_sample_if``
+     - ``smp_*``
+   * - center, middle band
+     - coefficient banks facing each other across a 14 um channel that holds
+       the bank select, ``eq_combine`` beside and around them
+     -
+   * - center, north and south bands
+     - lanes 0 to 3 north of the banks, lanes 4 to 7 south, combine trees
+       between them
+     -
+   * - east, 55 um
+     - prior buffer in two columns of three macros, both soft mappers, the
+       demapper and ``eq_llr_if``
+     - ``pri_*``, ``ext_*``
+   * - north center
+     - AHB slave and register file, sequencer
+     - ``ahb_*``, clocks and resets
+   * - south
+     - scan ports
+     - ``scan_*``
+
+Macro pins face the logic that they serve, and every pin edge has a channel of
+at least 10 um, which two facing pin edges may share. Macros are oriented R0 or
+MY only, because their pins are on M4. The manufacturability rules add one site
+of padding on each side of every cell with five or more signal pins, and
+reserve one M6 and one M7 track in every four over the whole block for the
+modem's buses. Reserving single tracks rather than bands leaves every cell rail
+a free M6 track for its power via stack. Signals route on M1 to M7.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the middle of the north edge. A trunk on M7 runs to the
+block center, then on M6 and M7 to four first-branch buffers at the quadrant
+centers. Trunk nets use a double-width, double-spacing rule and avoid the
+reserved tracks. Each unit has its own ``eq_clock_gate`` just below the nearest
+branch buffer, driven by the sequencer's busy signals, so that an idle block
+stops its clock near the root. ``eq_sample_if`` hangs on the west branch and
+``eq_llr_if`` on the east. The leaf trees are built from the gate outputs. The
+SRAM clock pins are sinks of these trees, each with its own leaf buffer, and
+arrive about 60 ps ahead of the mean register arrival, which gives the SRAM
+inputs their hold without delay cells. With no block in flight only the trunk,
+the gates, the stream interfaces, the sequencer and the register file are
+clocked.
+
+The insertion budget is 55 ps for the port buffer, 100 ps for the trunk, 35 ps
+for the clock gate and 120 ps for the leaves, 310 ps against the 350 ps limit.
+Skew is held to 80 ps over the flops. ``fabric_clk`` has a small tree near the
+north edge.
+
+Power grid
+----------
+
+The cell rails are on M1 and M2. M8 (horizontal) and M9 (vertical) carry only
+the grid, about 70% of each layer, and reach the rails and the SRAMs' M4 power
+pins through stacked vias that keep off the reserved tracks. No power strap
+runs on M3 to M7. The grid is fed where its M9 straps meet the north and south
+edges and its M8 straps meet the west and east edges. The static drop limit is
+18.9 mV, 3% of 0.63 V at SS. With 60 mW of SRAM power (4 mW per 256x64, 6 mW
+per 64x256), about 30 mW of cell power and the banks and lanes at the center, a
+sheet model of the mesh at 0.4 ohm a square and 35% of each layer per net gives
+12 mV, and the rails and stacks add about 5 mV.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at SS, 0.63 V, 100 C
+   * - coefficient word
+     - 240 ps SRAM, 25 ps bank select, 90 ps wire to the farthest lane, 25 ps
+       setup, 27 ps uncertainty, 25 ps derate: 432 of 909 ps
+   * - lane multiplier
+     - two pipeline stages
+   * - stream inputs
+     - 360 or 450 ps outside, an edge register inside
+   * - SRAM inputs, hold at FF
+     - 50 ps hold, 10% derate, 8 ps uncertainty, covered by the early SRAM clock
+
+Setup uncertainty is 27 ps on ``core_clk`` and 100 ps on ``fabric_clk``, hold
+uncertainty 8 ps, with a 5% derate early and late and 10% on the SRAMs, whose
+views are typical only. SLVT cells are at most 28% of all cells.
