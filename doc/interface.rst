@@ -194,3 +194,66 @@ A write to ``CTRL`` or a ``THRESHi`` completes at once in the fabric domain and
 sends the whole configuration to the core in the background. A write to
 ``SWAP`` or ``COEF_COMMIT`` holds ``ahb_hreadyout`` low until the core has
 acknowledged it, and ends with OKAY or ERROR as the table of collisions gives.
+A commit typically waits 5 to 6 fabric cycles and a swap 11 to 12, because a
+swap is acknowledged only once the status showing it pending has reached the
+fabric side, so a ``STATUS`` read after an OKAY swap shows it pending.
+
+The epoch is 1 after power-on and advances by one at every configuration
+replay, so at every core reset alone. The active bank and the epoch survive a
+core reset alone, and a swap that was pending takes effect at that reset. A
+core reset that overlaps a fabric reset, including the few cycles that the
+release takes to cross, counts as a power-on reset of both: bank 0 is active
+and the epoch restarts at 1. At power-on both resets must overlap for at least
+3 core cycles.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - ``COEF_COMMIT`` or ``SWAP`` while a swap is pending
+     - ERROR, nothing written or latched
+   * - ``SWAP`` to the bank that is already active, no swap pending
+     - OKAY, no change
+   * - ``COEF_COMMIT`` or ``SWAP`` while the core is in reset (until about 5
+       fabric cycles after ``core_rst_n`` rises)
+     - ERROR at once
+   * - ``COEF_COMMIT`` or ``SWAP`` while a configuration replay or the status
+       reload after a fabric reset is still in progress
+     - waits, up to the 64-cycle limit
+   * - ``COEF_COMMIT`` or ``SWAP`` not acknowledged within 64 fabric cycles
+     - ERROR; the command is not withdrawn and completes later with the data
+       it carried, and a late swap still takes effect
+   * - ``COEF_COMMIT`` or ``SWAP`` whose acknowledge shows that the core
+       needed its configuration (a short core reset went unseen)
+     - ERROR, nothing written; software repeats it, which is safe because
+       commands are idempotent
+   * - a write to ``ID``
+     - ignored, OKAY
+   * - a read of ``SWAP`` or ``COEF_COMMIT``
+     - 0, OKAY
+   * - a sticky event and a W1C of the same bit in one cycle
+     - the bit stays set
+   * - an access whose data phase a fabric reset cut off
+     - the first access after the release ends with a two-cycle ERROR, which
+       is left out when ``ahb_hready`` is high at the release (no master
+       waits on the slave)
+   * - an address phase held on the bus through a fabric reset
+     - taken after that ERROR and completed normally; a held
+       ``COEF_COMMIT`` then commits the cleared staging buffer
+   * - a prior vector whose tag matches no waiting block
+     - accepted and dropped, tag status bit set
+   * - priors for a slot while a pass reads it
+     - cannot happen: a block waits for priors only after its pass has read
+       its last vector
+   * - a swap requested in mid-pass
+     - the running pass ends on the old bank, and every later pass reads the
+       new one
+   * - ``ext_ready`` low in mid-pass
+     - the pass stops at a slot boundary and resumes with nothing lost
+   * - a core reset with a block in flight
+     - every slot is emptied, output stops at once, tags of the next epoch
+       are used after the release

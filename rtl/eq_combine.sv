@@ -1,0 +1,464 @@
+module eq_combine
+  import eq_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  step_valid,
+  input  logic [3:0]            step,
+  input  logic                  step_first,
+  input  logic                  step_rebuild,
+  input  logic                  step_filter,
+  input  logic                  step_mean_zero,
+  input  logic                  step_last,
+  input  logic [7:0]            step_tag,
+  input  logic [1:0]            step_pass,
+  input  logic [1:0]            step_mod,
+
+  input  logic [255:0]          coef_word,
+  input  logic [111:0]          mean_in,
+  input  logic [95:0]           sample_in,
+  input  logic [LANES*54-1:0]   product,
+  output logic [LANES*28-1:0]   operand,
+
+  output logic                  z_valid,
+  output logic [1:0]            z_stream,
+  output logic [31:0]           z_data,
+  output logic [11:0]           z_gain,
+  output logic [7:0]            z_scale,
+  output logic [1:0]            z_mod,
+  output logic [7:0]            z_tag,
+  output logic [1:0]            z_pass,
+  output logic                  z_last
+);
+
+  localparam int CYCLES = cycles_per_vector();
+  localparam int GROUPS = ceil_div(LANES, 4);
+
+  // schedule tables, one entry per cycle of a vector
+  function automatic logic [63:0] first_row_table();
+    logic [63:0] table_bits;
+    table_bits = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      table_bits[4 * cycle +: 3] = 3'(first_row(cycle));
+      table_bits[4 * cycle + 3] = first_row(cycle) >= 0;
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [63:0] second_row_table();
+    logic [63:0] table_bits;
+    table_bits = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      table_bits[4 * cycle +: 3] = 3'(second_row(cycle));
+      table_bits[4 * cycle + 3] = second_row(cycle) >= 0;
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [15:0] continue_table();
+    logic [15:0] table_bits;
+    table_bits = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++)
+      table_bits[cycle] = first_continues(cycle);
+    return table_bits;
+  endfunction
+
+  function automatic logic [15:0] end_table();
+    logic [15:0] table_bits;
+    table_bits = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++)
+      table_bits[cycle] = first_ends(cycle);
+    return table_bits;
+  endfunction
+
+  function automatic logic [47:0] restore_table();
+    logic [47:0] table_bits;
+    table_bits = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      table_bits[3 * cycle +: 2] = 2'(filter_row_start(cycle));
+      table_bits[3 * cycle + 2] = filter_row_start(cycle) >= 0;
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [16*LANES-1:0] mask_table(input bit second);
+    logic [16*LANES-1:0] table_bits;
+    int row;
+    table_bits = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      row = second ? second_row(cycle) : first_row(cycle);
+      for (int lane = 0; lane < LANES; lane++)
+        table_bits[LANES * cycle + lane] = row >= 0 && row_of(slot_of(cycle, lane)) == row;
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [79:0] source_table(input int lane);
+    logic [79:0] table_bits;
+    table_bits = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++)
+      table_bits[5 * cycle +: 5] = 5'(operand_source(cycle, lane));
+    return table_bits;
+  endfunction
+
+  localparam logic [63:0] FIRST_ROW = first_row_table();
+  localparam logic [63:0] SECOND_ROW = second_row_table();
+  localparam logic [15:0] CONTINUES = continue_table();
+  localparam logic [15:0] ENDS = end_table();
+  localparam logic [47:0] RESTORE = restore_table();
+  localparam logic [16*LANES-1:0] MASK_FIRST = mask_table(1'b0);
+  localparam logic [16*LANES-1:0] MASK_SECOND = mask_table(1'b1);
+
+  // control pipeline, stage s is s cycles after the coefficient read
+  localparam int CONTROL_BITS = 21;
+  localparam int FIRST_BIT = 4;
+  localparam int REBUILD_BIT = 5;
+  localparam int FILTER_BIT = 6;
+  localparam int LAST_BIT = 8;
+
+  logic [CONTROL_BITS-1:0] control_0;
+  logic [CONTROL_BITS-1:0] control [1:5];
+  logic                    valid [1:5];
+
+  assign control_0 = {step_mod, step_pass, step_tag, step_last, step_mean_zero, step_filter,
+                      step_rebuild, step_first, step};
+
+  always_ff @(posedge clk) begin
+    control[1] <= control_0;
+    for (int stage = 2; stage <= 5; stage++)
+      control[stage] <= control[stage - 1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stage = 1; stage <= 5; stage++)
+        valid[stage] <= 1'b0;
+    end else begin
+      valid[1] <= step_valid;
+      for (int stage = 2; stage <= 5; stage++)
+        valid[stage] <= valid[stage - 1];
+    end
+  end
+
+  logic [3:0] step_1;
+  logic [3:0] step_2;
+  logic [3:0] step_3;
+  logic [3:0] step_4;
+
+  assign step_1 = control[1][3:0];
+  assign step_2 = control[2][3:0];
+  assign step_3 = control[3][3:0];
+  assign step_4 = control[4][3:0];
+
+  // Table lookups are made one stage ahead and registered, to keep the decode of the cycle
+  // index out of the adder and select paths.
+  logic [CYCLES-1:0] cycle_1;
+
+  always_ff @(posedge clk) begin
+    for (int cycle = 0; cycle < CYCLES; cycle++)
+      cycle_1[cycle] <= step_valid && step == 4'(cycle);
+  end
+
+  // mean window, m(n) in entry 0, m(n+2) in entry 2
+  logic [111:0] mean_window [3];
+  logic [111:0] restore_mean;
+
+  always_ff @(posedge clk) begin
+    if (step_valid && step == 4'd0) begin
+      mean_window[0] <= step_first ? '0 : mean_window[1];
+      mean_window[1] <= step_first ? '0 : mean_window[2];
+      mean_window[2] <= step_mean_zero ? '0 : mean_in;
+    end
+  end
+
+  // The restore reads the mean up to one cycle into the next vector, after the window has
+  // shifted, so it keeps its own copy.
+  always_ff @(posedge clk) begin
+    if (valid[1] && step_1 == 4'd0)
+      restore_mean <= mean_window[0];
+  end
+
+  // samples of the residual being rebuilt
+  logic [95:0] samples;
+
+  always_ff @(posedge clk) begin
+    if (valid[1] && step_1 == 4'd3)
+      samples <= sample_in;
+  end
+
+  // set parameters from the words as they pass
+  logic [31:0] parameters [STREAMS];
+
+  always_ff @(posedge clk) begin
+    if (valid[1]) begin
+      for (int k = 0; k < STREAMS; k++) begin
+        if (packed_layout()) begin
+          if (step_1 == 4'(2 * k))
+            parameters[k][15:0] <= coef_word[255:240];
+          if (step_1 == 4'(2 * k + 1))
+            parameters[k][31:16] <= coef_word[255:240];
+        end else if (step_1 == 4'(rebuild_cycles() + k)) begin
+          parameters[k] <= coef_word[24 * LANES +: 32];
+        end
+      end
+    end
+  end
+
+  // residual window, r(n+2) is written into entry 3
+  logic [111:0] residual_window [4];
+
+  // operand select
+  logic [27:0] candidates [25];
+
+  always_comb begin
+    for (int j = 0; j < STREAMS; j++) begin
+      candidates[j] = mean_window[2][28 * j +: 28];
+      candidates[4 + j] = mean_window[1][28 * j +: 28];
+      for (int entry = 0; entry < 4; entry++)
+        candidates[8 + 4 * entry + j] = residual_window[entry][28 * j +: 28];
+    end
+    candidates[24] = '0;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : select
+    localparam logic [79:0] SOURCES = source_table(lane);
+
+    always_comb begin
+      operand[28 * lane +: 28] = '0;
+      for (int cycle = 0; cycle < CYCLES; cycle++)
+        operand[28 * lane +: 28] = operand[28 * lane +: 28] |
+                                   ({28{cycle_1[cycle]}} & candidates[SOURCES[5 * cycle +: 5]]);
+    end
+  end
+
+  // own-stream restore, real gain times complex mean in two stages
+  logic [2:0]         restore_code;
+  logic [1:0]         restore_stream;
+  logic [11:0]        restore_gain_1;
+  logic [7:0]         restore_scale_1;
+  logic signed [19:0] restore_real_high;
+  logic signed [19:0] restore_real_low;
+  logic signed [19:0] restore_imag_high;
+  logic signed [19:0] restore_imag_low;
+  logic [11:0]        restore_gain;
+  logic [7:0]         restore_scale;
+  logic signed [25:0] restore_real;
+  logic signed [25:0] restore_imag;
+
+  always_ff @(posedge clk)
+    restore_code <= RESTORE[3 * step_2 +: 3];
+
+  assign restore_stream = restore_code[1:0];
+
+  always_ff @(posedge clk) begin
+    logic [31:0]        selected;
+    logic [11:0]        gain;
+    logic signed [12:0] gain_signed;
+    logic signed [13:0] mean_real;
+    logic signed [13:0] mean_imag;
+    selected = parameters[restore_stream];
+    gain = control[3][LAST_BIT] ? selected[23:12] : selected[11:0];
+    gain_signed = $signed({1'b0, gain});
+    mean_real = restore_mean[28 * restore_stream +: 14];
+    mean_imag = restore_mean[28 * restore_stream + 14 +: 14];
+    restore_gain_1 <= gain;
+    restore_scale_1 <= selected[31:24];
+    restore_real_high <= gain_signed * $signed(mean_real[13:7]);
+    restore_real_low <= gain_signed * $signed({1'b0, mean_real[6:0]});
+    restore_imag_high <= gain_signed * $signed(mean_imag[13:7]);
+    restore_imag_low <= gain_signed * $signed({1'b0, mean_imag[6:0]});
+  end
+
+  always_ff @(posedge clk) begin
+    restore_gain <= restore_gain_1;
+    restore_scale <= restore_scale_1;
+    restore_real <= (26'(restore_real_high) <<< 7) + 26'(restore_real_low);
+    restore_imag <= (26'(restore_imag_high) <<< 7) + 26'(restore_imag_low);
+  end
+
+  // first adder level, masked sums of four lanes for each of the two rows
+  logic [LANES-1:0]   mask_first;
+  logic [LANES-1:0]   mask_second;
+  logic signed [28:0] first_real [GROUPS];
+  logic signed [28:0] first_imag [GROUPS];
+  logic signed [28:0] second_real [GROUPS];
+  logic signed [28:0] second_imag [GROUPS];
+
+  always_ff @(posedge clk) begin
+    mask_first <= MASK_FIRST[LANES * step_3 +: LANES];
+    mask_second <= MASK_SECOND[LANES * step_3 +: LANES];
+  end
+
+  logic signed [26:0] masked_first_real [4*GROUPS];
+  logic signed [26:0] masked_first_imag [4*GROUPS];
+  logic signed [26:0] masked_second_real [4*GROUPS];
+  logic signed [26:0] masked_second_imag [4*GROUPS];
+
+  always_comb begin
+    for (int lane = 0; lane < 4 * GROUPS; lane++) begin
+      masked_first_real[lane] = '0;
+      masked_first_imag[lane] = '0;
+      masked_second_real[lane] = '0;
+      masked_second_imag[lane] = '0;
+      if (lane < LANES) begin
+        if (mask_first[lane]) begin
+          masked_first_real[lane] = product[54 * lane +: 27];
+          masked_first_imag[lane] = product[54 * lane + 27 +: 27];
+        end
+        if (mask_second[lane]) begin
+          masked_second_real[lane] = product[54 * lane +: 27];
+          masked_second_imag[lane] = product[54 * lane + 27 +: 27];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      first_real[group] <= 29'(masked_first_real[4 * group]) + 29'(masked_first_real[4 * group + 1]) +
+                           29'(masked_first_real[4 * group + 2]) + 29'(masked_first_real[4 * group + 3]);
+      first_imag[group] <= 29'(masked_first_imag[4 * group]) + 29'(masked_first_imag[4 * group + 1]) +
+                           29'(masked_first_imag[4 * group + 2]) + 29'(masked_first_imag[4 * group + 3]);
+      second_real[group] <= 29'(masked_second_real[4 * group]) + 29'(masked_second_real[4 * group + 1]) +
+                            29'(masked_second_real[4 * group + 2]) + 29'(masked_second_real[4 * group + 3]);
+      second_imag[group] <= 29'(masked_second_imag[4 * group]) + 29'(masked_second_imag[4 * group + 1]) +
+                            29'(masked_second_imag[4 * group + 2]) + 29'(masked_second_imag[4 * group + 3]);
+    end
+  end
+
+  // row accumulation
+  logic [3:0]         first_code;
+  logic [3:0]         second_code;
+  logic               continues;
+  logic               ends;
+  logic [2:0]         restore_start;
+  logic signed [31:0] open_real;
+  logic signed [31:0] open_imag;
+  logic [11:0]        open_gain;
+  logic [7:0]         open_scale;
+
+  logic               row_valid;
+  logic [2:0]         row_index;
+  logic signed [31:0] row_real;
+  logic signed [31:0] row_imag;
+  logic [11:0]        row_gain;
+  logic [7:0]         row_scale;
+  logic [CONTROL_BITS-1:0] row_control;
+
+  always_ff @(posedge clk) begin
+    first_code <= FIRST_ROW[4 * step_4 +: 4];
+    second_code <= SECOND_ROW[4 * step_4 +: 4];
+    continues <= CONTINUES[step_4];
+    ends <= ENDS[step_4];
+    restore_start <= RESTORE[3 * step_4 +: 3];
+  end
+
+  function automatic logic signed [31:0] row_start(input logic [2:0] row, input bit imag);
+    if (row[2])
+      return imag ? 32'(restore_imag) : 32'(restore_real);
+    return 32'($signed(samples[24 * row[1:0] + (imag ? 12 : 0) +: 12])) <<< 12;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic signed [31:0] total_real;
+    logic signed [31:0] total_imag;
+    logic signed [31:0] next_real;
+    logic signed [31:0] next_imag;
+
+    total_real = continues ? open_real : row_start(first_code[2:0], 1'b0);
+    total_imag = continues ? open_imag : row_start(first_code[2:0], 1'b1);
+    for (int group = 0; group < GROUPS; group++) begin
+      total_real = total_real + 32'(first_real[group]);
+      total_imag = total_imag + 32'(first_imag[group]);
+    end
+
+    next_real = row_start(second_code[2:0], 1'b0);
+    next_imag = row_start(second_code[2:0], 1'b1);
+    for (int group = 0; group < GROUPS; group++) begin
+      next_real = next_real + 32'(second_real[group]);
+      next_imag = next_imag + 32'(second_imag[group]);
+    end
+
+    if (valid[5]) begin
+      if (second_code[3]) begin
+        open_real <= next_real;
+        open_imag <= next_imag;
+      end else if (!ends) begin
+        open_real <= total_real;
+        open_imag <= total_imag;
+      end
+      if (restore_start[2]) begin
+        open_gain <= restore_gain;
+        open_scale <= restore_scale;
+      end
+    end
+
+    row_index <= first_code[2:0];
+    row_real <= total_real;
+    row_imag <= total_imag;
+    row_gain <= continues ? open_gain : restore_gain;
+    row_scale <= continues ? open_scale : restore_scale;
+    row_control <= control[5];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      row_valid <= 1'b0;
+    else
+      row_valid <= valid[5] && first_code[3] && ends && (!first_code[2] || control[5][FILTER_BIT]);
+  end
+
+  // rounding and saturation
+  function automatic logic [13:0] residual_of(input logic signed [31:0] value);
+    logic signed [21:0] shifted;
+    shifted = 22'(value >>> 10);
+    if (shifted > 22'sd8191)
+      return 14'h1fff;
+    if (shifted < -22'sd8192)
+      return 14'h2000;
+    return shifted[13:0];
+  endfunction
+
+  function automatic logic [15:0] output_of(input logic signed [31:0] value);
+    logic signed [21:0] shifted;
+    shifted = 22'(value >>> 10);
+    if (shifted > 22'sd32767)
+      return 16'h7fff;
+    if (shifted < -22'sd32768)
+      return 16'h8000;
+    return shifted[15:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic [27:0] residual;
+    residual = row_control[REBUILD_BIT] ? {residual_of(row_imag), residual_of(row_real)} : '0;
+    if (row_valid && !row_index[2]) begin
+      if (row_index[1:0] == 2'd0) begin
+        residual_window[0] <= row_control[FIRST_BIT] ? '0 : residual_window[1];
+        residual_window[1] <= row_control[FIRST_BIT] ? '0 : residual_window[2];
+        residual_window[2] <= row_control[FIRST_BIT] ? '0 : residual_window[3];
+      end
+      residual_window[3][28 * row_index[1:0] +: 28] <= residual;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    z_stream <= row_index[1:0];
+    z_data <= {output_of(row_imag), output_of(row_real)};
+    z_gain <= row_gain;
+    z_scale <= row_scale;
+    z_mod <= row_control[20:19];
+    z_pass <= row_control[18:17];
+    z_tag <= row_control[16:9];
+    z_last <= row_control[LAST_BIT];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      z_valid <= 1'b0;
+    else
+      z_valid <= row_valid && row_index[2];
+  end
+
+endmodule

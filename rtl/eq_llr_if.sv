@@ -1,0 +1,399 @@
+module eq_llr_if
+  import eq_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         rst_async_n,
+  input  logic         scan_en,
+
+  input  logic         pri_valid,
+  output logic         pri_ready,
+  input  logic [191:0] pri_llr,
+  input  logic [7:0]   pri_tag,
+  input  logic         pri_last,
+
+  output logic         ext_valid,
+  input  logic         ext_ready,
+  output logic [191:0] ext_llr,
+  output logic [7:0]   ext_tag,
+  output logic [1:0]   ext_pass,
+  output logic         ext_last,
+
+  input  logic [1:0]   wait_valid,
+  input  logic [15:0]  wait_tag,
+  input  logic [3:0]   wait_mod,
+
+  output logic         pri_done_valid,
+  output logic         pri_done_slot,
+  output logic         pri_v_valid,
+  output logic         pri_v_slot,
+  output logic [12:0]  pri_done_v,
+
+  input  logic         rd_en,
+  input  logic         rd_slot,
+  input  logic [7:0]   rd_addr,
+  output logic [191:0] rd_data,
+
+  input  logic         x_valid,
+  input  logic [191:0] x_llr,
+  input  logic [7:0]   x_tag,
+  input  logic [1:0]   x_pass,
+  input  logic         x_last,
+
+  output logic [3:0]   fifo_free,
+  output logic         evt_pri_framing,
+  output logic         evt_tag_drop
+);
+
+  // prior edge registers
+  logic         in_valid;
+  logic [191:0] in_llr;
+  logic [7:0]   in_tag;
+  logic         in_last;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n)
+      pri_ready <= 1'b0;
+    else
+      pri_ready <= ~rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_valid <= 1'b0;
+    else
+      in_valid <= pri_valid & pri_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pri_valid & pri_ready) begin
+      in_llr <= pri_llr;
+      in_tag <= pri_tag;
+      in_last <= pri_last;
+    end
+  end
+
+  // tag check against the waiting slots
+  // a slot stops matching after its 256th vector until its wait ends, so that a surplus vector
+  // with the same tag is dropped instead of overwriting address 0
+  logic [7:0] count [2];
+  logic [1:0] complete;
+  logic [1:0] match;
+  logic       hit;
+  logic       slot;
+  logic       at_end;
+
+  for (genvar l = 0; l < 2; l++) begin : check
+    assign match[l] = in_valid & wait_valid[l] & ~complete[l] & (in_tag == wait_tag[8*l +: 8]);
+  end
+
+  assign hit = |match;
+  assign slot = match[1];
+  assign at_end = (count[slot] == 8'd255);
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      if (rst || !wait_valid[l]) begin
+        count[l] <= 8'd0;
+        complete[l] <= 1'b0;
+      end else if (match[l]) begin
+        count[l] <= count[l] + 8'd1;
+        if (count[l] == 8'd255)
+          complete[l] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pri_done_valid <= 1'b0;
+      pri_done_slot <= 1'b0;
+      evt_pri_framing <= 1'b0;
+      evt_tag_drop <= 1'b0;
+    end else begin
+      pri_done_valid <= hit & at_end;
+      pri_done_slot <= slot;
+      evt_pri_framing <= hit & (in_last != at_end);
+      evt_tag_drop <= in_valid & ~hit;
+    end
+  end
+
+  // prior macros, 64 LLR bits each
+  logic [1:0]   read_slot_q;
+  logic [191:0] slot_data [2];
+
+  for (genvar l = 0; l < 2; l++) begin : prior
+    logic       write;
+    logic       ce;
+    logic [7:0] addr;
+
+    assign write = match[l];
+    assign ce = write | (rd_en & (rd_slot == l));
+    assign addr = write ? count[l] : rd_addr;
+
+    for (genvar m = 0; m < 3; m++) begin : macro
+      eq_sram_256x64 ram (
+        .clk   (clk),
+        .ce    (ce),
+        .we    (write),
+        .addr  (addr),
+        .wdata (in_llr[64*m +: 64]),
+        .rdata (slot_data[l][64*m +: 64])
+      );
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++)
+      read_slot_q[l] <= rd_en & (rd_slot == 1'(l));
+  end
+
+  always_comb begin
+    rd_data = '0;
+    for (int l = 0; l < 2; l++) begin
+      if (read_slot_q[l])
+        rd_data = rd_data | slot_data[l];
+    end
+  end
+
+  // write-side soft mapper
+  localparam int SIDE_BITS = $clog2(MAPPER_LATENCY + 1);
+
+  logic [SIDE_BITS-1:0] side_write;
+  logic [SIDE_BITS-1:0] side_read;
+  logic                 map_valid;
+  logic [111:0]         map_mean;
+  logic [17:0]          map_var;
+  logic [1:0]           in_mod;
+  logic                 mapper_clk;
+  logic                 mapper_busy;
+
+  assign in_mod = wait_mod[2*slot +: 2];
+
+  // the gate stays open one edge past the last output so that out_valid is cleared
+  assign mapper_busy = hit | (side_write != side_read) | map_valid | rst;
+
+  eq_clock_gate mapper_gate (
+    .clk     (clk),
+    .enable  (mapper_busy),
+    .scan_en (scan_en),
+    .gclk    (mapper_clk)
+  );
+
+  eq_soft_mapper mapper (
+    .clk       (mapper_clk),
+    .rst       (rst),
+    .in_valid  (hit),
+    .in_mod    (in_mod),
+    .in_llr    (in_llr),
+    .out_valid (map_valid),
+    .out_mean  (map_mean),
+    .out_var   (map_var)
+  );
+
+  // slot, last flag and modulation wait here for the variance of their vector
+  logic [3:0] side_entry [2**SIDE_BITS];
+  logic [3:0] side_head;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_write <= '0;
+      side_read <= '0;
+    end else begin
+      if (hit)
+        side_write <= side_write + 1'b1;
+      if (map_valid)
+        side_read <= side_read + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit)
+      side_entry[side_write] <= {in_mod, at_end, slot};
+  end
+
+  assign side_head = side_entry[side_read];
+
+  // variance sum per slot
+  logic [25:0] sum [2];
+  logic [25:0] sum_next;
+  logic [25:0] total;
+  logic        total_valid;
+  logic        total_slot;
+  logic [1:0]  total_mod;
+
+  assign sum_next = sum[side_head[0]] + {8'd0, map_var};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum[0] <= 26'd0;
+      sum[1] <= 26'd0;
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= map_valid & side_head[1];
+      if (map_valid)
+        sum[side_head[0]] <= side_head[1] ? 26'd0 : sum_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (map_valid && side_head[1]) begin
+      total <= sum_next;
+      total_slot <= side_head[0];
+      total_mod <= side_head[3:2];
+    end
+  end
+
+  // normalized variance
+  // N_kb is 3 * {0x11111, 0x4104, 0x1010}, so the product is a sum of shifted copies of
+  // 3 * (S >> 10), added over two stages
+  logic        triple_valid;
+  logic        triple_slot;
+  logic [1:0]  triple_mod;
+  logic [17:0] triple;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      triple_valid <= 1'b0;
+    else
+      triple_valid <= total_valid;
+    triple <= {2'd0, total[25:10]} + {1'b0, total[25:10], 1'b0};
+    triple_slot <= total_slot;
+    triple_mod <= total_mod;
+  end
+
+  logic [34:0] term [5];
+
+  always_comb begin
+    for (int i = 0; i < 5; i++)
+      term[i] = '0;
+    case (triple_mod)
+      2'd0: begin
+        term[0] = {17'd0, triple};
+        term[1] = {13'd0, triple, 4'd0};
+        term[2] = {9'd0, triple, 8'd0};
+        term[3] = {5'd0, triple, 12'd0};
+        term[4] = {1'd0, triple, 16'd0};
+      end
+      2'd1: begin
+        term[0] = {15'd0, triple, 2'd0};
+        term[1] = {9'd0, triple, 8'd0};
+        term[2] = {3'd0, triple, 14'd0};
+      end
+      default: begin
+        term[0] = {13'd0, triple, 4'd0};
+        term[1] = {5'd0, triple, 12'd0};
+      end
+    endcase
+  end
+
+  logic        part_valid;
+  logic        part_slot;
+  logic [34:0] part_low;
+  logic [34:0] part_high;
+  logic [34:0] product;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      part_valid <= 1'b0;
+    else
+      part_valid <= triple_valid;
+    part_low <= term[0] + term[1] + term[2];
+    part_high <= term[3] + term[4];
+    part_slot <= triple_slot;
+  end
+
+  assign product = part_low + part_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pri_v_valid <= 1'b0;
+      pri_v_slot <= 1'b0;
+      pri_done_v <= 13'd0;
+    end else begin
+      pri_v_valid <= part_valid;
+      if (part_valid) begin
+        pri_v_slot <= part_slot;
+        pri_done_v <= (product[34:29] != 6'd0) ? 13'd8191 : product[28:16];
+      end
+    end
+  end
+
+  // extrinsic FIFO and output register
+  // ext_ready goes straight into the load logic of the output register, because a registered
+  // copy would repeat a vector that the decoder has already taken
+  localparam int DEPTH = EXT_FIFO_DEPTH;
+  localparam int PTR_BITS = $clog2(DEPTH);
+
+  logic [202:0]        fifo_entry [DEPTH];
+  logic [PTR_BITS-1:0] fifo_write;
+  logic [PTR_BITS-1:0] fifo_read;
+  logic [3:0]          fifo_count;
+  logic [3:0]          fifo_count_next;
+  logic                fifo_empty;
+  logic                load;
+  logic                pop;
+  logic                push;
+  logic [202:0]        x_word;
+  logic [202:0]        next_word;
+
+  assign x_word = {x_last, x_pass, x_tag, x_llr};
+  assign fifo_empty = (fifo_count == 4'd0);
+  assign load = ~ext_valid | ext_ready;
+  assign pop = load & ~fifo_empty;
+  assign push = x_valid & ~(load & fifo_empty);
+  assign next_word = fifo_empty ? x_word : fifo_entry[fifo_read];
+  assign fifo_count_next = fifo_count + {3'd0, push} - {3'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= 4'd0;
+      fifo_free <= 4'(DEPTH);
+    end else begin
+      if (push)
+        fifo_write <= (fifo_write == PTR_BITS'(DEPTH - 1)) ? '0 : fifo_write + 1'b1;
+      if (pop)
+        fifo_read <= (fifo_read == PTR_BITS'(DEPTH - 1)) ? '0 : fifo_read + 1'b1;
+      fifo_count <= fifo_count_next;
+      fifo_free <= 4'(DEPTH) - fifo_count_next;
+    end
+  end
+
+  logic fifo_clk;
+
+  eq_clock_gate fifo_gate (
+    .clk     (clk),
+    .enable  (push | rst),
+    .scan_en (scan_en),
+    .gclk    (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    if (push)
+      fifo_entry[fifo_write] <= x_word;
+  end
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n)
+      ext_valid <= 1'b0;
+    else if (rst)
+      ext_valid <= 1'b0;
+    else if (load)
+      ext_valid <= ~fifo_empty | x_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      {ext_last, ext_pass, ext_tag} <= '0;
+    else if (load && (x_valid || !fifo_empty))
+      {ext_last, ext_pass, ext_tag} <= next_word[202:192];
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && (x_valid || !fifo_empty))
+      ext_llr <= next_word[191:0];
+  end
+
+endmodule

@@ -1,0 +1,205 @@
+module eq_soft_mapper
+  import eq_pkg::*;
+#(
+  parameter bit VARIANCE = 1'b1
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_valid,
+  input  logic [1:0]   in_mod,
+  input  logic [191:0] in_llr,
+  output logic         out_valid,
+  output logic [111:0] out_mean,
+  output logic [17:0]  out_var
+);
+
+  localparam int DIMS = 8;
+
+  // soft bits
+  logic              valid_1;
+  logic [1:0]        mod_1;
+  logic signed [7:0] sign_bit_1 [DIMS];
+  logic signed [7:0] soft_1 [DIMS];
+  logic signed [7:0] soft_2 [DIMS];
+  logic signed [7:0] soft_3 [DIMS];
+
+  function automatic logic [5:0] llr_at(input logic [191:0] llr, input int dim, input int kb,
+                                        input int level);
+    int position;
+    position = kb * (dim % 2) + ((level < kb) ? kb - level : 0);
+    return llr[48 * (dim / 2) + 6 * position +: 6];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int dim = 0; dim < DIMS; dim++) begin
+      case (in_mod)
+        2'd0: begin
+          sign_bit_1[dim] <= tanh_table(llr_at(in_llr, dim, 2, 2));
+          soft_1[dim] <= tanh_table(llr_at(in_llr, dim, 2, 1));
+          soft_2[dim] <= 8'sd0;
+          soft_3[dim] <= 8'sd0;
+        end
+        2'd1: begin
+          sign_bit_1[dim] <= tanh_table(llr_at(in_llr, dim, 3, 3));
+          soft_1[dim] <= tanh_table(llr_at(in_llr, dim, 3, 1));
+          soft_2[dim] <= tanh_table(llr_at(in_llr, dim, 3, 2));
+          soft_3[dim] <= 8'sd0;
+        end
+        default: begin
+          sign_bit_1[dim] <= tanh_table(llr_at(in_llr, dim, 4, 4));
+          soft_1[dim] <= tanh_table(llr_at(in_llr, dim, 4, 1));
+          soft_2[dim] <= tanh_table(llr_at(in_llr, dim, 4, 2));
+          soft_3[dim] <= tanh_table(llr_at(in_llr, dim, 4, 3));
+        end
+      endcase
+    end
+    mod_1 <= in_mod;
+  end
+
+  // first two levels
+  logic               valid_2;
+  logic [1:0]         mod_2;
+  logic signed [7:0]  sign_bit_2 [DIMS];
+  logic signed [7:0]  soft_3_2 [DIMS];
+  logic signed [9:0]  gain_1_2 [DIMS];
+  logic signed [10:0] gain_2_2 [DIMS];
+  logic signed [11:0] square_1_2 [DIMS];
+  logic signed [13:0] square_2_2 [DIMS];
+
+  always_ff @(posedge clk) begin
+    for (int dim = 0; dim < DIMS; dim++) begin
+      logic signed [9:0]  gain_1;
+      logic signed [17:0] product;
+      logic signed [9:0]  level;
+      logic signed [11:0] square_1;
+      gain_1 = 10'sd256 + 10'(soft_1[dim]);
+      product = soft_2[dim] * gain_1;
+      level = 10'(product >>> 7);
+      square_1 = 12'sd640 + (12'(soft_1[dim]) <<< 2);
+      gain_1_2[dim] <= gain_1;
+      gain_2_2[dim] <= 11'sd512 + 11'(level);
+      square_1_2[dim] <= square_1;
+      square_2_2[dim] <= 14'sd2048 + (14'(level) <<< 3) + 14'(square_1);
+      sign_bit_2[dim] <= sign_bit_1[dim];
+      soft_3_2[dim] <= soft_3[dim];
+    end
+    mod_2 <= mod_1;
+  end
+
+  // third level and choice by constellation
+  logic               valid_3;
+  logic [1:0]         mod_3;
+  logic signed [7:0]  sign_bit_3 [DIMS];
+  logic signed [11:0] gain_3 [DIMS];
+  logic signed [15:0] square_3 [DIMS];
+
+  always_ff @(posedge clk) begin
+    for (int dim = 0; dim < DIMS; dim++) begin
+      logic signed [18:0] product;
+      logic signed [10:0] level;
+      product = soft_3_2[dim] * gain_2_2[dim];
+      level = 11'(product >>> 7);
+      case (mod_2)
+        2'd0: begin
+          gain_3[dim] <= 12'(gain_1_2[dim]);
+          square_3[dim] <= 16'(square_1_2[dim]);
+        end
+        2'd1: begin
+          gain_3[dim] <= 12'(gain_2_2[dim]);
+          square_3[dim] <= 16'(square_2_2[dim]);
+        end
+        default: begin
+          gain_3[dim] <= 12'sd1024 + 12'(level);
+          square_3[dim] <= 16'sd8192 + (16'(level) <<< 4) + 16'(square_2_2[dim]);
+        end
+      endcase
+      sign_bit_3[dim] <= sign_bit_2[dim];
+    end
+    mod_3 <= mod_2;
+  end
+
+  // mean
+  logic               valid_4;
+  logic signed [11:0] mean_4 [DIMS];
+  logic signed [15:0] square_4 [DIMS];
+  logic [111:0]       operand_4;
+
+  always_ff @(posedge clk) begin
+    for (int dim = 0; dim < DIMS; dim++) begin
+      logic signed [19:0] product;
+      logic signed [11:0] mean;
+      product = sign_bit_3[dim] * gain_3[dim];
+      mean = 12'(product >>> 7);
+      mean_4[dim] <= mean;
+      square_4[dim] <= square_3[dim];
+      case (mod_3)
+        2'd0: operand_4[14 * dim +: 14] <= 14'(mean) <<< 4;
+        2'd1: operand_4[14 * dim +: 14] <= 14'(mean) <<< 3;
+        default: operand_4[14 * dim +: 14] <= 14'(mean) <<< 2;
+      endcase
+    end
+  end
+
+  // valid chain
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+    end else begin
+      valid_1 <= in_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+    end
+  end
+
+  if (VARIANCE) begin : variance
+    logic         valid_5;
+    logic         valid_6;
+    logic [14:0]  var_5 [DIMS];
+    logic [111:0] operand_5;
+    logic [111:0] operand_6;
+    logic [17:0]  sum_6;
+
+    always_ff @(posedge clk) begin
+      for (int dim = 0; dim < DIMS; dim++) begin
+        logic signed [23:0] square;
+        logic signed [16:0] spread;
+        square = mean_4[dim] * mean_4[dim];
+        spread = 17'(square_4[dim]) - 17'(square >>> 7);
+        var_5[dim] <= spread[16] ? 15'd0 : spread[14:0];
+      end
+      operand_5 <= operand_4;
+    end
+
+    always_ff @(posedge clk) begin
+      logic [17:0] sum;
+      sum = '0;
+      for (int dim = 0; dim < DIMS; dim++)
+        sum = sum + 18'(var_5[dim]);
+      sum_6 <= sum;
+      operand_6 <= operand_5;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_5 <= 1'b0;
+        valid_6 <= 1'b0;
+      end else begin
+        valid_5 <= valid_4;
+        valid_6 <= valid_5;
+      end
+    end
+
+    assign out_valid = valid_6;
+    assign out_mean = operand_6;
+    assign out_var = sum_6;
+  end else begin : mean_only
+    assign out_valid = valid_4;
+    assign out_mean = operand_4;
+    assign out_var = '0;
+  end
+
+endmodule
