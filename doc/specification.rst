@@ -494,11 +494,18 @@ Fabric reset alone
 A fabric reset restores the register defaults and aborts a pending handshake
 without sending anything, while the core completes its blocks with the
 configuration that it holds. ``ahb_hreadyout`` is low during the slave's
-internal reset. An access whose address phase was cut off by the reset, or was
-presented during it, ends with a two-cycle ERROR response after the release.
-After the release the core sends its status, and the fabric side takes the
-active bank, the pending swap and the epoch from it. Until it has done so, a
-coefficient commit or a swap waits, and no configuration is sent.
+internal reset, so no access is taken while the slave is in reset. An access
+whose data phase the reset cut off ends with a two-cycle ERROR after the
+release. An address phase that the master holds on the bus through the reset
+is taken after that ERROR and completes normally. After the release the core
+sends its status, and the fabric side takes the active bank, the pending swap
+and the epoch from it. Until it has done so, a coefficient commit or a swap
+waits, and no configuration is sent.
+
+A core reset alone keeps the active bank and the epoch, and a swap that was
+pending takes effect at that reset. A core reset that overlaps a fabric reset
+counts as a power-on reset of both, which makes bank 0 active and restarts the
+epoch at 1.
 
 Floorplan
 ---------
