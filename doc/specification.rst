@@ -297,8 +297,15 @@ for each loop slot.
 Passes run one at a time. A pass may start when its inputs are complete: the
 samples for pass 0, and all 256 prior vectors of the block for passes 1 and 2.
 When both loop blocks are ready, the one that has waited longer goes first, so
-passes alternate (A0, B0, A1, B1, A2, B2). A block leaves the loop when its
-pass 2 has read its last vector, and its sample slot is then free.
+passes alternate (A0, B0, A1, B1, A2, B2). Of two blocks that become ready in
+the same cycle, the one whose priors completed goes first. A pass has read its
+last vector when it has read sample ``y(255)``. A block leaves the loop when its
+pass 2 has done so, and its sample slot is free from the next cycle.
+
+A turbo pass starts in the cycle in which its 256th prior is written, before
+its normalized variance is known, because at 7 and 8 lanes the set is first
+needed at the first filter word. At 10 lanes the pass waits for the variance.
+A pass 0 takes its set from ``v = 4096`` when its block enters the loop.
 
 The modulation code of a pass is latched when the pass starts and travels with
 its vectors down the pipeline to the demapper, together with the tag, the pass
@@ -313,12 +320,17 @@ After pass ``p`` (0 or 1) of a block has read its last vector, the block waits
 for priors for pass ``p+1``. The decoder returns them in vector order with
 ``pri_tag`` equal to the block's tag. A prior vector whose tag matches a
 waiting block is written to that block's prior slot at the next address, and
-the 256th completes the block's priors. Since a waiting block is never read by
+the 256th completes the block's priors. The write-side mapper takes two streams
+a cycle, so ``pri_ready`` is low for one cycle after every transfer and the
+port takes at most one vector every other cycle. A block's 256 priors then take
+512 cycles against 2,560 for a pass. A slot stops matching after its 256th
+vector until its next wait, so a surplus vector with the block's tag is dropped
+as mistagged. Since a waiting block is never read by
 a pass, priors are never written to a slot that a pass reads. A prior vector
 whose tag matches no waiting block is accepted with ``pri_ready`` high and
 dropped, and sets the tag status bit. A ``pri_last`` on any vector other than
 the 256th sets the prior framing status bit, and the block still closes on its
-256th vector.
+256th vector. A 256th vector without ``pri_last`` also sets the bit.
 
 Each sticky status bit raises ``ahb_irq`` while its mask bit is set.
 
@@ -326,11 +338,15 @@ Extrinsic LLRs
 ~~~~~~~~~~~~~~
 
 Every vector of every pass leaves on the extrinsic port with its tag, pass
-number and ``ext_last`` on vector 255, in vector order and pass order. A FIFO
-after the demapper holds every vector in flight plus two for the registered
-``ext_ready`` (six at 8 lanes). A slot starts only when the FIFO has an entry
-for it and for every vector already in flight, so a stalled ``ext_ready`` stops
-a pass at a slot boundary and loses nothing.
+number and ``ext_last`` on vector 255, in vector order and pass order. A
+vector leaves the demapper 27 cycles after its slot is decided, so at most
+three are in flight. A FIFO after the demapper holds every vector in flight
+plus two (five entries at 7 and 8 lanes, six at 10), and the output register
+is one more place. A slot starts only when the FIFO has an entry for it and for
+every vector already in flight, so a stalled ``ext_ready`` stops a pass at a
+slot boundary and loses nothing. ``ext_ready`` goes straight into the load
+logic of the output register and nowhere else, so a vector that the decoder has
+taken is never repeated.
 
 Pass schedule
 -------------
@@ -365,6 +381,19 @@ combine unit sums the products of one cycle with two masked adder trees, one
 for each row that the cycle touches, into row accumulators. The lane-to-row
 masks and the operand selects are constant functions of ``LANES`` and the cycle
 index. A vector's set parameters are taken from the words as they pass.
+
+The two prologue slots rebuild only and last ``ceil(32/LANES)`` cycles each.
+At 10 lanes one idle cycle precedes slot 0 so that ``r(1)`` is ready for its
+first use. Slots are decided 7 cycles ahead of their first coefficient read,
+and the FIFO room check is made at the decision. The read-side mapper takes two
+streams a cycle, so each prior vector is read twice, starting 7 cycles before
+its slot. Sample ``y(n+2)`` is read in cycle 3 of slot ``n``. In slots 254 and
+255 the coefficient reads still run, and ``r(256)`` and ``r(257)`` are written
+as zero.
+
+A pending swap is applied only when no pass is being decided or read, no pass
+starts while a swap is pending, and none starts in the 3 cycles after it is
+applied. The bank of a pass is fixed when the pass starts.
 
 The testbench measures the fill at the ports, from the transfer that completes
 a pass's inputs (``smp_last`` or the 256th prior) to the pass's first

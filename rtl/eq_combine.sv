@@ -102,6 +102,52 @@ module eq_combine
     return table_bits;
   endfunction
 
+  // a group of four lanes that never holds both rows of a cycle needs one adder, and a flag
+  // that says which row it feeds.
+  function automatic logic [15:0] group_split_table();
+    logic [15:0] table_bits;
+    logic [16*LANES-1:0] first;
+    logic [16*LANES-1:0] second;
+    table_bits = '0;
+    first = mask_table(1'b0);
+    second = mask_table(1'b1);
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+        logic in_first;
+        logic in_second;
+        in_first = 1'b0;
+        in_second = 1'b0;
+        for (int lane = 4 * group; lane < 4 * group + 4; lane++) begin
+          if (lane < LANES) begin
+            in_first = in_first | first[LANES * cycle + lane];
+            in_second = in_second | second[LANES * cycle + lane];
+          end
+        end
+        if (in_first && in_second)
+          table_bits[group] = 1'b1;
+      end
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [16*4-1:0] group_side_table();
+    logic [16*4-1:0] table_bits;
+    logic [16*LANES-1:0] second;
+    table_bits = '0;
+    second = mask_table(1'b1);
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int lane = 4 * group; lane < 4 * group + 4; lane++) begin
+          if (lane < LANES && second[LANES * cycle + lane])
+            table_bits[4 * cycle + group] = 1'b1;
+        end
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [15:0] GROUP_SPLIT = group_split_table();
+  localparam logic [63:0] GROUP_SIDE = group_side_table();
   localparam logic [63:0] FIRST_ROW = first_row_table();
   localparam logic [63:0] SECOND_ROW = second_row_table();
   localparam logic [15:0] CONTINUES = continue_table();
@@ -151,7 +197,7 @@ module eq_combine
   assign step_3 = control[3][3:0];
   assign step_4 = control[4][3:0];
 
-  // Table lookups are made one stage ahead and registered, to keep the decode of the cycle
+  // table lookups are made one stage ahead and registered, to keep the decode of the cycle
   // index out of the adder and select paths.
   logic [CYCLES-1:0] cycle_1;
 
@@ -172,7 +218,7 @@ module eq_combine
     end
   end
 
-  // The restore reads the mean up to one cycle into the next vector, after the window has
+  // the restore reads the mean up to one cycle into the next vector, after the window has
   // shifted, so it keeps its own copy.
   always_ff @(posedge clk) begin
     if (valid[1] && step_1 == 4'd0)
@@ -224,12 +270,15 @@ module eq_combine
   for (genvar lane = 0; lane < LANES; lane++) begin : select
     localparam logic [79:0] SOURCES = source_table(lane);
 
+    logic [27:0] lane_operand;
+
     always_comb begin
-      operand[28 * lane +: 28] = '0;
+      lane_operand = '0;
       for (int cycle = 0; cycle < CYCLES; cycle++)
-        operand[28 * lane +: 28] = operand[28 * lane +: 28] |
-                                   ({28{cycle_1[cycle]}} & candidates[SOURCES[5 * cycle +: 5]]);
+        lane_operand = lane_operand | ({28{cycle_1[cycle]}} & candidates[SOURCES[5 * cycle +: 5]]);
     end
+
+    assign operand[28 * lane +: 28] = lane_operand;
   end
 
   // own-stream restore, real gain times complex mean in two stages
@@ -314,16 +363,59 @@ module eq_combine
     end
   end
 
+  logic [GROUPS-1:0] side_4;
+  logic [GROUPS-1:0] side_5;
+
+  always_ff @(posedge clk) begin
+    side_4 <= GROUPS'(GROUP_SIDE[4 * step_3 +: 4]);
+    side_5 <= side_4;
+  end
+
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
-      first_real[group] <= 29'(masked_first_real[4 * group]) + 29'(masked_first_real[4 * group + 1]) +
-                           29'(masked_first_real[4 * group + 2]) + 29'(masked_first_real[4 * group + 3]);
-      first_imag[group] <= 29'(masked_first_imag[4 * group]) + 29'(masked_first_imag[4 * group + 1]) +
-                           29'(masked_first_imag[4 * group + 2]) + 29'(masked_first_imag[4 * group + 3]);
-      second_real[group] <= 29'(masked_second_real[4 * group]) + 29'(masked_second_real[4 * group + 1]) +
-                            29'(masked_second_real[4 * group + 2]) + 29'(masked_second_real[4 * group + 3]);
-      second_imag[group] <= 29'(masked_second_imag[4 * group]) + 29'(masked_second_imag[4 * group + 1]) +
-                            29'(masked_second_imag[4 * group + 2]) + 29'(masked_second_imag[4 * group + 3]);
+      if (GROUP_SPLIT[group]) begin
+        first_real[group] <= 29'(masked_first_real[4 * group]) + 29'(masked_first_real[4 * group + 1]) +
+                             29'(masked_first_real[4 * group + 2]) + 29'(masked_first_real[4 * group + 3]);
+        first_imag[group] <= 29'(masked_first_imag[4 * group]) + 29'(masked_first_imag[4 * group + 1]) +
+                             29'(masked_first_imag[4 * group + 2]) + 29'(masked_first_imag[4 * group + 3]);
+        second_real[group] <= 29'(masked_second_real[4 * group]) + 29'(masked_second_real[4 * group + 1]) +
+                              29'(masked_second_real[4 * group + 2]) + 29'(masked_second_real[4 * group + 3]);
+        second_imag[group] <= 29'(masked_second_imag[4 * group]) + 29'(masked_second_imag[4 * group + 1]) +
+                              29'(masked_second_imag[4 * group + 2]) + 29'(masked_second_imag[4 * group + 3]);
+      end else begin
+        first_real[group] <= 29'(masked_first_real[4 * group] | masked_second_real[4 * group]) +
+                             29'(masked_first_real[4 * group + 1] | masked_second_real[4 * group + 1]) +
+                             29'(masked_first_real[4 * group + 2] | masked_second_real[4 * group + 2]) +
+                             29'(masked_first_real[4 * group + 3] | masked_second_real[4 * group + 3]);
+        first_imag[group] <= 29'(masked_first_imag[4 * group] | masked_second_imag[4 * group]) +
+                             29'(masked_first_imag[4 * group + 1] | masked_second_imag[4 * group + 1]) +
+                             29'(masked_first_imag[4 * group + 2] | masked_second_imag[4 * group + 2]) +
+                             29'(masked_first_imag[4 * group + 3] | masked_second_imag[4 * group + 3]);
+        second_real[group] <= '0;
+        second_imag[group] <= '0;
+      end
+    end
+  end
+
+  // group sums by row
+  logic signed [28:0] row_first_real [GROUPS];
+  logic signed [28:0] row_first_imag [GROUPS];
+  logic signed [28:0] row_second_real [GROUPS];
+  logic signed [28:0] row_second_imag [GROUPS];
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      if (GROUP_SPLIT[group]) begin
+        row_first_real[group] = first_real[group];
+        row_first_imag[group] = first_imag[group];
+        row_second_real[group] = second_real[group];
+        row_second_imag[group] = second_imag[group];
+      end else begin
+        row_first_real[group] = side_5[group] ? '0 : first_real[group];
+        row_first_imag[group] = side_5[group] ? '0 : first_imag[group];
+        row_second_real[group] = side_5[group] ? first_real[group] : '0;
+        row_second_imag[group] = side_5[group] ? first_imag[group] : '0;
+      end
     end
   end
 
@@ -369,15 +461,15 @@ module eq_combine
     total_real = continues ? open_real : row_start(first_code[2:0], 1'b0);
     total_imag = continues ? open_imag : row_start(first_code[2:0], 1'b1);
     for (int group = 0; group < GROUPS; group++) begin
-      total_real = total_real + 32'(first_real[group]);
-      total_imag = total_imag + 32'(first_imag[group]);
+      total_real = total_real + 32'(row_first_real[group]);
+      total_imag = total_imag + 32'(row_first_imag[group]);
     end
 
     next_real = row_start(second_code[2:0], 1'b0);
     next_imag = row_start(second_code[2:0], 1'b1);
     for (int group = 0; group < GROUPS; group++) begin
-      next_real = next_real + 32'(second_real[group]);
-      next_imag = next_imag + 32'(second_imag[group]);
+      next_real = next_real + 32'(row_second_real[group]);
+      next_imag = next_imag + 32'(row_second_imag[group]);
     end
 
     if (valid[5]) begin
@@ -439,7 +531,10 @@ module eq_combine
         residual_window[1] <= row_control[FIRST_BIT] ? '0 : residual_window[2];
         residual_window[2] <= row_control[FIRST_BIT] ? '0 : residual_window[3];
       end
-      residual_window[3][28 * row_index[1:0] +: 28] <= residual;
+      for (int j = 0; j < STREAMS; j++) begin
+        if (row_index[1:0] == 2'(j))
+          residual_window[3][28 * j +: 28] <= residual;
+      end
     end
   end
 

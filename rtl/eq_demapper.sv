@@ -21,11 +21,13 @@ module eq_demapper (
 
   localparam int CONTROL_BITS = 15;
 
-  function automatic logic signed [16:0] fold(input logic signed [16:0] distance,
-                                              input logic [14:0] threshold);
-    logic signed [16:0] magnitude;
-    magnitude = distance[16] ? -distance : distance;
-    return magnitude - $signed({2'b00, threshold});
+  // the scale is applied first, to z and to the gain, because (|D| - c) * s = |D * s| - c * s
+  // for s >= 0. that needs three multipliers per stream instead of eight.
+  function automatic logic signed [25:0] fold(input logic signed [25:0] distance,
+                                              input logic signed [25:0] threshold);
+    logic signed [25:0] magnitude;
+    magnitude = distance[25] ? -distance : distance;
+    return magnitude - threshold;
   endfunction
 
   logic                    valid [1:3];
@@ -51,45 +53,39 @@ module eq_demapper (
     control[3] <= control[2];
   end
 
+  // scaled output and gain
+  logic signed [25:0] scaled_1 [2];
+  logic signed [25:0] gain_1;
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 2; d++)
+      scaled_1[d] <= $signed(z_data[16 * d +: 16]) * $signed({1'b0, z_scale});
+    gain_1 <= $signed({1'b0, z_gain}) * $signed({1'b0, z_scale});
+  end
+
   // decision distances for bits 1 and 2
-  logic signed [16:0] distance_1 [2][3];
-  logic [11:0]        gain_1;
-  logic [7:0]         scale_1;
+  logic signed [25:0] distance_2 [2][3];
+  logic signed [25:0] gain_2;
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
-      logic signed [16:0] first;
-      logic signed [16:0] second;
-      first = fold(17'($signed(z_data[16 * d +: 16])), {1'b0, z_gain, 2'b00});
-      second = fold(first, {2'b00, z_gain, 1'b0});
-      distance_1[d][0] <= 17'($signed(z_data[16 * d +: 16]));
-      distance_1[d][1] <= first;
-      distance_1[d][2] <= second;
+      logic signed [25:0] first;
+      first = fold(scaled_1[d], gain_1 <<< 2);
+      distance_2[d][0] <= scaled_1[d];
+      distance_2[d][1] <= first;
+      distance_2[d][2] <= fold(first, gain_1 <<< 1);
     end
-    gain_1 <= z_gain;
-    scale_1 <= z_scale;
+    gain_2 <= gain_1;
   end
 
   // bit 3
-  logic signed [16:0] distance_2 [2][4];
-  logic [7:0]         scale_2;
-
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < 2; d++) begin
-      for (int j = 0; j < 3; j++)
-        distance_2[d][j] <= distance_1[d][j];
-      distance_2[d][3] <= fold(distance_1[d][2], {3'b000, gain_1});
-    end
-    scale_2 <= scale_1;
-  end
-
-  // scaling
   logic signed [25:0] scaled [2][4];
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
-      for (int j = 0; j < 4; j++)
-        scaled[d][j] <= distance_2[d][j] * $signed({1'b0, scale_2});
+      for (int j = 0; j < 3; j++)
+        scaled[d][j] <= distance_2[d][j];
+      scaled[d][3] <= fold(distance_2[d][2], gain_2);
     end
   end
 
@@ -107,20 +103,31 @@ module eq_demapper (
   always_ff @(posedge clk) begin
     if (valid[3]) begin
       logic [47:0] stream_field;
-      int          kb;
       stream_field = '0;
+
+      // the Yosys front end misreads a field offset that depends on a variable, so each
+      // modulation has its own branch with constant offsets
       case (control[3][3:2])
-        2'd0: kb = 2;
-        2'd1: kb = 3;
-        default: kb = 4;
-      endcase
-      for (int d = 0; d < 2; d++) begin
-        for (int j = 0; j < 4; j++) begin
-          if (j < kb)
-            stream_field[6 * (kb * d + j) +: 6] = llr_of(scaled[d][j]);
+        2'd0: begin
+          for (int d = 0; d < 2; d++)
+            for (int j = 0; j < 2; j++)
+              stream_field[6 * (2 * d + j) +: 6] = llr_of(scaled[d][j]);
         end
+        2'd1: begin
+          for (int d = 0; d < 2; d++)
+            for (int j = 0; j < 3; j++)
+              stream_field[6 * (3 * d + j) +: 6] = llr_of(scaled[d][j]);
+        end
+        default: begin
+          for (int d = 0; d < 2; d++)
+            for (int j = 0; j < 4; j++)
+              stream_field[6 * (4 * d + j) +: 6] = llr_of(scaled[d][j]);
+        end
+      endcase
+      for (int k = 0; k < 4; k++) begin
+        if (control[3][1:0] == 2'(k))
+          x_llr[48 * k +: 48] <= stream_field;
       end
-      x_llr[48 * control[3][1:0] +: 48] <= stream_field;
     end
     x_tag <= control[3][11:4];
     x_pass <= control[3][13:12];

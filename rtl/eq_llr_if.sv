@@ -51,11 +51,13 @@ module eq_llr_if
   logic [7:0]   in_tag;
   logic         in_last;
 
+  // the write-side mapper takes two cycles a vector, so ready drops for one cycle after
+  // every transfer
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n)
       pri_ready <= 1'b0;
     else
-      pri_ready <= ~rst;
+      pri_ready <= ~rst & ~(pri_valid & pri_ready);
   end
 
   always_ff @(posedge clk) begin
@@ -168,10 +170,25 @@ module eq_llr_if
   logic                 mapper_clk;
   logic                 mapper_busy;
 
-  assign in_mod = wait_mod[2*slot +: 2];
+  logic       second_half;
+  logic [1:0] first_mod;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      second_half <= 1'b0;
+    else
+      second_half <= hit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit)
+      first_mod <= wait_mod[2*slot +: 2];
+  end
+
+  assign in_mod = second_half ? first_mod : wait_mod[2*slot +: 2];
 
   // the gate stays open one edge past the last output so that out_valid is cleared
-  assign mapper_busy = hit | (side_write != side_read) | map_valid | rst;
+  assign mapper_busy = hit | second_half | (side_write != side_read) | map_valid | rst;
 
   eq_clock_gate mapper_gate (
     .clk     (clk),
@@ -180,10 +197,12 @@ module eq_llr_if
     .gclk    (mapper_clk)
   );
 
-  eq_soft_mapper mapper (
+  eq_soft_mapper #(
+    .STREAMS_PER_CYCLE (WRITE_STREAMS)
+  ) mapper (
     .clk       (mapper_clk),
     .rst       (rst),
-    .in_valid  (hit),
+    .in_valid  (hit | second_half),
     .in_mod    (in_mod),
     .in_llr    (in_llr),
     .out_valid (map_valid),

@@ -10,8 +10,13 @@ package eq_pkg;
   localparam int MEAN_LATENCY = 4;
   localparam int MAPPER_LATENCY = 6;
   localparam int DEMAP_LATENCY = 4;
-  localparam int MEAN_LEAD = MEAN_LATENCY + 2;
   localparam int ROW_LATENCY = 7;
+
+  // the read-side mapper takes two streams per cycle, so a prior vector is read twice.
+  localparam int READ_STREAMS = 2;
+  localparam int WRITE_STREAMS = 2;
+  localparam int MEAN_READS = STREAMS / READ_STREAMS;
+  localparam int MEAN_ADVANCE = MEAN_READS + 1 + MEAN_LATENCY;
 
   function automatic int ceil_div(input int a, input int b);
     return (a + b - 1) / b;
@@ -54,7 +59,7 @@ package eq_pkg;
     return channel_words() + set * set_words() + cycle - rebuild_cycles();
   endfunction
 
-  // Products are numbered 0 to 31 for the rebuild and 32 to 79 for the filter (32 plus the
+  // products are numbered 0 to 31 for the rebuild and 32 to 79 for the filter (32 plus the
   // filter slot). -1 marks a lane that is idle in that cycle.
   function automatic int slot_of(input int cycle, input int lane);
     int index;
@@ -132,7 +137,7 @@ package eq_pkg;
     return -1;
   endfunction
 
-  // The residual window shifts when row 0 of the next residual is written. Operand selects
+  // the residual window shifts when row 0 of the next residual is written. operand selects
   // from this cycle on see the shifted window.
   function automatic int window_shift_cycle();
     return last_cycle_of_row(0) + ROW_LATENCY - 1;
@@ -150,7 +155,7 @@ package eq_pkg;
     return -1;
   endfunction
 
-  // Operand code of a lane: 0 to 3 m(n+2)[j], 4 to 7 m(n+1)[j], 8 + 4w + j window entry w,
+  // operand code of a lane: 0 to 3 m(n+2)[j], 4 to 7 m(n+1)[j], 8 + 4w + j window entry w,
   // 24 zero.
   function automatic int operand_source(input int cycle, input int lane);
     int slot;
@@ -171,7 +176,7 @@ package eq_pkg;
     return 8 + 4 * tap + filter % 4;
   endfunction
 
-  // Cycles between the starts of the two prologue slots and of the second and slot 0. The
+  // cycles between the starts of the two prologue slots and of the second and slot 0. the
   // second gap covers the rebuild latency of r(1) ahead of its first use as a tap-2 operand.
   function automatic int prologue_spacing(input int index);
     int needed;
@@ -181,10 +186,10 @@ package eq_pkg;
     return (needed > rebuild_cycles()) ? needed : rebuild_cycles();
   endfunction
 
-  // Cycles from the decision on a slot to its vector leaving the demapper, and the vectors
+  // cycles from the decision on a slot to its vector leaving the demapper, and the vectors
   // that can be in flight at a decision.
   function automatic int decision_to_output();
-    return MEAN_LEAD + cycles_per_vector() - 1 + ROW_LATENCY + DEMAP_LATENCY;
+    return MEAN_ADVANCE + cycles_per_vector() - 1 + ROW_LATENCY + DEMAP_LATENCY;
   endfunction
 
   function automatic int vectors_in_flight();

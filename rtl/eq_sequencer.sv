@@ -58,11 +58,10 @@ module eq_sequencer
   localparam int CYCLES = cycles_per_vector();
   localparam int REBUILD = rebuild_cycles();
   localparam int SET_WORDS = set_words();
-  localparam int DELAY = MEAN_LEAD - 1;
+  localparam int DELAY = MEAN_ADVANCE - 1;
   localparam logic [3:0] GAP_FIRST = 4'(prologue_spacing(0) - 1);
   localparam logic [3:0] GAP_SECOND = 4'(prologue_spacing(1) - 1);
   localparam logic [3:0] GAP_VECTOR = 4'(CYCLES - 1);
-  localparam logic [8:0] SET_INDEX = packed_layout() ? 9'd0 : 9'd2;
 
   localparam logic [1:0] READY = 2'd0;
   localparam logic [1:0] RUNNING = 2'd1;
@@ -116,9 +115,26 @@ module eq_sequencer
   logic [1:0] swap_hold;
   logic       swap_idle;
 
-  assign choice = (ready[0] && ready[1]) ? older : ready[1];
+  // a turbo pass may start in the cycle that its priors complete. its set follows later,
+  // before the first filter word is read, except with 10 lanes, where every word is a set word.
+  logic [1:0] startable;
+
+  for (genvar loop = 0; loop < 2; loop++) begin : start_status
+    assign startable[loop] = ready[loop] ||
+                             (pri_done_valid && pri_done_slot == loop && wait_valid[loop]);
+  end
+
+  always_comb begin
+    if (ready == 2'b11)
+      choice = older;
+    else if (ready != 2'b00)
+      choice = ready[1];
+    else
+      choice = pri_done_slot;
+  end
+
   assign start_pass = !pass_active && gap == 4'd0 && !swap_pending && swap_hold == 2'd0 &&
-                      ready != 2'b00 && (!packed_layout() || set_ready[choice]);
+                      startable != 2'b00 && (!packed_layout() || set_ready[choice]);
 
   // slot decision, one vector (or prologue rebuild) of the running pass
   logic       decide;
@@ -131,12 +147,10 @@ module eq_sequencer
   assign decide_loop = start_pass ? choice : pass_loop;
   assign decide_index = start_pass ? 9'd0 : next_index;
   assign credit = fifo_free > {1'b0, in_flight};
-  assign decide = start_pass ||
-                  (pass_active && gap == 4'd0 && (decide_index < 9'd2 || credit) &&
-                   (decide_index != SET_INDEX || decide_set_known));
+  assign decide = start_pass || (pass_active && gap == 4'd0 && (decide_index < 9'd2 || credit));
 
-  // The set of a turbo pass can arrive after the pass has started, because the prologue
-  // reads only channel words. The pass keeps its own copy once it is known.
+  // the set of a turbo pass can arrive after the pass has started, because the prologue
+  // reads only channel words. the pass keeps its own copy once it is known.
   logic [2:0] pass_set;
   logic       pass_set_known;
   logic       set_arriving;
@@ -231,28 +245,41 @@ module eq_sequencer
   end
 
   // prior read for m(n+2), which the read-side mapper delivers as the vector starts
-  logic       mean_valid;
+  logic       read_start;
+  logic [1:0] reads_left;
   logic [1:0] mean_mod;
+
+  assign read_start = decide && decide_pass != 2'd0 && decide_index <= 9'd255;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pri_rd_en <= 1'b0;
+      reads_left <= '0;
       map_valid <= 1'b0;
     end else begin
-      pri_rd_en <= decide && decide_pass != 2'd0 && decide_index <= 9'd255;
+      if (read_start) begin
+        pri_rd_en <= 1'b1;
+        reads_left <= 2'(MEAN_READS - 1);
+      end else if (reads_left != 2'd0) begin
+        reads_left <= reads_left - 2'd1;
+      end else begin
+        pri_rd_en <= 1'b0;
+      end
       map_valid <= pri_rd_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    pri_rd_slot <= decide_loop;
-    pri_rd_addr <= decide_index[7:0];
-    mean_mod <= decide_mod;
+    if (read_start) begin
+      pri_rd_slot <= decide_loop;
+      pri_rd_addr <= decide_index[7:0];
+      mean_mod <= decide_mod;
+    end
     map_mod <= mean_mod;
   end
 
   // decision to start of the vector
-  localparam int RECORD_BITS = 28;
+  localparam int RECORD_BITS = 29;
   localparam int TAG_AT = 9;
   localparam int PASS_AT = 17;
   localparam int MOD_AT = 19;
@@ -260,12 +287,13 @@ module eq_sequencer
   localparam int LOOP_AT = 23;
   localparam int BANK_AT = 24;
   localparam int SET_AT = 25;
+  localparam int SET_KNOWN_AT = 28;
 
   logic [RECORD_BITS-1:0] record_in;
   logic [RECORD_BITS-1:0] record [DELAY];
   logic [DELAY-1:0]       record_valid;
 
-  assign record_in = {decide_set, decide_bank, decide_loop, decide_sample, decide_mod,
+  assign record_in = {decide_set_known, decide_set, decide_bank, decide_loop, decide_sample, decide_mod,
                       decide_pass, decide_tag, decide_index};
 
   always_ff @(posedge clk) begin
@@ -313,7 +341,7 @@ module eq_sequencer
   end
 
   assign next_index_field = next_record[8:0];
-  assign next_set = next_record[SET_AT +: 3];
+  assign next_set = next_record[SET_KNOWN_AT] ? next_record[SET_AT +: 3] : pass_set;
 
   always_comb begin
     if (packed_layout())
@@ -322,6 +350,12 @@ module eq_sequencer
       next_address = 6'(next_step);
     else
       next_address = 6'(channel_words()) + 6'(next_set) * 6'(SET_WORDS) + 6'(next_step) - 6'(REBUILD);
+  end
+
+  // the set of a pass that started on its priors must have arrived by its first set word.
+  always_ff @(posedge clk) begin
+    if (!rst && next_valid && next_step >= 4'(REBUILD))
+      assert (next_record[SET_KNOWN_AT] || pass_set_known);
   end
 
   always_ff @(posedge clk) begin
@@ -355,7 +389,7 @@ module eq_sequencer
   assign step_pass = current[PASS_AT +: 2];
   assign step_mod = current[MOD_AT +: 2];
 
-  // The pass has read its last vector once the sample read of y(255) is at the macros.
+  // the pass has read its last vector once the sample read of y(255) is at the macros.
   logic last_read;
   logic last_loop;
   logic [1:0] last_pass;
@@ -417,11 +451,11 @@ module eq_sequencer
         number <= number + 6'd1;
       end
 
-      if (start_pass)
-        state[choice] <= RUNNING;
-
       if (pri_done_valid && wait_valid[pri_done_slot])
         state[pri_done_slot] <= READY;
+
+      if (start_pass)
+        state[choice] <= RUNNING;
 
       if (pri_v_valid) begin
         set[pri_v_slot] <= arriving_set;

@@ -1,7 +1,8 @@
 module eq_soft_mapper
   import eq_pkg::*;
 #(
-  parameter bit VARIANCE = 1'b1
+  parameter bit VARIANCE = 1'b1,
+  parameter int STREAMS_PER_CYCLE = 4
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -13,7 +14,27 @@ module eq_soft_mapper
   output logic [17:0]  out_var
 );
 
-  localparam int DIMS = 8;
+  localparam int DIMS = 2 * STREAMS_PER_CYCLE;
+  localparam int PHASES = 4 / STREAMS_PER_CYCLE;
+
+  // with two streams per cycle a vector is presented in two consecutive cycles, streams 0
+  // and 1 first, and the means leave together after the second.
+  logic                      phase_in;
+  logic [48*STREAMS_PER_CYCLE-1:0] llr_part;
+
+  if (PHASES == 2) begin : two_phases
+    always_ff @(posedge clk) begin
+      if (rst)
+        phase_in <= 1'b0;
+      else if (in_valid)
+        phase_in <= !phase_in;
+    end
+
+    assign llr_part = phase_in ? in_llr[191:96] : in_llr[95:0];
+  end else begin : one_phase
+    assign phase_in = 1'b0;
+    assign llr_part = in_llr;
+  end
 
   // soft bits
   logic              valid_1;
@@ -23,7 +44,7 @@ module eq_soft_mapper
   logic signed [7:0] soft_2 [DIMS];
   logic signed [7:0] soft_3 [DIMS];
 
-  function automatic logic [5:0] llr_at(input logic [191:0] llr, input int dim, input int kb,
+  function automatic logic [5:0] llr_at(input logic [48*STREAMS_PER_CYCLE-1:0] llr, input int dim, input int kb,
                                         input int level);
     int position;
     position = kb * (dim % 2) + ((level < kb) ? kb - level : 0);
@@ -34,22 +55,22 @@ module eq_soft_mapper
     for (int dim = 0; dim < DIMS; dim++) begin
       case (in_mod)
         2'd0: begin
-          sign_bit_1[dim] <= tanh_table(llr_at(in_llr, dim, 2, 2));
-          soft_1[dim] <= tanh_table(llr_at(in_llr, dim, 2, 1));
+          sign_bit_1[dim] <= tanh_table(llr_at(llr_part, dim, 2, 2));
+          soft_1[dim] <= tanh_table(llr_at(llr_part, dim, 2, 1));
           soft_2[dim] <= 8'sd0;
           soft_3[dim] <= 8'sd0;
         end
         2'd1: begin
-          sign_bit_1[dim] <= tanh_table(llr_at(in_llr, dim, 3, 3));
-          soft_1[dim] <= tanh_table(llr_at(in_llr, dim, 3, 1));
-          soft_2[dim] <= tanh_table(llr_at(in_llr, dim, 3, 2));
+          sign_bit_1[dim] <= tanh_table(llr_at(llr_part, dim, 3, 3));
+          soft_1[dim] <= tanh_table(llr_at(llr_part, dim, 3, 1));
+          soft_2[dim] <= tanh_table(llr_at(llr_part, dim, 3, 2));
           soft_3[dim] <= 8'sd0;
         end
         default: begin
-          sign_bit_1[dim] <= tanh_table(llr_at(in_llr, dim, 4, 4));
-          soft_1[dim] <= tanh_table(llr_at(in_llr, dim, 4, 1));
-          soft_2[dim] <= tanh_table(llr_at(in_llr, dim, 4, 2));
-          soft_3[dim] <= tanh_table(llr_at(in_llr, dim, 4, 3));
+          sign_bit_1[dim] <= tanh_table(llr_at(llr_part, dim, 4, 4));
+          soft_1[dim] <= tanh_table(llr_at(llr_part, dim, 4, 1));
+          soft_2[dim] <= tanh_table(llr_at(llr_part, dim, 4, 2));
+          soft_3[dim] <= tanh_table(llr_at(llr_part, dim, 4, 3));
         end
       endcase
     end
@@ -122,7 +143,7 @@ module eq_soft_mapper
   logic               valid_4;
   logic signed [11:0] mean_4 [DIMS];
   logic signed [15:0] square_4 [DIMS];
-  logic [111:0]       operand_4;
+  logic [14*DIMS-1:0] operand_4;
 
   always_ff @(posedge clk) begin
     for (int dim = 0; dim < DIMS; dim++) begin
@@ -141,6 +162,11 @@ module eq_soft_mapper
   end
 
   // valid chain
+  logic phase_1;
+  logic phase_2;
+  logic phase_3;
+  logic phase_4;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_1 <= 1'b0;
@@ -155,47 +181,127 @@ module eq_soft_mapper
     end
   end
 
+  always_ff @(posedge clk) begin
+    phase_1 <= phase_in;
+    phase_2 <= phase_1;
+    phase_3 <= phase_2;
+    phase_4 <= phase_3;
+  end
+
   if (VARIANCE) begin : variance
-    logic         valid_5;
-    logic         valid_6;
-    logic [14:0]  var_5 [DIMS];
-    logic [111:0] operand_5;
-    logic [111:0] operand_6;
-    logic [17:0]  sum_6;
+    logic               valid_5;
+    logic               phase_5;
+    logic [14:0]        var_5 [DIMS];
+    logic [14*DIMS-1:0] operand_5;
+
+    // q - (m * m >>> 7) is formed as (128 q + 127 - m * m) >>> 7, so that the subtraction joins
+    // the squarer's adder tree. a negative mean is squared through its one's complement a, as
+    // a * a + 2a + 1, which avoids an incrementer.
+    function automatic logic signed [16:0] spread_of(input logic signed [15:0] square,
+                                                     input logic signed [11:0] mean);
+      logic [10:0]        magnitude;
+      logic signed [24:0] total;
+      magnitude = mean[11] ? ~mean[10:0] : mean[10:0];
+      total = (25'(square) <<< 7) + 25'sd127;
+      if (mean[11])
+        total = total - (25'(magnitude) <<< 1) - 25'sd1;
+      for (int i = 0; i < 11; i++) begin
+        logic [21:0] row;
+        row = '0;
+        if (magnitude[i]) begin
+          row[2 * i] = 1'b1;
+          for (int j = i + 1; j < 11; j++)
+            row[i + j + 1] = magnitude[j];
+        end
+        total = total - 25'(row);
+      end
+      return 17'(total >>> 7);
+    endfunction
 
     always_ff @(posedge clk) begin
       for (int dim = 0; dim < DIMS; dim++) begin
-        logic signed [23:0] square;
         logic signed [16:0] spread;
-        square = mean_4[dim] * mean_4[dim];
-        spread = 17'(square_4[dim]) - 17'(square >>> 7);
+        spread = spread_of(square_4[dim], mean_4[dim]);
         var_5[dim] <= spread[16] ? 15'd0 : spread[14:0];
       end
       operand_5 <= operand_4;
+      phase_5 <= phase_4;
     end
 
     always_ff @(posedge clk) begin
-      logic [17:0] sum;
-      sum = '0;
-      for (int dim = 0; dim < DIMS; dim++)
-        sum = sum + 18'(var_5[dim]);
-      sum_6 <= sum;
-      operand_6 <= operand_5;
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst)
         valid_5 <= 1'b0;
-        valid_6 <= 1'b0;
-      end else begin
+      else
         valid_5 <= valid_4;
-        valid_6 <= valid_5;
-      end
     end
 
-    assign out_valid = valid_6;
-    assign out_mean = operand_6;
-    assign out_var = sum_6;
+    // symbol variance sum
+    logic [17:0] part_sum;
+
+    always_comb begin
+      part_sum = '0;
+      for (int dim = 0; dim < DIMS; dim++)
+        part_sum = part_sum + 18'(var_5[dim]);
+    end
+
+    if (PHASES == 2) begin : halves
+      logic         valid_6;
+      logic [17:0]  first_sum;
+      logic [55:0]  first_mean;
+      logic [111:0] operand_6;
+      logic [17:0]  sum_6;
+
+      always_ff @(posedge clk) begin
+        if (valid_5 && !phase_5) begin
+          first_sum <= part_sum;
+          first_mean <= operand_5;
+        end
+        sum_6 <= part_sum + first_sum;
+        operand_6 <= {operand_5, first_mean};
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          valid_6 <= 1'b0;
+        else
+          valid_6 <= valid_5 && phase_5;
+      end
+
+      assign out_valid = valid_6;
+      assign out_mean = operand_6;
+      assign out_var = sum_6;
+    end else begin : whole
+      logic         valid_6;
+      logic [111:0] operand_6;
+      logic [17:0]  sum_6;
+
+      always_ff @(posedge clk) begin
+        sum_6 <= part_sum;
+        operand_6 <= operand_5;
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          valid_6 <= 1'b0;
+        else
+          valid_6 <= valid_5;
+      end
+
+      assign out_valid = valid_6;
+      assign out_mean = operand_6;
+      assign out_var = sum_6;
+    end
+  end else if (PHASES == 2) begin : mean_halves
+    logic [14*DIMS-1:0] first_half;
+
+    always_ff @(posedge clk) begin
+      if (valid_4 && !phase_4)
+        first_half <= operand_4;
+    end
+
+    assign out_valid = valid_4 && phase_4;
+    assign out_mean = {operand_4, first_half};
+    assign out_var = '0;
   end else begin : mean_only
     assign out_valid = valid_4;
     assign out_mean = operand_4;

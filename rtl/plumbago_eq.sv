@@ -446,7 +446,8 @@ module plumbago_eq
   logic [111:0] mean;
 
   eq_soft_mapper #(
-    .VARIANCE (1'b0)
+    .VARIANCE          (1'b0),
+    .STREAMS_PER_CYCLE (READ_STREAMS)
   ) read_mapper (
     .clk       (mapper_clk),
     .rst       (core_rst),
