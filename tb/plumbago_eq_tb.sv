@@ -112,6 +112,10 @@ module plumbago_eq_tb;
   logic [95:0]  sample_mem [0:2047];
   logic [191:0] prior_mem  [0:4095];
   logic [191:0] expect_mem [0:12287];
+  logic [7:0]   sets_mem   [0:47];
+  logic [12:0]  thresholds [0:8][0:6];
+  logic [191:0] edge_priors [0:511];
+  bit           edge_thresholds = 1'b1;
 
   // sample traffic
   typedef struct {
@@ -153,6 +157,8 @@ module plumbago_eq_tb;
   // extrinsic port and scoreboard
   int     loop_order[$];
   int     tag_job[256];
+  int     checked_as[int];
+  bit     edge_job[int];
   int     tag_pass[256];
   bit     pass_open = 1'b0;
   int     open_tag = 0;
@@ -289,18 +295,106 @@ module plumbago_eq_tb;
     sample_mem[2047] = '1;
     prior_mem[4095] = '1;
     expect_mem[12287] = '1;
+    sets_mem[47] = '1;
     $readmemh("tests/cases/blocks/meta.hex", meta_mem);
     $readmemh("tests/cases/blocks/bank0.hex", bank0_mem);
     $readmemh("tests/cases/blocks/bank1.hex", bank1_mem);
     $readmemh("tests/cases/blocks/samples.hex", sample_mem);
     $readmemh("tests/cases/blocks/priors.hex", prior_mem);
     $readmemh("tests/cases/blocks/expect.hex", expect_mem);
+    $readmemh("tests/cases/blocks/sets.hex", sets_mem);
     if (meta_mem[7][95:94] !== 2'b00 || bank0_mem[0] === '1 || bank1_mem[0] === '1 || sample_mem[2047] === '1
-        || prior_mem[4095] === '1 || expect_mem[12287] === '1) begin
+        || prior_mem[4095] === '1 || expect_mem[12287] === '1 || sets_mem[47] === '1) begin
       fail("test vectors in tests/cases/blocks are missing or short");
       finish_run();
     end
+    for (int block = 0; block < 8; block++)
+      edge_thresholds_of(block);
   endtask
+
+  // soft mapper variance of the write side
+  function automatic int soft_bit(logic [5:0] llr);
+    int value = int'($signed(llr));
+    int magnitude = int'($floor(127.0 * $tanh(real'(value < 0 ? -value : value) / 8.0) + 0.5));
+    return value < 0 ? -magnitude : magnitude;
+  endfunction
+
+  function automatic int dimension_variance(logic [47:0] stream, int kb, int dimension);
+    int soft_bits [4];
+    int gain = 128;
+    int square = 128;
+    int scaled;
+    int mean;
+    for (int j = 0; j < kb; j++)
+      soft_bits[j] = soft_bit(stream[6 * (kb * dimension + j) +: 6]);
+    for (int j = kb - 1; j >= 1; j--) begin
+      scaled = (soft_bits[j] * gain) >>> 7;
+      square = (1 << (2 * (kb - j) + 7)) + (scaled << (kb - j + 1)) + square;
+      gain = (1 << (kb - j + 7)) + scaled;
+    end
+    mean = (soft_bits[0] * gain) >>> 7;
+    return square - ((mean * mean) >>> 7) > 0 ? square - ((mean * mean) >>> 7) : 0;
+  endfunction
+
+  function automatic int prior_variance(int block, int pass);
+    int kb = mod_of(block) == 0 ? 2 : mod_of(block) == 1 ? 3 : 4;
+    longint normal = kb == 2 ? 209715 : kb == 3 ? 49932 : 12336;
+    longint sum = 0;
+    longint value;
+    for (int n = 0; n < 256; n++)
+      for (int k = 0; k < 4; k++)
+        for (int d = 0; d < 2; d++)
+          sum += dimension_variance(prior_mem[(2 * block + pass - 1) * 256 + n][48 * k +: 48], kb, d);
+    value = ((sum >> 10) * normal) >> 16;
+    return value > 8191 ? 8191 : int'(value);
+  endfunction
+
+  function automatic int set_of(logic [90:0] levels, int variance);
+    int count = 0;
+    for (int i = 0; i < 7; i++)
+      if (variance < int'(levels[13 * i +: 13]))
+        count++;
+    return count;
+  endfunction
+
+  // Thresholds are placed one LSB either side of the variance of every pass (4096 for pass 0),
+  // so a variance that is off by one changes the set. They pick the same sets as the block's own
+  // thresholds, which keeps the expected LLRs valid.
+  function automatic void edge_thresholds_of(int block);
+    int variance [3];
+    int chosen [3];
+    int below;
+    int above;
+    bit on_edge;
+    logic [90:0] levels;
+    variance[0] = 4096;
+    variance[1] = prior_variance(block, 1);
+    variance[2] = prior_variance(block, 2);
+    for (int p = 0; p < 3; p++) begin
+      chosen[p] = int'(sets_mem[(3 * block + p) * 2]);
+      if (set_of(meta_mem[block][90:0], variance[p]) != chosen[p])
+        fail($sformatf("block %0d pass %0d: variance %0d picks set %0d with the block's thresholds, sets.hex has %0d",
+                       block, p, variance[p], set_of(meta_mem[block][90:0], variance[p]), chosen[p]));
+    end
+    for (int i = 0; i < 7; i++) begin
+      below = -1;
+      above = 8191;
+      on_edge = 1'b0;
+      for (int p = 0; p < 3; p++) begin
+        if (chosen[p] > i && variance[p] > below)
+          below = variance[p];
+        if (chosen[p] <= i && variance[p] < above)
+          above = variance[p];
+        if (chosen[p] == i + 1)
+          on_edge = 1'b1;
+      end
+      thresholds[block][i] = 13'(on_edge ? below + 1 : above);
+      levels[13 * i +: 13] = thresholds[block][i];
+    end
+    for (int p = 0; p < 3; p++)
+      if (set_of(levels, variance[p]) != chosen[p])
+        fail($sformatf("bench error: edge thresholds of block %0d pick set %0d in pass %0d", block, set_of(levels, variance[p]), p));
+  endfunction
 
   // sample port
   function automatic int push_job(int block, int first, int count, int last_at, bit enters);
@@ -362,7 +456,8 @@ module plumbago_eq_tb;
 
   function automatic void push_priors(int tag, int job, int pass, int early_last, bit final_last);
     for (int n = 0; n < 256; n++)
-      push_prior(prior_mem[(2 * job_block[job] + pass - 1) * 256 + n], tag, (n == 255 && final_last) || n == early_last, n == 255);
+      push_prior(edge_job.exists(job) ? edge_priors[(pass - 1) * 256 + n] : prior_mem[(2 * job_block[job] + pass - 1) * 256 + n],
+                 tag, (n == 255 && final_last) || n == early_last, n == 255);
   endfunction
 
   function automatic void push_garbage(int tag, int count);
@@ -456,6 +551,7 @@ module plumbago_eq_tb;
 
   task automatic score(logic [191:0] llr, logic [7:0] tag, logic [1:0] pass, logic last);
     logic [191:0] expected;
+    int source;
     int line;
     if (!pass_open)
       start_pass(int'(tag), int'(pass));
@@ -465,8 +561,9 @@ module plumbago_eq_tb;
       fail($sformatf("vector %0d of tag %02h pass %0d inside pass %0d of tag %02h", open_count, tag, pass, open_pass, open_tag));
       return;
     end
-    line = ((3 * job_block[open_job] + open_pass) * 2 + open_bank) * 256 + open_count;
-    expected = expect_mem[line];
+    source = checked_as.exists(3 * open_job + open_pass) ? checked_as[3 * open_job + open_pass] : open_pass;
+    line = ((3 * job_block[open_job] + source) * 2 + open_bank) * 256 + open_count;
+    expected = source < 0 ? llr : expect_mem[line];
     if (llr !== expected) begin
       fail($sformatf("ext_llr of block %0d (tag %02h) pass %0d vector %0d, bank %0d: expected %h, seen %h",
                      job_block[open_job], tag, open_pass, open_count, open_bank, expected, llr));
@@ -557,6 +654,30 @@ module plumbago_eq_tb;
     fill_waiting = 1'b0;
     if (fe_pos > 0 && sample_jobs.size() > 0)
       sample_jobs[0].enters = 1'b0;
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    #(0.3 * core_period);
+    core_rst_n = 1'b0;
+    note_core_reset();
+    core_cycles(cycles);
+    #(0.4 * core_period);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    check_epoch("after a core reset");
+  endtask
+
+  task automatic fabric_reset(int cycles);
+    @(posedge fabric_clk);
+    #(0.3 * fabric_period);
+    fabric_rst_n = 1'b0;
+    fabric_cycles(cycles);
+    #(0.4 * fabric_period);
+    fabric_rst_n = 1'b1;
+    for (int i = 0; i < 8; i++)
+      stage_shadow[i] = 32'd0;
+    current_config = -1;
   endtask
 
   // bus master, pipelined as AHB-Lite allows
@@ -681,7 +802,9 @@ module plumbago_eq_tb;
     fail($sformatf("STATUS[%0d] did not become %0b: %s", bit_index, value, what));
   endtask
 
+  // events of the last vectors may still be crossing when the bit is first seen, so let them land
   task automatic clear_status(int bit_index);
+    fabric_cycles(32);
     reg_write(ADDR_STATUS, 32'd1 << bit_index);
     wait_status(bit_index, 1'b0, "sticky bit cleared by W1C", 2);
   endtask
@@ -735,10 +858,11 @@ module plumbago_eq_tb;
       fail($sformatf("epoch %0d after power-on, expected 1", epoch));
   endtask
 
-  task automatic configure(int block, bit enable = 1'b1);
+  task automatic configure(int block, bit enable = 1'b1, int levels = block);
     int ids[$];
     for (int i = 0; i < 7; i++)
-      ids.push_back(ahb_push(1'b1, ADDR_THRESH0 + 12'(4 * i), {19'd0, meta_mem[block][13 * i +: 13]}));
+      ids.push_back(ahb_push(1'b1, ADDR_THRESH0 + 12'(4 * i),
+                             {19'd0, edge_thresholds ? thresholds[levels][i] : meta_mem[block][13 * i +: 13]}));
     ids.push_back(ahb_push(1'b1, ADDR_CTRL, {29'd0, meta_mem[block][93:92], enable}));
     foreach (ids[i]) begin
       ahb_wait(ids[i]);
@@ -811,7 +935,7 @@ module plumbago_eq_tb;
       write_bank(1 - first);
   endtask
 
-  // a swap must land in the middle of a pass, so the pass that it splits is known
+  // a swap must land in the bit_one of a pass, so the pass that it splits is known
   task automatic swap_mid_pass(int bank);
     int index;
     wait (pass_open && open_count >= 64 && open_count < 160);
@@ -891,6 +1015,7 @@ module plumbago_eq_tb;
   // tests
   task automatic test_workload();
     watchdog_ns = 150000.0;
+    edge_thresholds = 1'b0;
     power_up();
     load_banks(1'b1);
 
@@ -1084,8 +1209,8 @@ module plumbago_eq_tb;
     commit(4, error, waits);
     if (!error)
       fail("COEF_COMMIT ended with OKAY while the core clock was stopped");
-    else if (waits < 62 || waits > 70)
-      fail($sformatf("COEF_COMMIT timed out after %0d wait states, expected 64", waits));
+    else if (waits < 65 || waits > 70)
+      fail($sformatf("COEF_COMMIT timed out after %0d wait states, expected 64 and the first ERROR cycle", waits));
     core_clock_stop = 1'b0;
     fabric_cycles(20);
     commit(4, error, waits);
@@ -1152,6 +1277,90 @@ module plumbago_eq_tb;
         reached = 1'b1;
     if (!reached)
       fail("no new block started while pass 2 of a block with another modulation was still coming out");
+
+    variance_edge_block();
+    variance_limit_block();
+  endtask
+
+  // Sign-bit LLRs at 0 and every other LLR at +31 give a normalized variance above 8191, which
+  // must saturate and pick set 0, so passes 1 and 2 repeat the LLRs of pass 0.
+  task automatic variance_limit_block();
+    logic [47:0] stream;
+    int sum;
+    int job;
+    for (int d = 0; d < 2; d++)
+      stream[18 * d +: 18] = {6'sd31, 6'sd31, 6'd0};
+    stream[47:36] = {6'sd31, 6'sd31};
+    for (int n = 0; n < 512; n++)
+      edge_priors[n] = {4{stream}};
+    sum = 0;
+    for (int k = 0; k < 4; k++)
+      for (int d = 0; d < 2; d++)
+        sum += 256 * dimension_variance(stream, 3, d);
+    if (((longint'(sum >> 10) * 49932) >> 16) <= 8191)
+      fail($sformatf("bench error: prior variance sum %0d does not saturate", sum));
+
+    configure(2);
+    job = push_job(2, 0, 256, 255, 1'b1);
+    edge_job[job] = 1'b1;
+    checked_as[3 * job + 1] = 0;
+    checked_as[3 * job + 2] = 0;
+    wait_jobs_sent();
+    wait_blocks(8);
+    check_idle_end(8);
+  endtask
+
+  // With the sign-bit LLRs at 0 every mean is 0, so passes 1 and 2 give the LLRs of pass 0 for
+  // the set that they pick, while the other LLRs set the variance. The variance of pass 1 sits 4
+  // below a step of the normalized variance and that of pass 2 exactly on one, so any error in
+  // the sum moves one of them to another set. Pass 0 picks set 0, for which the vectors hold no
+  // LLRs, so only its framing is checked.
+  task automatic variance_edge_block();
+    int sum [2];
+    int variance [2];
+    int job;
+    logic [47:0] stream;
+    for (int pass = 1; pass <= 2; pass++)
+      for (int n = 0; n < 256; n++)
+        for (int k = 0; k < 4; k++) begin
+          for (int d = 0; d < 2; d++) begin
+            int index = 8 * n + 2 * k + d;
+            logic [5:0] bit_one;
+            logic [5:0] bit_two;
+            {bit_one, bit_two} = {6'd0, 6'd0};
+            if (index < 957)
+              {bit_one, bit_two} = {-6'sd31, 6'sd25};
+            else if (index == 957)
+              {bit_one, bit_two} = pass == 1 ? {-6'sd6, -6'sd5} : {-6'sd12, 6'sd19};
+            stream[18 * d +: 18] = {bit_two, bit_one, 6'd0};
+          end
+          stream[47:36] = 12'(random32());
+          edge_priors[(pass - 1) * 256 + n][48 * k +: 48] = stream;
+        end
+    for (int pass = 0; pass < 2; pass++) begin
+      sum[pass] = 0;
+      for (int n = 0; n < 256; n++)
+        for (int k = 0; k < 4; k++)
+          for (int d = 0; d < 2; d++)
+            sum[pass] += dimension_variance(edge_priors[256 * pass + n][48 * k +: 48], 3, d);
+      variance[pass] = int'((longint'(sum[pass] >> 10) * 49932) >> 16);
+    end
+    if (variance[0] != variance[1] || int'((longint'((sum[0] + 4) >> 10) * 49932) >> 16) != variance[0] + 1
+        || int'((longint'((sum[1] - 4) >> 10) * 49932) >> 16) != variance[1] - 1)
+      fail($sformatf("bench error: prior variance sums %0d and %0d are not at a step", sum[0], sum[1]));
+    thresholds[8][0] = 13'(variance[0] + 1);
+    for (int i = 1; i < 7; i++)
+      thresholds[8][i] = 13'(variance[0]);
+
+    configure(5, 1'b1, 8);
+    job = push_job(5, 0, 256, 255, 1'b1);
+    edge_job[job] = 1'b1;
+    checked_as[3 * job] = -1;
+    checked_as[3 * job + 1] = 0;
+    checked_as[3 * job + 2] = 0;
+    wait_jobs_sent();
+    wait_blocks(7);
+    check_idle_end(7);
   endtask
 
   task automatic test_swap();
@@ -1168,7 +1377,7 @@ module plumbago_eq_tb;
       run_blocks('{1, 2, 5});
     join_none
 
-    // swap in the middle of the first pass, then collide with it
+    // swap in the bit_one of the first pass, then collide with it
     wait (passes_started == 1);
     swap_mid_pass(1 - first_bank);
     read_status(status);
@@ -1329,6 +1538,17 @@ module plumbago_eq_tb;
     serve_due();
     wait_blocks(2);
     check_idle_end(2);
+
+    // a core reset restarts the block count, which also ends the dropping
+    void'(push_job(3, 0, 256, -1, 1'b0));
+    wait_jobs_sent();
+    wait_status(BIT_SMP_FRAMING, 1'b1, "vector 255 without smp_last before a core reset");
+    clear_status(BIT_SMP_FRAMING);
+    core_reset(20);
+    run_blocks('{3});
+    wait_blocks(3);
+    check_idle_end(3);
+    wait_status(BIT_SMP_FRAMING, 1'b0, "whole block after the core reset", 2);
     wait_status(BIT_TAG_DROP, 1'b0, "no prior dropped", 2);
   endtask
 
@@ -1397,7 +1617,7 @@ module plumbago_eq_tb;
     @(posedge core_clk);
     #(0.3 * core_period);
     if (!(jobs_done == job && fe_pos > 0 && pass_open))
-      fail("core reset missed the middle of a block or of a pass");
+      fail("core reset missed the bit_one of a block or of a pass");
     core_rst_n = 1'b0;
     note_core_reset();
     ahb_wait(id);
@@ -1436,6 +1656,9 @@ module plumbago_eq_tb;
     swap_now(1 - active_bank());
     if (!pass_open)
       fail("swap before the second core reset was not made in mid-pass");
+
+    // the configuration that this write sends is still crossing when the reset comes
+    reg_write(ADDR_CTRL, {29'd0, meta_mem[current_config][93:92], 1'b1});
     @(posedge core_clk);
     #(0.3 * core_period);
     core_rst_n = 1'b0;
@@ -1579,6 +1802,42 @@ module plumbago_eq_tb;
     run_blocks('{0});
     wait_blocks(4);
     check_idle_end(4);
+
+    // the replay after a core reset carries the bank that the fabric took from the status
+    fabric_reset(4);
+    wait_core_ready();
+    check_bank_status("after a fabric reset with no block in flight");
+    core_reset(20);
+    check_bank_status("after a core reset that followed a fabric reset with no swap between");
+
+    // core resets back to back and after up to three configuration writes
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < i; j++) begin
+        reg_write(ADDR_THRESH0 + 12'(4 * j), 32'(100 * i));
+        fabric_cycles(16);
+      end
+      core_reset(20 + 3 * i);
+      check_bank_status($sformatf("after %0d configuration writes and a core reset", i));
+    end
+
+    // a swap pending through a fabric reset takes effect at the next core reset
+    run_blocks('{2});
+    wait (pass_open && open_count >= 32);
+    swap_now(1 - active_bank());
+    fabric_reset(4);
+    for (int i = 0; i < 100; i++) begin
+      read_status(status);
+      if (status[BIT_PENDING] === 1'b1)
+        break;
+      fabric_cycles(4);
+    end
+    if (status[BIT_PENDING] !== 1'b1 || !pass_open)
+      fail("the swap was not seen pending in mid-pass after the fabric reset");
+    core_reset(20);
+    check_bank_status("after a core reset with a swap pending since before a fabric reset");
+    run_blocks('{1});
+    wait_blocks(5);
+    check_idle_end(5);
   endtask
 
   initial begin
