@@ -1,0 +1,149 @@
+BUILD := build/plumbago_eq
+SCRATCH := build/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+export FLOW_DIR := flow
+export LIB_DIR := $(BUILD)/lib
+export FUNC_SDC := constraints/func.sdc
+export TMPDIR := /tmp
+export CLOCK_PERIOD_PS := 909
+export CORE_UTILIZATION ?= 0.53
+export PLACE_DENSITY ?= 0.62
+
+RTL := rtl/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+OPENROAD := openroad -exit -no_init -threads 4
+SETUP := flow/setup.tcl flow/rules.tcl
+
+# A stage runs only when the hash of its inputs differs from the one stored with its checkpoint.
+# $(1) stage, $(2) input files, $(3) command
+define stage
+	@mkdir -p $(BUILD)
+	@hash=$$( (cat $(2); env | grep -E '^(CORE_UTILIZATION|PLACE_DENSITY|CLOCK_PERIOD_PS)=' | sort) | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(BUILD)/$(1).stamp 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(BUILD)/$(1).stamp; \
+	  echo "$(1): running"; \
+	  start=$$(date +%s); \
+	  $(3) > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; echo "$(1): failed, see $(BUILD)/$(1).log"; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(BUILD)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: all picture libs synth floorplan pdn power-sources scan place place-quick ci early early-quick check-floorplan check-floorplan-quick \
+  check-floorplan-bad sizing signoff cts route final views clean
+
+all: place
+
+# run-time copies of the Liberty files, unpacked for Yosys and ABC
+libs:
+	$(call stage,libs,Makefile,\
+	  rm -rf $(LIB_DIR) && mkdir -p $(LIB_DIR) && for lib in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_[SFT][SFT]_*.lib* \
+	    $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib; do \
+	    if echo $$lib | grep -q _250407; then continue; fi; \
+	    zcat -f $$lib > $(LIB_DIR)/$$(basename $$lib .gz); done)
+
+synth: libs
+	$(call stage,synth,$(RTL) flow/synth.tcl,\
+	  STAGE_DIR=$(BUILD) SYNTH_FILES="$(RTL)" yosys -q -l $(BUILD)/synth.yosys.log -c flow/synth.tcl)
+	@grep -A3 "Chip area" $(BUILD)/synth_stat.txt | head -2
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(SETUP),\
+	  STAGE_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v $(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(SETUP),\
+	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/pdn.tcl)
+
+# feed points for the sign-off configuration, from the grid
+power-sources: pdn
+	STAGE_DIR=$(BUILD) $(OPENROAD) flow/power_sources.tcl
+	@echo "power sources written to $(BUILD)/power_sources.toml"
+
+scan: pdn
+	$(call stage,scan,$(BUILD)/pdn.odb flow/scan.tcl flow/stitch.tcl $(SETUP),\
+	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/scan.tcl)
+
+place: scan
+	$(call stage,place,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(SETUP),\
+	  STAGE_DIR=$(BUILD) PLACE_NAME=place $(OPENROAD) flow/place.tcl)
+	@cat $(BUILD)/place_summary.rpt
+
+# quick placement for continuous integration: no timing-driven passes and no repair
+place-quick: scan
+	$(call stage,place_quick,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(SETUP),\
+	  STAGE_DIR=$(BUILD) PLACE_NAME=place_quick $(OPENROAD) flow/place.tcl)
+	@cat $(BUILD)/place_quick_summary.rpt
+
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl $(FUNC_SDC) $(SETUP),\
+	  STAGE_DIR=$(BUILD) CORNERS="SS FF" $(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD)/cts_summary.rpt
+
+route: cts
+	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl $(FUNC_SDC) $(SETUP),\
+	  STAGE_DIR=$(BUILD) CORNERS="SS FF" $(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call stage,final,$(BUILD)/route.odb flow/final.tcl $(SETUP),\
+	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/final.tcl)
+
+# hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist and constraints
+views: final
+	$(call stage,gds,$(BUILD)/final.def flow/gds.py,\
+	  $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds)
+	$(call stage,views,$(BUILD)/final.odb flow/views.tcl $(FUNC_SDC) $(SETUP),\
+	  for corner in SS TT FF; do STAGE_DIR=$(BUILD) CORNERS=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+	@mkdir -p $(BUILD)/views
+	cp $(BUILD)/final.gds $(BUILD)/plumbago_eq.lef $(BUILD)/final.v $(BUILD)/plumbago_eq_*.lib \
+	  $(BUILD)/plumbago_eq_*.spef constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
+
+# layout picture of the placed block
+picture: place
+	$(call stage,picture,$(BUILD)/place.odb flow/picture.tcl,\
+	  STAGE_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 4 flow/picture.tcl)
+
+check-floorplan: place
+	$(PYTHON_EXE) scripts/check_floorplan.py $(BUILD)/place.odb
+
+check-floorplan-quick: place-quick
+	$(PYTHON_EXE) scripts/check_floorplan.py $(BUILD)/place_quick.odb
+
+# the kept bad floorplan must be refused
+check-floorplan-bad:
+	@mkdir -p $(SCRATCH)
+	@if $(PYTHON_EXE) scripts/check_floorplan.py tests/cases/floorplan_bad/facts.json > $(SCRATCH)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan: bad input passed"; exit 1; \
+	else \
+	  grep FAIL $(SCRATCH)/check_floorplan_bad.log; echo "check_floorplan: bad input refused as expected"; \
+	fi
+
+early: place
+	signoff run signoff/plumbago_eq.toml --early $(BUILD)/place.odb --out build/signoff_early
+
+early-quick: place-quick
+	signoff run signoff/plumbago_eq.toml --early $(BUILD)/place_quick.odb --out build/signoff_early_quick
+
+ci:
+	signoff run signoff/plumbago_eq.toml --only lock,design,bench --out build/signoff_ci
+	$(MAKE) place-quick
+	$(MAKE) early-quick check-floorplan-quick check-floorplan-bad
+
+# the stages that exist so far, then the whole sign-off
+signoff: views
+	signoff run signoff/plumbago_eq.toml --out build/signoff
+
+# trial synthesis at 7 and 10 lanes, from a copy of the package
+sizing: libs
+	@for lanes in 7 10; do \
+	  dir=$(SCRATCH)/lanes_$$lanes; mkdir -p $$dir; \
+	  sed -E "s/(parameter int LANES = )[0-9]+/\1$$lanes/" rtl/eq_pkg.sv > $$dir/eq_pkg.sv; \
+	  STAGE_DIR=$$dir SYNTH_FILES="$$dir/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(RTL))" \
+	    yosys -q -l $$dir/synth.yosys.log -c flow/synth.tcl || exit 1; \
+	  echo "LANES $$lanes: $$(grep -m1 'Chip area' $$dir/synth_stat.txt)"; \
+	done
+
+clean:
+	rm -rf $(BUILD) $(SCRATCH) build/signoff_ci build/signoff_early build/signoff_early_quick build/signoff

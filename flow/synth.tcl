@@ -1,0 +1,71 @@
+yosys -import
+
+set lib_dir $::env(LIB_DIR)
+set out_dir $::env(STAGE_DIR)
+set top plumbago_eq
+
+# libraries at the slow corner
+set cell_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend cell_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_*.lib]
+  }
+}
+set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib]
+set lib_args {}
+foreach lib $cell_libs {
+  lappend lib_args -liberty $lib
+}
+
+# flops without a scan twin, and the platform's own exclusions
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFHQNx3* DHL* DLL*}
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+
+# cells and macros as black boxes
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(SYNTH_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# a macro whose outputs are unread must fail later checks, not vanish
+setattr -set keep 1 t:fakeram*
+
+synth -flatten -run :fine -noabc
+synth -top $top -run fine: -noabc
+chformal -remove
+delete t:\$print
+
+# keep register names for equivalence
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# flops, RVT only
+dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib {*}$dont_use_args
+opt
+setundef -zero
+
+# logic, all three Vt flavours at the core period
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $constraints "set_load 3.898"
+close $constraints
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+  -constr $out_dir/abc.constr -D $::env(CLOCK_PERIOD_PS)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+insbuf -buf BUFx2_ASAP7_75t_R A Y
+
+tee -o $out_dir/synth_check.txt check
+tee -o $out_dir/synth_stat.txt stat {*}$lib_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
+check -assert -mapped
+
+write_verilog -noexpr -nohex -nodec $out_dir/synth.v
