@@ -339,7 +339,7 @@ Extrinsic LLRs
 
 Every vector of every pass leaves on the extrinsic port with its tag, pass
 number and ``ext_last`` on vector 255, in vector order and pass order. A
-vector leaves the demapper 27 cycles after its slot is decided, so at most
+vector leaves the demapper 28 cycles after its slot is decided, so at most
 three are in flight. A FIFO after the demapper holds every vector in flight
 plus two (five entries at 7 and 8 lanes, six at 10), and the output register
 is one more place. A slot starts only when the FIFO has an entry for it and for

@@ -228,10 +228,12 @@ module eq_combine
   // samples of the residual being rebuilt
   logic [95:0] samples;
 
-  always_ff @(posedge clk) begin
-    if (valid[1] && step_1 == 4'd3)
-      samples <= sample_in;
-  end
+  logic [95:0] samples_next;
+
+  assign samples_next = (valid[1] && step_1 == 4'd3) ? sample_in : samples;
+
+  always_ff @(posedge clk)
+    samples <= samples_next;
 
   // set parameters from the words as they pass
   logic [31:0] parameters [STREAMS];
@@ -282,8 +284,17 @@ module eq_combine
   end
 
   // own-stream restore, real gain times complex mean in two stages
+  // the gain and mean are picked one stage ahead of the product, from the values that the
+  // registers will hold in the next cycle, because the stream select would otherwise sit in
+  // front of the multiplier.
   logic [2:0]         restore_code;
   logic [1:0]         restore_stream;
+  logic [31:0]        parameters_next [STREAMS];
+  logic [111:0]       restore_mean_next;
+  logic [11:0]        restore_gain_0;
+  logic [7:0]         restore_scale_0;
+  logic signed [13:0] restore_mean_real;
+  logic signed [13:0] restore_mean_imag;
   logic [11:0]        restore_gain_1;
   logic [7:0]         restore_scale_1;
   logic signed [19:0] restore_real_high;
@@ -296,35 +307,54 @@ module eq_combine
   logic signed [25:0] restore_imag;
 
   always_ff @(posedge clk)
-    restore_code <= RESTORE[3 * step_2 +: 3];
+    restore_code <= RESTORE[3 * step_1 +: 3];
 
   assign restore_stream = restore_code[1:0];
 
+  always_comb begin
+    for (int k = 0; k < STREAMS; k++) begin
+      parameters_next[k] = parameters[k];
+      if (valid[1]) begin
+        if (packed_layout()) begin
+          if (step_1 == 4'(2 * k))
+            parameters_next[k][15:0] = coef_word[255:240];
+          if (step_1 == 4'(2 * k + 1))
+            parameters_next[k][31:16] = coef_word[255:240];
+        end else if (step_1 == 4'(rebuild_cycles() + k)) begin
+          parameters_next[k] = coef_word[24 * LANES +: 32];
+        end
+      end
+    end
+    restore_mean_next = (valid[1] && step_1 == 4'd0) ? mean_window[0] : restore_mean;
+  end
+
   always_ff @(posedge clk) begin
-    logic [31:0]        selected;
-    logic [11:0]        gain;
+    logic [31:0] selected;
+    selected = parameters_next[restore_stream];
+    restore_gain_0 <= control[2][LAST_BIT] ? selected[23:12] : selected[11:0];
+    restore_scale_0 <= selected[31:24];
+    restore_mean_real <= restore_mean_next[28 * restore_stream +: 14];
+    restore_mean_imag <= restore_mean_next[28 * restore_stream + 14 +: 14];
+  end
+
+  always_ff @(posedge clk) begin
     logic signed [12:0] gain_signed;
-    logic signed [13:0] mean_real;
-    logic signed [13:0] mean_imag;
-    selected = parameters[restore_stream];
-    gain = control[3][LAST_BIT] ? selected[23:12] : selected[11:0];
-    gain_signed = $signed({1'b0, gain});
-    mean_real = restore_mean[28 * restore_stream +: 14];
-    mean_imag = restore_mean[28 * restore_stream + 14 +: 14];
-    restore_gain_1 <= gain;
-    restore_scale_1 <= selected[31:24];
-    restore_real_high <= gain_signed * $signed(mean_real[13:7]);
-    restore_real_low <= gain_signed * $signed({1'b0, mean_real[6:0]});
-    restore_imag_high <= gain_signed * $signed(mean_imag[13:7]);
-    restore_imag_low <= gain_signed * $signed({1'b0, mean_imag[6:0]});
+    gain_signed = $signed({1'b0, restore_gain_0});
+    restore_gain_1 <= restore_gain_0;
+    restore_scale_1 <= restore_scale_0;
+    restore_real_high <= gain_signed * $signed(restore_mean_real[13:7]);
+    restore_real_low <= gain_signed * $signed({1'b0, restore_mean_real[6:0]});
+    restore_imag_high <= gain_signed * $signed(restore_mean_imag[13:7]);
+    restore_imag_low <= gain_signed * $signed({1'b0, restore_mean_imag[6:0]});
   end
 
   always_ff @(posedge clk) begin
     restore_gain <= restore_gain_1;
     restore_scale <= restore_scale_1;
-    restore_real <= (26'(restore_real_high) <<< 7) + 26'(restore_real_low);
-    restore_imag <= (26'(restore_imag_high) <<< 7) + 26'(restore_imag_low);
   end
+
+  assign restore_real = (26'(restore_real_high) <<< 7) + 26'(restore_real_low);
+  assign restore_imag = (26'(restore_imag_high) <<< 7) + 26'(restore_imag_low);
 
   // first adder level, masked sums of four lanes for each of the two rows
   logic [LANES-1:0]   mask_first;
@@ -438,6 +468,33 @@ module eq_combine
   logic [7:0]         row_scale;
   logic [CONTROL_BITS-1:0] row_control;
 
+  // the start values of both rows are chosen a stage ahead, from the samples that the
+  // register will hold in the next cycle, so only the open-row select stays in the accumulator.
+  logic [3:0]         first_code_4;
+  logic [3:0]         second_code_4;
+  logic signed [31:0] first_start_real;
+  logic signed [31:0] first_start_imag;
+  logic signed [31:0] second_start_real;
+  logic signed [31:0] second_start_imag;
+
+  always_ff @(posedge clk) begin
+    first_code_4 <= FIRST_ROW[4 * step_3 +: 4];
+    second_code_4 <= SECOND_ROW[4 * step_3 +: 4];
+  end
+
+  function automatic logic signed [31:0] row_start(input logic [2:0] row, input bit imag);
+    if (row[2])
+      return imag ? 32'(restore_imag) : 32'(restore_real);
+    return 32'($signed(samples_next[24 * row[1:0] + (imag ? 12 : 0) +: 12])) <<< 12;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    first_start_real <= row_start(first_code_4[2:0], 1'b0);
+    first_start_imag <= row_start(first_code_4[2:0], 1'b1);
+    second_start_real <= row_start(second_code_4[2:0], 1'b0);
+    second_start_imag <= row_start(second_code_4[2:0], 1'b1);
+  end
+
   always_ff @(posedge clk) begin
     first_code <= FIRST_ROW[4 * step_4 +: 4];
     second_code <= SECOND_ROW[4 * step_4 +: 4];
@@ -446,27 +503,21 @@ module eq_combine
     restore_start <= RESTORE[3 * step_4 +: 3];
   end
 
-  function automatic logic signed [31:0] row_start(input logic [2:0] row, input bit imag);
-    if (row[2])
-      return imag ? 32'(restore_imag) : 32'(restore_real);
-    return 32'($signed(samples[24 * row[1:0] + (imag ? 12 : 0) +: 12])) <<< 12;
-  endfunction
-
   always_ff @(posedge clk) begin
     logic signed [31:0] total_real;
     logic signed [31:0] total_imag;
     logic signed [31:0] next_real;
     logic signed [31:0] next_imag;
 
-    total_real = continues ? open_real : row_start(first_code[2:0], 1'b0);
-    total_imag = continues ? open_imag : row_start(first_code[2:0], 1'b1);
+    total_real = continues ? open_real : first_start_real;
+    total_imag = continues ? open_imag : first_start_imag;
     for (int group = 0; group < GROUPS; group++) begin
       total_real = total_real + 32'(row_first_real[group]);
       total_imag = total_imag + 32'(row_first_imag[group]);
     end
 
-    next_real = row_start(second_code[2:0], 1'b0);
-    next_imag = row_start(second_code[2:0], 1'b1);
+    next_real = second_start_real;
+    next_imag = second_start_imag;
     for (int group = 0; group < GROUPS; group++) begin
       next_real = next_real + 32'(row_second_real[group]);
       next_imag = next_imag + 32'(row_second_imag[group]);

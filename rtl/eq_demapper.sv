@@ -23,69 +23,94 @@ module eq_demapper (
 
   // the scale is applied first, to z and to the gain, because (|D| - c) * s = |D * s| - c * s
   // for s >= 0. that needs three multipliers per stream instead of eight.
-  function automatic logic signed [25:0] fold(input logic signed [25:0] distance,
-                                              input logic signed [25:0] threshold);
-    logic signed [25:0] magnitude;
-    magnitude = distance[25] ? -distance : distance;
-    return magnitude - threshold;
-  endfunction
 
-  logic                    valid [1:3];
-  logic [CONTROL_BITS-1:0] control [1:3];
+  logic                    valid [1:4];
+  logic [CONTROL_BITS-1:0] control [1:4];
   logic [CONTROL_BITS-1:0] control_in;
 
   assign control_in = {z_last, z_pass, z_tag, z_mod, z_stream};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = 1; stage <= 3; stage++)
+      for (int stage = 1; stage <= 4; stage++)
         valid[stage] <= 1'b0;
     end else begin
       valid[1] <= z_valid;
-      valid[2] <= valid[1];
-      valid[3] <= valid[2];
+      for (int stage = 2; stage <= 4; stage++)
+        valid[stage] <= valid[stage - 1];
     end
   end
 
   always_ff @(posedge clk) begin
     control[1] <= control_in;
-    control[2] <= control[1];
-    control[3] <= control[2];
+    for (int stage = 2; stage <= 4; stage++)
+      control[stage] <= control[stage - 1];
   end
 
-  // scaled output and gain
-  logic signed [25:0] scaled_1 [2];
-  logic signed [25:0] gain_1;
+  // scale products in two halves of the scale
+  logic signed [20:0] scaled_high_1 [2];
+  logic signed [20:0] scaled_low_1 [2];
+  logic               negative_1 [2];
+  logic [15:0]        gain_high_1;
+  logic [15:0]        gain_low_1;
 
   always_ff @(posedge clk) begin
-    for (int d = 0; d < 2; d++)
-      scaled_1[d] <= $signed(z_data[16 * d +: 16]) * $signed({1'b0, z_scale});
-    gain_1 <= $signed({1'b0, z_gain}) * $signed({1'b0, z_scale});
+    for (int d = 0; d < 2; d++) begin
+      scaled_high_1[d] <= $signed(z_data[16 * d +: 16]) * $signed({1'b0, z_scale[7:4]});
+      scaled_low_1[d] <= $signed(z_data[16 * d +: 16]) * $signed({1'b0, z_scale[3:0]});
+      negative_1[d] <= z_data[16 * d + 15];
+    end
+    gain_high_1 <= z_gain * z_scale[7:4];
+    gain_low_1 <= z_gain * z_scale[3:0];
   end
 
-  // decision distances for bits 1 and 2
-  logic signed [25:0] distance_2 [2][3];
+  // scaled output, its magnitude and the scaled gain
+  // the sign of z * s is the sign of z, or the product is zero, so the magnitude is formed in
+  // the same adder as the product.
+  logic signed [25:0] scaled_2 [2];
+  logic signed [25:0] magnitude_2 [2];
   logic signed [25:0] gain_2;
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
-      logic signed [25:0] first;
-      first = fold(scaled_1[d], gain_1 <<< 2);
-      distance_2[d][0] <= scaled_1[d];
-      distance_2[d][1] <= first;
-      distance_2[d][2] <= fold(first, gain_1 <<< 1);
+      logic signed [25:0] high;
+      logic signed [25:0] low;
+      high = 26'(scaled_high_1[d]) <<< 4;
+      low = 26'(scaled_low_1[d]);
+      scaled_2[d] <= high + low;
+      magnitude_2[d] <= (high ^ {26{negative_1[d]}}) + (low ^ {26{negative_1[d]}}) +
+                        26'({negative_1[d], 1'b0});
     end
-    gain_2 <= gain_1;
+    gain_2 <= 26'((20'(gain_high_1) << 4) + 20'(gain_low_1));
   end
 
-  // bit 3
+  // decision distances for bits 1 and 2
+  // |a - 4g| - 2g is a - 6g or 2g - a by the sign of a - 4g, so both bits are formed in one
+  // stage without a second carry chain in series.
+  logic signed [25:0] distance_3 [2][3];
+  logic signed [25:0] gain_3;
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      logic signed [25:0] first;
+      first = magnitude_2[d] - (gain_2 <<< 2);
+      distance_3[d][0] <= scaled_2[d];
+      distance_3[d][1] <= first;
+      distance_3[d][2] <= first[25] ? (gain_2 <<< 1) - magnitude_2[d] :
+                                      magnitude_2[d] - (gain_2 <<< 2) - (gain_2 <<< 1);
+    end
+    gain_3 <= gain_2;
+  end
+
+  // bit 3, with -x - g written as ~(x + g - 1) to keep one carry chain
   logic signed [25:0] scaled [2][4];
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
       for (int j = 0; j < 3; j++)
-        scaled[d][j] <= distance_2[d][j];
-      scaled[d][3] <= fold(distance_2[d][2], gain_2);
+        scaled[d][j] <= distance_3[d][j];
+      scaled[d][3] <= distance_3[d][2][25] ? ~(distance_3[d][2] + gain_3 - 26'sd1) :
+                                             distance_3[d][2] - gain_3;
     end
   end
 
@@ -101,13 +126,13 @@ module eq_demapper (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (valid[3]) begin
+    if (valid[4]) begin
       logic [47:0] stream_field;
       stream_field = '0;
 
       // the Yosys front end misreads a field offset that depends on a variable, so each
       // modulation has its own branch with constant offsets
-      case (control[3][3:2])
+      case (control[4][3:2])
         2'd0: begin
           for (int d = 0; d < 2; d++)
             for (int j = 0; j < 2; j++)
@@ -125,20 +150,20 @@ module eq_demapper (
         end
       endcase
       for (int k = 0; k < 4; k++) begin
-        if (control[3][1:0] == 2'(k))
+        if (control[4][1:0] == 2'(k))
           x_llr[48 * k +: 48] <= stream_field;
       end
     end
-    x_tag <= control[3][11:4];
-    x_pass <= control[3][13:12];
-    x_last <= control[3][14];
+    x_tag <= control[4][11:4];
+    x_pass <= control[4][13:12];
+    x_last <= control[4][14];
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       x_valid <= 1'b0;
     else
-      x_valid <= valid[3] && control[3][1:0] == 2'd3;
+      x_valid <= valid[4] && control[4][1:0] == 2'd3;
   end
 
 endmodule

@@ -233,6 +233,21 @@ module eq_llr_if
 
   assign side_head = side_entry[side_read];
 
+  // the mapper output and its side entry are registered first, so that the side queue
+  // read stays out of the accumulate add
+  logic        var_valid;
+  logic [17:0] var_value;
+  logic [3:0]  var_head;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      var_valid <= 1'b0;
+    else
+      var_valid <= map_valid;
+    var_value <= map_var;
+    var_head <= side_head;
+  end
+
   // variance sum per slot
   logic [25:0] sum [2];
   logic [25:0] sum_next;
@@ -241,7 +256,7 @@ module eq_llr_if
   logic        total_slot;
   logic [1:0]  total_mod;
 
-  assign sum_next = sum[side_head[0]] + {8'd0, map_var};
+  assign sum_next = sum[var_head[0]] + {8'd0, var_value};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -249,17 +264,17 @@ module eq_llr_if
       sum[1] <= 26'd0;
       total_valid <= 1'b0;
     end else begin
-      total_valid <= map_valid & side_head[1];
-      if (map_valid)
-        sum[side_head[0]] <= side_head[1] ? 26'd0 : sum_next;
+      total_valid <= var_valid & var_head[1];
+      if (var_valid)
+        sum[var_head[0]] <= var_head[1] ? 26'd0 : sum_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (map_valid && side_head[1]) begin
+    if (var_valid && var_head[1]) begin
       total <= sum_next;
-      total_slot <= side_head[0];
-      total_mod <= side_head[3:2];
+      total_slot <= var_head[0];
+      total_mod <= var_head[3:2];
     end
   end
 

@@ -8,8 +8,8 @@ package eq_pkg;
 
   // pipeline depths
   localparam int MEAN_LATENCY = 4;
-  localparam int MAPPER_LATENCY = 6;
-  localparam int DEMAP_LATENCY = 4;
+  localparam int MAPPER_LATENCY = 7;
+  localparam int DEMAP_LATENCY = 5;
   localparam int ROW_LATENCY = 7;
 
   // the read-side mapper takes two streams per cycle, so a prior vector is read twice.

@@ -191,48 +191,72 @@ module eq_soft_mapper
   if (VARIANCE) begin : variance
     logic               valid_5;
     logic               phase_5;
-    logic [14:0]        var_5 [DIMS];
+    logic signed [24:0] spread_low_5 [DIMS];
+    logic [21:0]        spread_high_5 [DIMS];
     logic [14*DIMS-1:0] operand_5;
+    logic               valid_6;
+    logic               phase_6;
+    logic [14:0]        var_6 [DIMS];
+    logic [14*DIMS-1:0] operand_6;
 
     // q - (m * m >>> 7) is formed as (128 q + 127 - m * m) >>> 7, so that the subtraction joins
     // the squarer's adder tree. a negative mean is squared through its one's complement a, as
-    // a * a + 2a + 1, which avoids an incrementer.
-    function automatic logic signed [16:0] spread_of(input logic signed [15:0] square,
-                                                     input logic signed [11:0] mean);
-      logic [10:0]        magnitude;
-      logic signed [24:0] total;
-      magnitude = mean[11] ? ~mean[10:0] : mean[10:0];
-      total = (25'(square) <<< 7) + 25'sd127;
-      if (mean[11])
-        total = total - (25'(magnitude) <<< 1) - 25'sd1;
-      for (int i = 0; i < 11; i++) begin
-        logic [21:0] row;
-        row = '0;
-        if (magnitude[i]) begin
-          row[2 * i] = 1'b1;
-          for (int j = i + 1; j < 11; j++)
-            row[i + j + 1] = magnitude[j];
-        end
-        total = total - 25'(row);
+    // a * a + 2a + 1, which avoids an incrementer. the rows of the square are split in two
+    // sums that are registered and subtracted in the next stage.
+    localparam int SPLIT = 4;
+
+    function automatic logic [21:0] square_row(input logic [10:0] magnitude, input int i);
+      logic [21:0] row;
+      row = '0;
+      if (magnitude[i]) begin
+        row[2 * i] = 1'b1;
+        for (int j = i + 1; j < 11; j++)
+          row[i + j + 1] = magnitude[j];
       end
-      return 17'(total >>> 7);
+      return row;
     endfunction
 
     always_ff @(posedge clk) begin
       for (int dim = 0; dim < DIMS; dim++) begin
-        logic signed [16:0] spread;
-        spread = spread_of(square_4[dim], mean_4[dim]);
-        var_5[dim] <= spread[16] ? 15'd0 : spread[14:0];
+        logic [10:0]        magnitude;
+        logic signed [24:0] low;
+        logic [21:0]        high;
+        magnitude = mean_4[dim][11] ? ~mean_4[dim][10:0] : mean_4[dim][10:0];
+        low = (25'(square_4[dim]) <<< 7) + 25'sd127;
+        if (mean_4[dim][11])
+          low = low - (25'(magnitude) <<< 1) - 25'sd1;
+        for (int i = 0; i < SPLIT; i++)
+          low = low - 25'(square_row(magnitude, i));
+        high = '0;
+        for (int i = SPLIT; i < 11; i++)
+          high = high + square_row(magnitude, i);
+        spread_low_5[dim] <= low;
+        spread_high_5[dim] <= high;
       end
       operand_5 <= operand_4;
       phase_5 <= phase_4;
     end
 
     always_ff @(posedge clk) begin
-      if (rst)
+      for (int dim = 0; dim < DIMS; dim++) begin
+        logic signed [24:0] total;
+        logic signed [16:0] spread;
+        total = spread_low_5[dim] - 25'(spread_high_5[dim]);
+        spread = 17'(total >>> 7);
+        var_6[dim] <= spread[16] ? 15'd0 : spread[14:0];
+      end
+      operand_6 <= operand_5;
+      phase_6 <= phase_5;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
         valid_5 <= 1'b0;
-      else
+        valid_6 <= 1'b0;
+      end else begin
         valid_5 <= valid_4;
+        valid_6 <= valid_5;
+      end
     end
 
     // symbol variance sum
@@ -241,55 +265,55 @@ module eq_soft_mapper
     always_comb begin
       part_sum = '0;
       for (int dim = 0; dim < DIMS; dim++)
-        part_sum = part_sum + 18'(var_5[dim]);
+        part_sum = part_sum + 18'(var_6[dim]);
     end
 
     if (PHASES == 2) begin : halves
-      logic         valid_6;
+      logic         valid_7;
       logic [17:0]  first_sum;
       logic [55:0]  first_mean;
-      logic [111:0] operand_6;
-      logic [17:0]  sum_6;
+      logic [111:0] operand_7;
+      logic [17:0]  sum_7;
 
       always_ff @(posedge clk) begin
-        if (valid_5 && !phase_5) begin
+        if (valid_6 && !phase_6) begin
           first_sum <= part_sum;
-          first_mean <= operand_5;
+          first_mean <= operand_6;
         end
-        sum_6 <= part_sum + first_sum;
-        operand_6 <= {operand_5, first_mean};
+        sum_7 <= part_sum + first_sum;
+        operand_7 <= {operand_6, first_mean};
       end
 
       always_ff @(posedge clk) begin
         if (rst)
-          valid_6 <= 1'b0;
+          valid_7 <= 1'b0;
         else
-          valid_6 <= valid_5 && phase_5;
+          valid_7 <= valid_6 && phase_6;
       end
 
-      assign out_valid = valid_6;
-      assign out_mean = operand_6;
-      assign out_var = sum_6;
+      assign out_valid = valid_7;
+      assign out_mean = operand_7;
+      assign out_var = sum_7;
     end else begin : whole
-      logic         valid_6;
-      logic [111:0] operand_6;
-      logic [17:0]  sum_6;
+      logic         valid_7;
+      logic [111:0] operand_7;
+      logic [17:0]  sum_7;
 
       always_ff @(posedge clk) begin
-        sum_6 <= part_sum;
-        operand_6 <= operand_5;
+        sum_7 <= part_sum;
+        operand_7 <= operand_6;
       end
 
       always_ff @(posedge clk) begin
         if (rst)
-          valid_6 <= 1'b0;
+          valid_7 <= 1'b0;
         else
-          valid_6 <= valid_5;
+          valid_7 <= valid_6;
       end
 
-      assign out_valid = valid_6;
-      assign out_mean = operand_6;
-      assign out_var = sum_6;
+      assign out_valid = valid_7;
+      assign out_mean = operand_7;
+      assign out_var = sum_7;
     end
   end else if (PHASES == 2) begin : mean_halves
     logic [14*DIMS-1:0] first_half;
