@@ -339,7 +339,7 @@ Extrinsic LLRs
 
 Every vector of every pass leaves on the extrinsic port with its tag, pass
 number and ``ext_last`` on vector 255, in vector order and pass order. A
-vector leaves the demapper 28 cycles after its slot is decided, so at most
+vector leaves the demapper 29 cycles after its slot is decided, so at most
 three are in flight. A FIFO after the demapper holds every vector in flight
 plus two (five entries at 7 and 8 lanes, six at 10), and the output register
 is one more place. A slot starts only when the FIFO has an entry for it and for
@@ -352,7 +352,7 @@ Pass schedule
 -------------
 
 At 8 lanes a vector takes 10 cycles, so a block of three passes takes 7,680
-cycles plus three pipeline fills, 36.7 M vectors per second. The fill, from the
+cycles plus three pipeline fills, about 36.5 M vectors per second. The fill, from the
 first buffer read of a pass to its first LLR at the port, is at most 40 cycles.
 
 .. list-table::
@@ -362,18 +362,18 @@ first buffer read of a pass to its first LLR at the port, is at most 40 cycles.
      - cycles at 8 lanes
    * - prior read and soft mapper for m(0)
      - 6
-   * - prologue rebuilds of r(0) and r(1)
-     - 8
+   * - prologue rebuilds of r(0) and r(1), and one idle cycle
+     - 9
    * - rebuild of r(2), while r(1) leaves the lane and combine pipeline
      - 5
    * - filter of z(0)
      - 6
    * - lane and combine pipeline, own-stream restore
-     - 5
+     - 6
    * - demapper, extrinsic FIFO (passed through when empty) and output register
      - 5
    * - total
-     - 35
+     - 37
 
 In every cycle lane ``l`` multiplies its coefficient by one operand from the
 window: the means during the rebuild, the residuals during the filter. A
@@ -383,9 +383,11 @@ masks and the operand selects are constant functions of ``LANES`` and the cycle
 index. A vector's set parameters are taken from the words as they pass.
 
 The two prologue slots rebuild only and last ``ceil(32/LANES)`` cycles each.
-At 10 lanes one idle cycle precedes slot 0 so that ``r(1)`` is ready for its
-first use. Slots are decided 7 cycles ahead of their first coefficient read,
-and the FIFO room check is made at the decision. The read-side mapper takes two
+Idle cycles follow the second where ``r(1)`` would otherwise not be ready for
+its first use, one at 8 lanes. Slots are decided 7 cycles ahead of their first
+coefficient read, and the FIFO room check is made at the decision. A pass 0
+that starts on an idle engine needs no means and is decided 2 cycles ahead,
+so turbo passes set the longest fill. The read-side mapper takes two
 streams a cycle, so each prior vector is read twice, starting 7 cycles before
 its slot. Sample ``y(n+2)`` is read in cycle 3 of slot ``n``. In slots 254 and
 255 the coefficient reads still run, and ``r(256)`` and ``r(257)`` are written
@@ -627,7 +629,7 @@ Timing budgets
      - 240 ps SRAM, 25 ps bank select, 90 ps wire to the farthest lane, 25 ps
        setup, 27 ps uncertainty, 25 ps derate: 432 of 909 ps
    * - lane multiplier
-     - two pipeline stages
+     - three pipeline stages (radix-4 Booth rows, compression to two rows, the final add)
    * - stream inputs
      - 360 or 450 ps outside, an edge register inside
    * - SRAM inputs, hold at FF

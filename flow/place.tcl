@@ -53,6 +53,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 if {!$quick} {
   repair_design
+  repair_timing -setup -setup_margin 10 -max_passes 10
 }
 
 # legal placement

@@ -37,7 +37,9 @@ hierarchy -check -top $top
 setattr -set keep 1 t:fakeram*
 
 synth -flatten -run :fine -noabc
-synth -top $top -run fine: -noabc
+# adders get a Sklansky prefix carry, since the default ripple chains set the accumulate and
+# multiplier paths
+synth -top $top -run fine: -noabc -extra-map +/choices/sklansky.v
 chformal -remove
 delete t:\$print
 

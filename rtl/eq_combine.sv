@@ -164,25 +164,25 @@ module eq_combine
   localparam int LAST_BIT = 8;
 
   logic [CONTROL_BITS-1:0] control_0;
-  logic [CONTROL_BITS-1:0] control [1:5];
-  logic                    valid [1:5];
+  logic [CONTROL_BITS-1:0] control [1:6];
+  logic                    valid [1:6];
 
   assign control_0 = {step_mod, step_pass, step_tag, step_last, step_mean_zero, step_filter,
                       step_rebuild, step_first, step};
 
   always_ff @(posedge clk) begin
     control[1] <= control_0;
-    for (int stage = 2; stage <= 5; stage++)
+    for (int stage = 2; stage <= 6; stage++)
       control[stage] <= control[stage - 1];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int stage = 1; stage <= 5; stage++)
+      for (int stage = 1; stage <= 6; stage++)
         valid[stage] <= 1'b0;
     end else begin
       valid[1] <= step_valid;
-      for (int stage = 2; stage <= 5; stage++)
+      for (int stage = 2; stage <= 6; stage++)
         valid[stage] <= valid[stage - 1];
     end
   end
@@ -191,11 +191,13 @@ module eq_combine
   logic [3:0] step_2;
   logic [3:0] step_3;
   logic [3:0] step_4;
+  logic [3:0] step_5;
 
   assign step_1 = control[1][3:0];
   assign step_2 = control[2][3:0];
   assign step_3 = control[3][3:0];
   assign step_4 = control[4][3:0];
+  assign step_5 = control[5][3:0];
 
   // table lookups are made one stage ahead and registered, to keep the decode of the cycle
   // index out of the adder and select paths.
@@ -301,6 +303,8 @@ module eq_combine
   logic signed [19:0] restore_real_low;
   logic signed [19:0] restore_imag_high;
   logic signed [19:0] restore_imag_low;
+  logic [11:0]        restore_gain_2;
+  logic [7:0]         restore_scale_2;
   logic [11:0]        restore_gain;
   logic [7:0]         restore_scale;
   logic signed [25:0] restore_real;
@@ -338,23 +342,24 @@ module eq_combine
   end
 
   always_ff @(posedge clk) begin
-    logic signed [12:0] gain_signed;
-    gain_signed = $signed({1'b0, restore_gain_0});
+    logic signed [15:0] gain_signed;
+    gain_signed = $signed({4'd0, restore_gain_0});
     restore_gain_1 <= restore_gain_0;
     restore_scale_1 <= restore_scale_0;
-    restore_real_high <= gain_signed * $signed(restore_mean_real[13:7]);
-    restore_real_low <= gain_signed * $signed({1'b0, restore_mean_real[6:0]});
-    restore_imag_high <= gain_signed * $signed(restore_mean_imag[13:7]);
-    restore_imag_low <= gain_signed * $signed({1'b0, restore_mean_imag[6:0]});
+    restore_real_high <= 20'(booth_multiply(8'($signed(restore_mean_real[13:7])), gain_signed));
+    restore_real_low <= 20'(booth_multiply({1'b0, restore_mean_real[6:0]}, gain_signed));
+    restore_imag_high <= 20'(booth_multiply(8'($signed(restore_mean_imag[13:7])), gain_signed));
+    restore_imag_low <= 20'(booth_multiply({1'b0, restore_mean_imag[6:0]}, gain_signed));
   end
 
   always_ff @(posedge clk) begin
-    restore_gain <= restore_gain_1;
-    restore_scale <= restore_scale_1;
+    restore_gain_2 <= restore_gain_1;
+    restore_scale_2 <= restore_scale_1;
+    restore_gain <= restore_gain_2;
+    restore_scale <= restore_scale_2;
+    restore_real <= (26'(restore_real_high) <<< 7) + 26'(restore_real_low);
+    restore_imag <= (26'(restore_imag_high) <<< 7) + 26'(restore_imag_low);
   end
-
-  assign restore_real = (26'(restore_real_high) <<< 7) + 26'(restore_real_low);
-  assign restore_imag = (26'(restore_imag_high) <<< 7) + 26'(restore_imag_low);
 
   // first adder level, masked sums of four lanes for each of the two rows
   logic [LANES-1:0]   mask_first;
@@ -365,8 +370,8 @@ module eq_combine
   logic signed [28:0] second_imag [GROUPS];
 
   always_ff @(posedge clk) begin
-    mask_first <= MASK_FIRST[LANES * step_3 +: LANES];
-    mask_second <= MASK_SECOND[LANES * step_3 +: LANES];
+    mask_first <= MASK_FIRST[LANES * step_4 +: LANES];
+    mask_second <= MASK_SECOND[LANES * step_4 +: LANES];
   end
 
   logic signed [26:0] masked_first_real [4*GROUPS];
@@ -393,34 +398,45 @@ module eq_combine
     end
   end
 
-  logic [GROUPS-1:0] side_4;
   logic [GROUPS-1:0] side_5;
+  logic [GROUPS-1:0] side_6;
 
   always_ff @(posedge clk) begin
-    side_4 <= GROUPS'(GROUP_SIDE[4 * step_3 +: 4]);
-    side_5 <= side_4;
+    side_5 <= GROUPS'(GROUP_SIDE[4 * step_4 +: 4]);
+    side_6 <= side_5;
   end
+
+  // sums of four lanes and of the accumulator rows go through 3:2 compressors to a single
+  // carry chain
+  function automatic logic [31:0] sum_of_four(input logic [31:0] a, input logic [31:0] b,
+                                              input logic [31:0] c, input logic [31:0] d);
+    logic [63:0] first;
+    logic [63:0] second;
+    first = compress(a, b, c);
+    second = compress(first[31:0], first[63:32], d);
+    return second[31:0] + second[63:32];
+  endfunction
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
       if (GROUP_SPLIT[group]) begin
-        first_real[group] <= 29'(masked_first_real[4 * group]) + 29'(masked_first_real[4 * group + 1]) +
-                             29'(masked_first_real[4 * group + 2]) + 29'(masked_first_real[4 * group + 3]);
-        first_imag[group] <= 29'(masked_first_imag[4 * group]) + 29'(masked_first_imag[4 * group + 1]) +
-                             29'(masked_first_imag[4 * group + 2]) + 29'(masked_first_imag[4 * group + 3]);
-        second_real[group] <= 29'(masked_second_real[4 * group]) + 29'(masked_second_real[4 * group + 1]) +
-                              29'(masked_second_real[4 * group + 2]) + 29'(masked_second_real[4 * group + 3]);
-        second_imag[group] <= 29'(masked_second_imag[4 * group]) + 29'(masked_second_imag[4 * group + 1]) +
-                              29'(masked_second_imag[4 * group + 2]) + 29'(masked_second_imag[4 * group + 3]);
+        first_real[group] <= 29'(sum_of_four(32'(masked_first_real[4 * group]), 32'(masked_first_real[4 * group + 1]),
+                                             32'(masked_first_real[4 * group + 2]), 32'(masked_first_real[4 * group + 3])));
+        first_imag[group] <= 29'(sum_of_four(32'(masked_first_imag[4 * group]), 32'(masked_first_imag[4 * group + 1]),
+                                             32'(masked_first_imag[4 * group + 2]), 32'(masked_first_imag[4 * group + 3])));
+        second_real[group] <= 29'(sum_of_four(32'(masked_second_real[4 * group]), 32'(masked_second_real[4 * group + 1]),
+                                              32'(masked_second_real[4 * group + 2]), 32'(masked_second_real[4 * group + 3])));
+        second_imag[group] <= 29'(sum_of_four(32'(masked_second_imag[4 * group]), 32'(masked_second_imag[4 * group + 1]),
+                                              32'(masked_second_imag[4 * group + 2]), 32'(masked_second_imag[4 * group + 3])));
       end else begin
-        first_real[group] <= 29'(masked_first_real[4 * group] | masked_second_real[4 * group]) +
-                             29'(masked_first_real[4 * group + 1] | masked_second_real[4 * group + 1]) +
-                             29'(masked_first_real[4 * group + 2] | masked_second_real[4 * group + 2]) +
-                             29'(masked_first_real[4 * group + 3] | masked_second_real[4 * group + 3]);
-        first_imag[group] <= 29'(masked_first_imag[4 * group] | masked_second_imag[4 * group]) +
-                             29'(masked_first_imag[4 * group + 1] | masked_second_imag[4 * group + 1]) +
-                             29'(masked_first_imag[4 * group + 2] | masked_second_imag[4 * group + 2]) +
-                             29'(masked_first_imag[4 * group + 3] | masked_second_imag[4 * group + 3]);
+        first_real[group] <= 29'(sum_of_four(32'(masked_first_real[4 * group] | masked_second_real[4 * group]),
+                                             32'(masked_first_real[4 * group + 1] | masked_second_real[4 * group + 1]),
+                                             32'(masked_first_real[4 * group + 2] | masked_second_real[4 * group + 2]),
+                                             32'(masked_first_real[4 * group + 3] | masked_second_real[4 * group + 3])));
+        first_imag[group] <= 29'(sum_of_four(32'(masked_first_imag[4 * group] | masked_second_imag[4 * group]),
+                                             32'(masked_first_imag[4 * group + 1] | masked_second_imag[4 * group + 1]),
+                                             32'(masked_first_imag[4 * group + 2] | masked_second_imag[4 * group + 2]),
+                                             32'(masked_first_imag[4 * group + 3] | masked_second_imag[4 * group + 3])));
         second_real[group] <= '0;
         second_imag[group] <= '0;
       end
@@ -441,10 +457,10 @@ module eq_combine
         row_second_real[group] = second_real[group];
         row_second_imag[group] = second_imag[group];
       end else begin
-        row_first_real[group] = side_5[group] ? '0 : first_real[group];
-        row_first_imag[group] = side_5[group] ? '0 : first_imag[group];
-        row_second_real[group] = side_5[group] ? first_real[group] : '0;
-        row_second_imag[group] = side_5[group] ? first_imag[group] : '0;
+        row_first_real[group] = side_6[group] ? '0 : first_real[group];
+        row_first_imag[group] = side_6[group] ? '0 : first_imag[group];
+        row_second_real[group] = side_6[group] ? first_real[group] : '0;
+        row_second_imag[group] = side_6[group] ? first_imag[group] : '0;
       end
     end
   end
@@ -468,40 +484,53 @@ module eq_combine
   logic [7:0]         row_scale;
   logic [CONTROL_BITS-1:0] row_control;
 
-  // the start values of both rows are chosen a stage ahead, from the samples that the
-  // register will hold in the next cycle, so only the open-row select stays in the accumulator.
-  logic [3:0]         first_code_4;
-  logic [3:0]         second_code_4;
+  // the start values of both rows are chosen a stage ahead, so only the open-row select stays
+  // in the accumulator.
+  logic [3:0]         first_code_5;
+  logic [3:0]         second_code_5;
   logic signed [31:0] first_start_real;
   logic signed [31:0] first_start_imag;
   logic signed [31:0] second_start_real;
   logic signed [31:0] second_start_imag;
 
   always_ff @(posedge clk) begin
-    first_code_4 <= FIRST_ROW[4 * step_3 +: 4];
-    second_code_4 <= SECOND_ROW[4 * step_3 +: 4];
+    first_code_5 <= FIRST_ROW[4 * step_4 +: 4];
+    second_code_5 <= SECOND_ROW[4 * step_4 +: 4];
   end
 
   function automatic logic signed [31:0] row_start(input logic [2:0] row, input bit imag);
     if (row[2])
       return imag ? 32'(restore_imag) : 32'(restore_real);
-    return 32'($signed(samples_next[24 * row[1:0] + (imag ? 12 : 0) +: 12])) <<< 12;
+    return 32'($signed(samples[24 * row[1:0] + (imag ? 12 : 0) +: 12])) <<< 12;
   endfunction
 
   always_ff @(posedge clk) begin
-    first_start_real <= row_start(first_code_4[2:0], 1'b0);
-    first_start_imag <= row_start(first_code_4[2:0], 1'b1);
-    second_start_real <= row_start(second_code_4[2:0], 1'b0);
-    second_start_imag <= row_start(second_code_4[2:0], 1'b1);
+    first_start_real <= row_start(first_code_5[2:0], 1'b0);
+    first_start_imag <= row_start(first_code_5[2:0], 1'b1);
+    second_start_real <= row_start(second_code_5[2:0], 1'b0);
+    second_start_imag <= row_start(second_code_5[2:0], 1'b1);
   end
 
   always_ff @(posedge clk) begin
-    first_code <= FIRST_ROW[4 * step_4 +: 4];
-    second_code <= SECOND_ROW[4 * step_4 +: 4];
-    continues <= CONTINUES[step_4];
-    ends <= ENDS[step_4];
-    restore_start <= RESTORE[3 * step_4 +: 3];
+    first_code <= FIRST_ROW[4 * step_5 +: 4];
+    second_code <= SECOND_ROW[4 * step_5 +: 4];
+    continues <= CONTINUES[step_5];
+    ends <= ENDS[step_5];
+    restore_start <= RESTORE[3 * step_5 +: 3];
   end
+
+  function automatic logic signed [31:0] sum_of_rows(input logic signed [31:0] start,
+                                                     input logic signed [28:0] groups [GROUPS]);
+    logic [31:0] rows [GROUPS+1];
+    logic [63:0] pair;
+    rows[0] = start;
+    for (int group = 0; group < GROUPS; group++)
+      rows[group + 1] = 32'(groups[group]);
+    pair = compress(rows[0], rows[1], rows[2]);
+    for (int group = 2; group < GROUPS; group++)
+      pair = compress(pair[31:0], pair[63:32], rows[group + 1]);
+    return pair[31:0] + pair[63:32];
+  endfunction
 
   always_ff @(posedge clk) begin
     logic signed [31:0] total_real;
@@ -509,21 +538,12 @@ module eq_combine
     logic signed [31:0] next_real;
     logic signed [31:0] next_imag;
 
-    total_real = continues ? open_real : first_start_real;
-    total_imag = continues ? open_imag : first_start_imag;
-    for (int group = 0; group < GROUPS; group++) begin
-      total_real = total_real + 32'(row_first_real[group]);
-      total_imag = total_imag + 32'(row_first_imag[group]);
-    end
+    total_real = sum_of_rows(continues ? open_real : first_start_real, row_first_real);
+    total_imag = sum_of_rows(continues ? open_imag : first_start_imag, row_first_imag);
+    next_real = sum_of_rows(second_start_real, row_second_real);
+    next_imag = sum_of_rows(second_start_imag, row_second_imag);
 
-    next_real = second_start_real;
-    next_imag = second_start_imag;
-    for (int group = 0; group < GROUPS; group++) begin
-      next_real = next_real + 32'(row_second_real[group]);
-      next_imag = next_imag + 32'(row_second_imag[group]);
-    end
-
-    if (valid[5]) begin
+    if (valid[6]) begin
       if (second_code[3]) begin
         open_real <= next_real;
         open_imag <= next_imag;
@@ -542,14 +562,14 @@ module eq_combine
     row_imag <= total_imag;
     row_gain <= continues ? open_gain : restore_gain;
     row_scale <= continues ? open_scale : restore_scale;
-    row_control <= control[5];
+    row_control <= control[6];
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       row_valid <= 1'b0;
     else
-      row_valid <= valid[5] && first_code[3] && ends && (!first_code[2] || control[5][FILTER_BIT]);
+      row_valid <= valid[6] && first_code[3] && ends && (!first_code[2] || control[6][FILTER_BIT]);
   end
 
   // rounding and saturation

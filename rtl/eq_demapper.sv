@@ -1,4 +1,6 @@
-module eq_demapper (
+module eq_demapper
+  import eq_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
 
@@ -47,6 +49,21 @@ module eq_demapper (
       control[stage] <= control[stage - 1];
   end
 
+  function automatic logic [31:0] sum_of_three(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [63:0] pair;
+    pair = compress(a, b, c);
+    return pair[31:0] + pair[63:32];
+  endfunction
+
+  function automatic logic [31:0] sum_of_four(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                                              input logic [31:0] d);
+    logic [63:0] first;
+    logic [63:0] second;
+    first = compress(a, b, c);
+    second = compress(first[31:0], first[63:32], d);
+    return second[31:0] + second[63:32];
+  endfunction
+
   // scale products in two halves of the scale
   logic signed [20:0] scaled_high_1 [2];
   logic signed [20:0] scaled_low_1 [2];
@@ -56,12 +73,12 @@ module eq_demapper (
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
-      scaled_high_1[d] <= $signed(z_data[16 * d +: 16]) * $signed({1'b0, z_scale[7:4]});
-      scaled_low_1[d] <= $signed(z_data[16 * d +: 16]) * $signed({1'b0, z_scale[3:0]});
+      scaled_high_1[d] <= 21'(booth_multiply({4'd0, z_scale[7:4]}, z_data[16 * d +: 16]));
+      scaled_low_1[d] <= 21'(booth_multiply({4'd0, z_scale[3:0]}, z_data[16 * d +: 16]));
       negative_1[d] <= z_data[16 * d + 15];
     end
-    gain_high_1 <= z_gain * z_scale[7:4];
-    gain_low_1 <= z_gain * z_scale[3:0];
+    gain_high_1 <= 16'(booth_multiply({4'd0, z_scale[7:4]}, {4'd0, z_gain}));
+    gain_low_1 <= 16'(booth_multiply({4'd0, z_scale[3:0]}, {4'd0, z_gain}));
   end
 
   // scaled output, its magnitude and the scaled gain
@@ -78,8 +95,8 @@ module eq_demapper (
       high = 26'(scaled_high_1[d]) <<< 4;
       low = 26'(scaled_low_1[d]);
       scaled_2[d] <= high + low;
-      magnitude_2[d] <= (high ^ {26{negative_1[d]}}) + (low ^ {26{negative_1[d]}}) +
-                        26'({negative_1[d], 1'b0});
+      magnitude_2[d] <= 26'(sum_of_three(32'(high ^ {26{negative_1[d]}}), 32'(low ^ {26{negative_1[d]}}),
+                                         32'({negative_1[d], 1'b0})));
     end
     gain_2 <= 26'((20'(gain_high_1) << 4) + 20'(gain_low_1));
   end
@@ -97,7 +114,8 @@ module eq_demapper (
       distance_3[d][0] <= scaled_2[d];
       distance_3[d][1] <= first;
       distance_3[d][2] <= first[25] ? (gain_2 <<< 1) - magnitude_2[d] :
-                                      magnitude_2[d] - (gain_2 <<< 2) - (gain_2 <<< 1);
+                                      26'(sum_of_four(32'(magnitude_2[d]), ~32'(gain_2 <<< 2),
+                                                      ~32'(gain_2 <<< 1), 32'd2));
     end
     gain_3 <= gain_2;
   end
@@ -109,7 +127,7 @@ module eq_demapper (
     for (int d = 0; d < 2; d++) begin
       for (int j = 0; j < 3; j++)
         scaled[d][j] <= distance_3[d][j];
-      scaled[d][3] <= distance_3[d][2][25] ? ~(distance_3[d][2] + gain_3 - 26'sd1) :
+      scaled[d][3] <= distance_3[d][2][25] ? ~26'(sum_of_three(32'(distance_3[d][2]), 32'(gain_3), 32'hffffffff)) :
                                              distance_3[d][2] - gain_3;
     end
   end

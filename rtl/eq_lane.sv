@@ -127,15 +127,27 @@ module eq_lane (
                         correction(coef_real[11], coef_imag[11]));
   end
 
-  // exact 27-bit result
+  // four rows to two, then the carry chain in a stage of its own
+  logic [2*WIDTH-1:0] real_pair;
+  logic [2*WIDTH-1:0] imag_pair;
+
+  function automatic logic [2*WIDTH-1:0] pair_of(input logic [4*WIDTH-1:0] rows);
+    logic [2*WIDTH-1:0] first;
+    first = compress(rows[0 +: WIDTH], rows[WIDTH +: WIDTH], rows[2*WIDTH +: WIDTH]);
+    return compress(first[0 +: WIDTH], first[WIDTH +: WIDTH], rows[3*WIDTH +: WIDTH]);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    real_pair <= pair_of(real_rows);
+    imag_pair <= pair_of(imag_rows);
+  end
+
   logic [WIDTH-1:0] product_real;
   logic [WIDTH-1:0] product_imag;
 
   always_ff @(posedge clk) begin
-    product_real <= real_rows[0 +: WIDTH] + real_rows[WIDTH +: WIDTH] + real_rows[2*WIDTH +: WIDTH] +
-                    real_rows[3*WIDTH +: WIDTH];
-    product_imag <= imag_rows[0 +: WIDTH] + imag_rows[WIDTH +: WIDTH] + imag_rows[2*WIDTH +: WIDTH] +
-                    imag_rows[3*WIDTH +: WIDTH];
+    product_real <= real_pair[0 +: WIDTH] + real_pair[WIDTH +: WIDTH];
+    product_imag <= imag_pair[0 +: WIDTH] + imag_pair[WIDTH +: WIDTH];
   end
 
   assign product = {product_imag, product_real};

@@ -10,7 +10,7 @@ package eq_pkg;
   localparam int MEAN_LATENCY = 4;
   localparam int MAPPER_LATENCY = 7;
   localparam int DEMAP_LATENCY = 5;
-  localparam int ROW_LATENCY = 7;
+  localparam int ROW_LATENCY = 8;
 
   // the read-side mapper takes two streams per cycle, so a prior vector is read twice.
   localparam int READ_STREAMS = 2;
@@ -197,6 +197,51 @@ package eq_pkg;
   endfunction
 
   localparam int EXT_FIFO_DEPTH = vectors_in_flight() + 2;
+
+  // carry-save multiply
+  // the product of a signed 8-bit multiplier and a signed multiplicand of up to 16 bits is
+  // formed from radix-4 Booth rows and 3:2 compressors, with one carry chain at the end.
+  // a plain operator maps to a chain of adders in synthesis.
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
+  endfunction
+
+  function automatic logic signed [23:0] booth_multiply(input logic signed [7:0] multiplier,
+                                                        input logic signed [15:0] multiplicand);
+    logic [31:0] rows [5];
+    logic [31:0] single;
+    logic [63:0] pair;
+    logic [31:0] level [4];
+    single = 32'(multiplicand);
+    rows[4] = '0;
+    for (int digit = 0; digit < 4; digit++) begin
+      logic        high;
+      logic        middle;
+      logic        low;
+      logic [31:0] selected;
+      high = multiplier[2 * digit + 1];
+      middle = multiplier[2 * digit];
+      low = (digit == 0) ? 1'b0 : multiplier[2 * digit - 1];
+      if (middle ^ low)
+        selected = single;
+      else if (high != middle)
+        selected = single << 1;
+      else
+        selected = '0;
+      rows[digit] = (high ? ~selected : selected) << (2 * digit);
+      rows[4][2 * digit] = high;
+    end
+    pair = compress(rows[0], rows[1], rows[2]);
+    level[0] = pair[31:0];
+    level[1] = pair[63:32];
+    pair = compress(rows[3], rows[4], level[0]);
+    level[2] = pair[31:0];
+    level[3] = pair[63:32];
+    pair = compress(level[1], level[2], level[3]);
+    return 24'(pair[31:0] + pair[63:32]);
+  endfunction
 
   // soft mapper
   function automatic logic [6:0] tanh_magnitude(input logic [5:0] magnitude);

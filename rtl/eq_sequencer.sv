@@ -279,7 +279,7 @@ module eq_sequencer
   end
 
   // decision to start of the vector
-  localparam int RECORD_BITS = 29;
+  localparam int RECORD_BITS = 30;
   localparam int TAG_AT = 9;
   localparam int PASS_AT = 17;
   localparam int MOD_AT = 19;
@@ -288,12 +288,14 @@ module eq_sequencer
   localparam int BANK_AT = 24;
   localparam int SET_AT = 25;
   localparam int SET_KNOWN_AT = 28;
+  localparam int SHORT_AT = 29;
 
   logic [RECORD_BITS-1:0] record_in;
   logic [RECORD_BITS-1:0] record [DELAY];
   logic [DELAY-1:0]       record_valid;
+  logic                   decide_short;
 
-  assign record_in = {decide_set_known, decide_set, decide_bank, decide_loop, decide_sample, decide_mod,
+  assign record_in = {decide_short, decide_set_known, decide_set, decide_bank, decide_loop, decide_sample, decide_mod,
                       decide_pass, decide_tag, decide_index};
 
   always_ff @(posedge clk) begin
@@ -307,6 +309,20 @@ module eq_sequencer
       record_valid <= '0;
     else
       record_valid <= {record_valid[DELAY-2:0], decide};
+  end
+
+  // a pass 0 that starts on an idle engine has no means to wait for, so its records skip the
+  // delay line and its fill is shorter. behind another pass it keeps the full delay, because
+  // its first read would otherwise meet the last vector of that pass.
+  logic short_start;
+  logic pass_short;
+
+  assign short_start = decide_pass == 2'd0 && record_valid == '0 && !step_valid;
+  assign decide_short = start_pass ? short_start : pass_short;
+
+  always_ff @(posedge clk) begin
+    if (start_pass)
+      pass_short <= short_start;
   end
 
   // coefficient reads, one word per cycle of a vector
@@ -325,14 +341,17 @@ module eq_sequencer
 
   logic arriving;
 
-  assign arriving = record_valid[DELAY-1];
+  logic arriving_short;
+
+  assign arriving_short = record_valid[0] && record[0][SHORT_AT];
+  assign arriving = arriving_short || (record_valid[DELAY-1] && !record[DELAY-1][SHORT_AT]);
 
   always_comb begin
     next_record = current;
     next_valid = 1'b0;
     next_step = '0;
     if (arriving) begin
-      next_record = record[DELAY-1];
+      next_record = arriving_short ? record[0] : record[DELAY-1];
       next_valid = 1'b1;
     end else if (step_valid && step != current_length - 4'd1) begin
       next_valid = 1'b1;

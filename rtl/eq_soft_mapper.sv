@@ -94,7 +94,7 @@ module eq_soft_mapper
       logic signed [9:0]  level;
       logic signed [11:0] square_1;
       gain_1 = 10'sd256 + 10'(soft_1[dim]);
-      product = soft_2[dim] * gain_1;
+      product = 18'(booth_multiply(soft_2[dim], 16'(gain_1)));
       level = 10'(product >>> 7);
       square_1 = 12'sd640 + (12'(soft_1[dim]) <<< 2);
       gain_1_2[dim] <= gain_1;
@@ -113,12 +113,14 @@ module eq_soft_mapper
   logic signed [7:0]  sign_bit_3 [DIMS];
   logic signed [11:0] gain_3 [DIMS];
   logic signed [15:0] square_3 [DIMS];
+  logic               wide_3;
+  logic signed [10:0] level_3 [DIMS];
 
   always_ff @(posedge clk) begin
     for (int dim = 0; dim < DIMS; dim++) begin
       logic signed [18:0] product;
       logic signed [10:0] level;
-      product = soft_3_2[dim] * gain_2_2[dim];
+      product = 19'(booth_multiply(soft_3_2[dim], 16'(gain_2_2[dim])));
       level = 11'(product >>> 7);
       case (mod_2)
         2'd0: begin
@@ -131,12 +133,14 @@ module eq_soft_mapper
         end
         default: begin
           gain_3[dim] <= 12'sd1024 + 12'(level);
-          square_3[dim] <= 16'sd8192 + (16'(level) <<< 4) + 16'(square_2_2[dim]);
+          square_3[dim] <= 16'sd8192 + 16'(square_2_2[dim]);
         end
       endcase
+      level_3[dim] <= level;
       sign_bit_3[dim] <= sign_bit_2[dim];
     end
     mod_3 <= mod_2;
+    wide_3 <= mod_2[1];
   end
 
   // mean
@@ -149,10 +153,10 @@ module eq_soft_mapper
     for (int dim = 0; dim < DIMS; dim++) begin
       logic signed [19:0] product;
       logic signed [11:0] mean;
-      product = sign_bit_3[dim] * gain_3[dim];
+      product = 20'(booth_multiply(sign_bit_3[dim], 16'(gain_3[dim])));
       mean = 12'(product >>> 7);
       mean_4[dim] <= mean;
-      square_4[dim] <= square_3[dim];
+      square_4[dim] <= wide_3 ? square_3[dim] + (16'(level_3[dim]) <<< 4) : square_3[dim];
       case (mod_3)
         2'd0: operand_4[14 * dim +: 14] <= 14'(mean) <<< 4;
         2'd1: operand_4[14 * dim +: 14] <= 14'(mean) <<< 3;
@@ -191,22 +195,24 @@ module eq_soft_mapper
   if (VARIANCE) begin : variance
     logic               valid_5;
     logic               phase_5;
-    logic signed [24:0] spread_low_5 [DIMS];
+    logic [24:0]        spread_low_5 [DIMS];
     logic [21:0]        spread_high_5 [DIMS];
+    logic [15:0]        square_5 [DIMS];
     logic [14*DIMS-1:0] operand_5;
     logic               valid_6;
     logic               phase_6;
     logic [14:0]        var_6 [DIMS];
     logic [14*DIMS-1:0] operand_6;
 
-    // q - (m * m >>> 7) is formed as (128 q + 127 - m * m) >>> 7, so that the subtraction joins
-    // the squarer's adder tree. a negative mean is squared through its one's complement a, as
-    // a * a + 2a + 1, which avoids an incrementer. the rows of the square are split in two
-    // sums that are registered and subtracted in the next stage.
-    localparam int SPLIT = 4;
+    // q - (m * m >>> 7) is formed as (128 q + 127 - m * m) >>> 7. a negative mean is squared
+    // through its one's complement a, as a * a + 2a + 1, which avoids an incrementer. the rows
+    // of the square are summed in two halves, and the subtraction of both joins the next
+    // stage's compressors as ~x + 1. q is a multiple of 4, so the two +1 terms fold into free
+    // low bits of 128 q + 127.
+    localparam int SPLIT = 6;
 
-    function automatic logic [21:0] square_row(input logic [10:0] magnitude, input int i);
-      logic [21:0] row;
+    function automatic logic [31:0] square_row(input logic [10:0] magnitude, input int i);
+      logic [31:0] row;
       row = '0;
       if (magnitude[i]) begin
         row[2 * i] = 1'b1;
@@ -216,22 +222,38 @@ module eq_soft_mapper
       return row;
     endfunction
 
+    function automatic logic [31:0] sum_of_rows(input logic [31:0] rows [7]);
+      logic [63:0] first;
+      logic [63:0] second;
+      logic [63:0] third;
+      logic [63:0] fourth;
+      first = compress(rows[0], rows[1], rows[2]);
+      second = compress(rows[3], rows[4], rows[5]);
+      third = compress(first[31:0], first[63:32], second[31:0]);
+      fourth = compress(second[63:32], rows[6], third[31:0]);
+      fourth = compress(fourth[31:0], fourth[63:32], third[63:32]);
+      return fourth[31:0] + fourth[63:32];
+    endfunction
+
     always_ff @(posedge clk) begin
       for (int dim = 0; dim < DIMS; dim++) begin
-        logic [10:0]        magnitude;
-        logic signed [24:0] low;
-        logic [21:0]        high;
+        logic [10:0] magnitude;
+        logic [31:0] low_rows [7];
+        logic [31:0] high_rows [7];
         magnitude = mean_4[dim][11] ? ~mean_4[dim][10:0] : mean_4[dim][10:0];
-        low = (25'(square_4[dim]) <<< 7) + 25'sd127;
-        if (mean_4[dim][11])
-          low = low - (25'(magnitude) <<< 1) - 25'sd1;
+        for (int i = 0; i < 7; i++) begin
+          low_rows[i] = '0;
+          high_rows[i] = '0;
+        end
         for (int i = 0; i < SPLIT; i++)
-          low = low - 25'(square_row(magnitude, i));
-        high = '0;
+          low_rows[i] = square_row(magnitude, i);
+        if (mean_4[dim][11])
+          low_rows[SPLIT] = (32'(magnitude) << 1) | 32'd1;
         for (int i = SPLIT; i < 11; i++)
-          high = high + square_row(magnitude, i);
-        spread_low_5[dim] <= low;
-        spread_high_5[dim] <= high;
+          high_rows[i - SPLIT] = square_row(magnitude, i);
+        spread_low_5[dim] <= 25'(sum_of_rows(low_rows));
+        spread_high_5[dim] <= 22'(sum_of_rows(high_rows));
+        square_5[dim] <= square_4[dim];
       end
       operand_5 <= operand_4;
       phase_5 <= phase_4;
@@ -239,9 +261,11 @@ module eq_soft_mapper
 
     always_ff @(posedge clk) begin
       for (int dim = 0; dim < DIMS; dim++) begin
+        logic [63:0]        pair;
         logic signed [24:0] total;
         logic signed [16:0] spread;
-        total = spread_low_5[dim] - 25'(spread_high_5[dim]);
+        pair = compress(32'({square_5[dim][15:1], 1'b1, 7'd1}), ~32'(spread_low_5[dim]), ~32'(spread_high_5[dim]));
+        total = 25'(pair[31:0] + pair[63:32]);
         spread = 17'(total >>> 7);
         var_6[dim] <= spread[16] ? 15'd0 : spread[14:0];
       end
@@ -260,13 +284,25 @@ module eq_soft_mapper
     end
 
     // symbol variance sum
+    function automatic logic [17:0] variance_sum(input logic [14:0] values [DIMS], input logic [17:0] carried);
+      logic [31:0] rows [9];
+      logic [63:0] level [5];
+      for (int i = 0; i < 8; i++)
+        rows[i] = (i < DIMS) ? 32'(values[i % DIMS]) : '0;
+      rows[8] = 32'(carried);
+      level[0] = compress(rows[0], rows[1], rows[2]);
+      level[1] = compress(rows[3], rows[4], rows[5]);
+      level[2] = compress(rows[6], rows[7], rows[8]);
+      level[3] = compress(level[0][31:0], level[0][63:32], level[1][31:0]);
+      level[4] = compress(level[1][63:32], level[2][31:0], level[2][63:32]);
+      level[0] = compress(level[3][31:0], level[3][63:32], level[4][31:0]);
+      level[1] = compress(level[0][31:0], level[0][63:32], level[4][63:32]);
+      return 18'(level[1][31:0] + level[1][63:32]);
+    endfunction
+
     logic [17:0] part_sum;
 
-    always_comb begin
-      part_sum = '0;
-      for (int dim = 0; dim < DIMS; dim++)
-        part_sum = part_sum + 18'(var_6[dim]);
-    end
+    assign part_sum = variance_sum(var_6, 18'd0);
 
     if (PHASES == 2) begin : halves
       logic         valid_7;
@@ -280,7 +316,7 @@ module eq_soft_mapper
           first_sum <= part_sum;
           first_mean <= operand_6;
         end
-        sum_7 <= part_sum + first_sum;
+        sum_7 <= variance_sum(var_6, first_sum);
         operand_7 <= {operand_6, first_mean};
       end
 
