@@ -14,7 +14,7 @@ RTL := rtl/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OPENROAD := openroad -exit -no_init -threads 4
 SETUP := flow/setup.tcl flow/rules.tcl
 
-# A stage runs only when the hash of its inputs differs from the one stored with its checkpoint.
+# a stage runs only when the hash of its inputs differs from the one stored with its checkpoint
 # $(1) stage, $(2) input files, $(3) command
 define stage
 	@mkdir -p $(BUILD)
@@ -32,7 +32,7 @@ define stage
 endef
 
 .PHONY: all picture libs synth floorplan pdn power-sources scan place place-quick ci early early-quick check-floorplan check-floorplan-quick \
-  check-floorplan-bad sizing signoff cts route final views clean
+  check-floorplan-bad sizing signoff cts route final views check-rules clean
 
 all: place
 
@@ -102,8 +102,8 @@ views: final
 
 # layout picture of the placed block
 picture: place
-	$(call stage,picture,$(BUILD)/place.odb flow/picture.tcl,\
-	  STAGE_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads 4 flow/picture.tcl)
+	$(call stage,picture,$(BUILD)/place.odb flow/picture.tcl flow/picture.py,\
+	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/picture.tcl && $(PYTHON_EXE) flow/picture.py $(BUILD)/place.def $(BUILD)/place.png)
 
 check-floorplan: place
 	$(PYTHON_EXE) scripts/check_floorplan.py $(BUILD)/place.odb
@@ -127,13 +127,20 @@ early-quick: place-quick
 	signoff run signoff/plumbago_eq.toml --early $(BUILD)/place_quick.odb --out build/signoff_early_quick
 
 ci:
-	signoff run signoff/plumbago_eq.toml --only lock,design,bench --out build/signoff_ci
+	signoff run signoff/plumbago_eq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
+	python3 -m unittest discover -s model -p 'test_*.py'
+	$(MAKE) check-reset-x check-reset-x-bad check-vt-bad check-util-bad
 	$(MAKE) place-quick
 	$(MAKE) early-quick check-floorplan-quick check-floorplan-bad
 
-# the stages that exist so far, then the whole sign-off
+# manufacturability rules on the routed block
+check-rules: route
+	$(PYTHON_EXE) scripts/check_rules.py $(BUILD)/route.odb
+
+# the whole build, the sign-off command and the project's own checks
 signoff: views
 	signoff run signoff/plumbago_eq.toml --out build/signoff
+	$(MAKE) check-rules check-floorplan
 
 # trial synthesis at 7 and 10 lanes, from a copy of the package
 sizing: libs
@@ -147,3 +154,5 @@ sizing: libs
 
 clean:
 	rm -rf $(BUILD) $(SCRATCH) build/signoff_ci build/signoff_early build/signoff_early_quick build/signoff
+
+include scripts/checks.mk

@@ -1,0 +1,62 @@
+CHECKS := build/checks
+CHECK_DB ?= $(lastword $(foreach stage,place cts route final,$(wildcard $(BUILD)/$(stage).odb)))
+SCAN_DB ?= $(BUILD)/place.odb
+
+# $(1) check name, $(2) command that must fail, $(3) words that the failure must show
+define expect_failure
+	@mkdir -p $(CHECKS)
+	@if $(2) > $(CHECKS)/$(1).log 2>&1; then \
+	  cat $(CHECKS)/$(1).log; echo "$(1): the bad input passed"; exit 1; \
+	elif ! grep -q "$(3)" $(CHECKS)/$(1).log; then \
+	  tail -20 $(CHECKS)/$(1).log; echo "$(1): failed, but not with '$(3)'"; exit 1; \
+	else \
+	  grep FAIL $(CHECKS)/$(1).log | tail -4; echo "$(1): the bad input was refused as expected"; \
+	fi
+endef
+
+.PHONY: checks checks-bad check-reset-x check-reset-x-bad check-scan check-scan-bad check-vt check-vt-bad \
+  check-util check-util-bad check-idle-power check-idle-power-bad
+
+checks: check-reset-x check-vt check-util check-scan check-idle-power
+
+checks-bad: check-reset-x-bad check-vt-bad check-util-bad check-scan-bad check-idle-power-bad
+
+check-reset-x:
+	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x
+
+check-reset-x-bad:
+	$(call expect_failure,check-reset-x-bad,python3 scripts/check_reset_x.py \
+	  --replace tests/faults/reset_x/eq_reset_sync.sv --out $(CHECKS)/reset_x_bad,unknown after reset)
+
+check-vt:
+	python3 scripts/check_vt.py $(or $(CHECK_DB),$(BUILD)/place.odb)
+
+check-vt-bad:
+	$(call expect_failure,check-vt-bad,python3 scripts/check_vt.py tests/cases/vt_bad/netlist.v,over the limit)
+
+check-util:
+	python3 scripts/check_util.py $(or $(CHECK_DB),$(BUILD)/place.odb)
+
+check-util-bad:
+	$(call expect_failure,check-util-bad,python3 scripts/check_util.py tests/cases/util_bad/util_bad.def,from the target)
+
+# the shift simulation takes about five minutes to build
+check-scan:
+	python3 scripts/check_scan.py $(SCAN_DB) --out $(CHECKS)/scan
+
+check-scan-bad:
+	$(call expect_failure,check-scan-bad,python3 scripts/check_scan.py $(SCAN_DB) \
+	  --fault tests/faults/scan/skip_flop.tcl --out $(CHECKS)/scan_bad,do not shift as recorded)
+
+# the gate-level bench of the latest database takes about 15 minutes to build and run, most of it in
+# the workload run, so these targets stay out of CI
+POWER_DB ?= $(or $(CHECK_DB),$(BUILD)/place.odb)
+POWER_SPEF ?= $(if $(filter %/final.odb,$(POWER_DB)),$(wildcard $(BUILD)/plumbago_eq_SS.spef))
+POWER_ARGS = $(POWER_DB) $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+
+check-idle-power:
+	python3 scripts/check_idle_power.py $(POWER_ARGS) --out $(CHECKS)/idle_power
+
+check-idle-power-bad:
+	$(call expect_failure,check-idle-power-bad,python3 scripts/check_idle_power.py $(POWER_ARGS) \
+	  --fault tests/faults/idle_power/open_gates.tcl --out $(CHECKS)/idle_power_bad,over its share)
