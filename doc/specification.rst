@@ -542,10 +542,14 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, long side east to west, sized for 53%
-utilization of cells and macros over the core area. The estimate was 7,800
-um2 of cells after scan and repair plus 11,540 um2 of macros, a core of about
-234 um by 156 um. The figure is recomputed from the routed cell area at RTL
-freeze.
+utilization of cells and macros over the core area. The plan's estimate of
+50,000 cells and 7,800 um2 gave a core of about 234 um by 156 um. The
+synthesized netlist of commit 0701206 holds 85,621 cells, 77,523 of them logic
+cells (buffers and ties aside), in 11,031 um2, because the units around the
+lanes came out larger than planned (the sizing record in the run records
+gives the split). With 1.15 times that area for scan and repair, 633 um2 of
+padding and 11,539 um2 of macros, the core is 265.68 um by 177.12 um. The
+figure is recomputed from the routed cell area at RTL freeze.
 
 .. list-table::
    :header-rows: 1

@@ -81,3 +81,9 @@ simulated. Ten lanes cost 14,400 more cells for 8 cycles a vector, a throughput
 that no requirement asks for. The planned size in the specification is
 corrected to the measured count, and the soft mappers, which hold most of the
 excess, are the first place to look for area.
+
+After the area and timing work of commits aea9698 to 0701206 (Booth lanes,
+half-rate soft mappers, shared adder groups, a third lane stage and Booth
+products elsewhere), synthesis at 8 lanes gives 85,621 cells, of which 77,523
+are logic cells, and 11,031 um2 of standard cells. That is the size that the
+floorplan is now derived from.
