@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 
 # clock gates toward the root
-# each unit's clock gate moves to the center of the quadrant that holds most of its registers, which
+# each unit's clock gate moves to the center of the quadrant that holds the centroid of its registers, which
 # stops an idle unit's clock near the root
 set quarter_x [expr {([$core xMax] - [$core xMin]) / 4}]
 set quarter_y [expr {([$core yMax] - [$core yMin]) / 4}]
@@ -78,12 +78,18 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
+# the moved gates lengthen their enable nets, which then need buffers for slew
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # clock trees
-# LVT buffers with the clock wire estimated on M5 keep the insertion delay down
+# SLVT buffers, with the clock wire estimated on M5, keep the insertion delay under 350 ps. LVT ones gave
+# 378 ps, and the few hundred buffers are a small part of the SLVT share.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
@@ -146,7 +152,11 @@ set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# hold only: the setup misses at this stage are in the RTL and are left to its next pipeline stages
+# setup repair in functional mode with the tree in place, then hold repair with the scan
+# enable free so that shift paths are repaired too
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 5 -max_passes 5
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose

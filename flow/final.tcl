@@ -3,7 +3,8 @@ read_db $::env(STAGE_DIR)/route.odb
 source $::env(FLOW_DIR)/rules.tcl
 
 # fill
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# every Vt flavour needs its own fillers, so that each gap keeps the implant of its neighbours
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 

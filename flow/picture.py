@@ -23,11 +23,10 @@ lefdef.produce_obstructions = False
 lefdef.produce_blockages = False
 options.lefdef_config = lefdef
 
-# cell and macro outlines with their LEF shapes
+# cells and macros with their LEF shapes
 view = lay.LayoutView()
 view.load_layout(def_path, options, True)
-view.max_hier_levels = 1
-view.set_config("cell-box-color", "#606060")
+view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.zoom_fit()

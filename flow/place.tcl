@@ -53,7 +53,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 if {!$quick} {
   repair_design
+
+  # setup repair in functional mode, because a free scan enable fills it with shift paths
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 10 -max_passes 10
+  unset_case_analysis [get_ports {scan_en scan_mode}]
 }
 
 # legal placement

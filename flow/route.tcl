@@ -29,6 +29,17 @@ foreach net $leaf_nets {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# repair at global route
+# wire parasitics from the routes move hold and slew, so both are repaired here and the changed nets
+# routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+global_route -end_incremental
+global_connect
+
 # timing at global route
 estimate_parasitics -global_routing
 report_worst_slack -max > $::env(STAGE_DIR)/global_route_summary.rpt

@@ -12,4 +12,4 @@ set corner $::env(CORNERS)
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/plumbago_eq_$corner.spef
-write_timing_model -corner $corner $::env(STAGE_DIR)/plumbago_eq_$corner.lib
+write_timing_model $::env(STAGE_DIR)/plumbago_eq_$corner.lib

@@ -395,17 +395,20 @@ module eq_llr_if
     end
   end
 
+  // every vector is written at the write pointer, and only the pointer follows push, so that
+  // ext_ready stays out of the enable of the FIFO's 200 flops. a vector that passes straight
+  // through leaves its copy in a free entry, which the next push overwrites.
   logic fifo_clk;
 
   eq_clock_gate fifo_gate (
     .clk     (clk),
-    .enable  (push | rst),
+    .enable  (x_valid | rst),
     .scan_en (scan_en),
     .gclk    (fifo_clk)
   );
 
   always_ff @(posedge fifo_clk) begin
-    if (push)
+    if (x_valid)
       fifo_entry[fifo_write] <= x_word;
   end
 
