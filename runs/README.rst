@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at SS with the functional
+constraints and the scan inputs at 0. Placement runs have ideal clocks and
+placement parasitics; routed runs have extracted parasitics. Area is the
+standard-cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - S0 (sizing)
+     - after 971b9dd
+     - synthesis at 7, 8, 10 lanes
+     -
+     -
+     -
+     -
+     -
+     - 14,413 at 8 lanes
+   * - P1
+     - tree of 17:47 after 971b9dd
+     - placement, no timing repair
+     - -273.7
+     - -137.7
+     -
+     -
+     -
+     -
+   * - C1
+     - as P1
+     - clock tree, hold repair, global route
+     - -298.8
+     - -213
+     - -3.9 (FF)
+     - 0
+     -
+     -
+   * - R1
+     - tree of 17:50 after 971b9dd
+     - detailed route, fill, views
+     - -304.9
+     - -223
+     - -36.7
+     - 0
+     - 0 router markers
+     -
+   * - P2
+     - tree of 18:45 after 4a14f79
+     - placement, then timing repair
+     - -246.5
+     - -62.2
+     -
+     -
+     -
+     - 23,865
+   * - C2
+     - 5ddcde7
+     - clock tree with SLVT buffers, hold repair
+     - -329.6
+     - -302
+     - +14.8
+     -
+     -
+     -
+   * - P3
+     - 0701206
+     - placement, timing repair (spent on shift paths)
+     - -165.4
+     - -152.2
+     -
+     -
+     -
+     -
