@@ -58,6 +58,9 @@ if {!$quick} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 10 -max_passes 10
   unset_case_analysis [get_ports {scan_en scan_mode}]
+
+  # timing repair takes out buffers on the scan enable while it is constant, so it is buffered again
+  repair_design
 }
 
 # legal placement

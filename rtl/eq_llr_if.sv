@@ -67,8 +67,11 @@ module eq_llr_if
       in_valid <= pri_valid & pri_ready;
   end
 
+  // the edge register loads whenever ready is high, so that pri_valid stays out of the enable
+  // of its 200 flops. in_valid tells a transfer from an idle cycle, and the cycle after a
+  // transfer keeps the vector because ready is then low.
   always_ff @(posedge clk) begin
-    if (pri_valid & pri_ready) begin
+    if (pri_ready) begin
       in_llr <= pri_llr;
       in_tag <= pri_tag;
       in_last <= pri_last;
@@ -421,16 +424,32 @@ module eq_llr_if
       ext_valid <= ~fifo_empty | x_valid;
   end
 
+  // both outcomes are formed without ext_ready, which then only selects between them in front
+  // of the output flops
+  logic         have_word;
+  logic [202:0] word_now;
+  logic [202:0] word_taken;
+  logic [202:0] word_kept;
+
+  assign have_word = x_valid | ~fifo_empty;
+  assign word_now = {ext_last, ext_pass, ext_tag, ext_llr};
+  assign word_taken = have_word ? next_word : word_now;
+  assign word_kept = (have_word & ~ext_valid) ? next_word : word_now;
+
   always_ff @(posedge clk) begin
     if (rst)
       {ext_last, ext_pass, ext_tag} <= '0;
-    else if (load && (x_valid || !fifo_empty))
-      {ext_last, ext_pass, ext_tag} <= next_word[202:192];
+    else if (ext_ready)
+      {ext_last, ext_pass, ext_tag} <= word_taken[202:192];
+    else
+      {ext_last, ext_pass, ext_tag} <= word_kept[202:192];
   end
 
   always_ff @(posedge clk) begin
-    if (load && (x_valid || !fifo_empty))
-      ext_llr <= next_word[191:0];
+    if (ext_ready)
+      ext_llr <= word_taken[191:0];
+    else
+      ext_llr <= word_kept[191:0];
   end
 
 endmodule
