@@ -81,3 +81,21 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - P4
+     - 24a63f3
+     - placement, timing repair in functional mode
+     - -70.1
+     - -18.9
+     -
+     -
+     -
+     -
+   * - S1
+     - R1 layout, netlist of 5ddcde7
+     - full sign-off, both modes, three corners
+     - -304.9
+     -
+     - -29.8
+     - 0
+     - 6,330 V6 markers
+     - 14,774

@@ -22,5 +22,5 @@ counted as a functional miss, so repair spent its passes on them.
 The FIFO now writes every vector at its write pointer and moves only the
 pointer on a push, so ``ext_ready`` reaches only the output register's load
 logic. Setup repair at placement and after the tree now runs with the scan
-inputs held at 0 and releases them for hold repair (commit of this record).
+inputs held at 0 and releases them for hold repair (commit 24a63f3).
 The bench passes unchanged. The next placement is run P4.
