@@ -444,10 +444,10 @@ module eq_combine
   end
 
   // group sums by row
-  logic signed [28:0] row_first_real [GROUPS];
-  logic signed [28:0] row_first_imag [GROUPS];
-  logic signed [28:0] row_second_real [GROUPS];
-  logic signed [28:0] row_second_imag [GROUPS];
+  logic [GROUPS-1:0][28:0] row_first_real;
+  logic [GROUPS-1:0][28:0] row_first_imag;
+  logic [GROUPS-1:0][28:0] row_second_real;
+  logic [GROUPS-1:0][28:0] row_second_imag;
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
@@ -520,12 +520,12 @@ module eq_combine
   end
 
   function automatic logic signed [31:0] sum_of_rows(input logic signed [31:0] start,
-                                                     input logic signed [28:0] groups [GROUPS]);
+                                                     input logic [GROUPS-1:0][28:0] groups);
     logic [31:0] rows [GROUPS+1];
     logic [63:0] pair;
     rows[0] = start;
     for (int group = 0; group < GROUPS; group++)
-      rows[group + 1] = 32'(groups[group]);
+      rows[group + 1] = 32'($signed(groups[group]));
     pair = compress(rows[0], rows[1], rows[2]);
     for (int group = 2; group < GROUPS; group++)
       pair = compress(pair[31:0], pair[63:32], rows[group + 1]);

@@ -201,7 +201,7 @@ module eq_soft_mapper
     logic [14*DIMS-1:0] operand_5;
     logic               valid_6;
     logic               phase_6;
-    logic [14:0]        var_6 [DIMS];
+    logic [DIMS-1:0][14:0] var_6;
     logic [14*DIMS-1:0] operand_6;
 
     // q - (m * m >>> 7) is formed as (128 q + 127 - m * m) >>> 7. a negative mean is squared
@@ -222,7 +222,7 @@ module eq_soft_mapper
       return row;
     endfunction
 
-    function automatic logic [31:0] sum_of_rows(input logic [31:0] rows [7]);
+    function automatic logic [31:0] sum_of_rows(input logic [6:0][31:0] rows);
       logic [63:0] first;
       logic [63:0] second;
       logic [63:0] third;
@@ -238,8 +238,8 @@ module eq_soft_mapper
     always_ff @(posedge clk) begin
       for (int dim = 0; dim < DIMS; dim++) begin
         logic [10:0] magnitude;
-        logic [31:0] low_rows [7];
-        logic [31:0] high_rows [7];
+        logic [6:0][31:0] low_rows;
+        logic [6:0][31:0] high_rows;
         magnitude = mean_4[dim][11] ? ~mean_4[dim][10:0] : mean_4[dim][10:0];
         for (int i = 0; i < 7; i++) begin
           low_rows[i] = '0;
@@ -284,7 +284,7 @@ module eq_soft_mapper
     end
 
     // symbol variance sum
-    function automatic logic [17:0] variance_sum(input logic [14:0] values [DIMS], input logic [17:0] carried);
+    function automatic logic [17:0] variance_sum(input logic [DIMS-1:0][14:0] values, input logic [17:0] carried);
       logic [31:0] rows [9];
       logic [63:0] level [5];
       for (int i = 0; i < 8; i++)
