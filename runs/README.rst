@@ -99,3 +99,21 @@ standard-cell area without fill and taps.
      - 0
      - 6,330 V6 markers
      - 14,774
+   * - P5
+     - 24480a1
+     - placement, timing repair in functional mode
+     - -77.9
+     - -10.2
+     -
+     -
+     -
+     -
+   * - C3
+     - 24480a1
+     - clock tree, setup and hold repair
+     - -13.2
+     - -0.05
+     - +21.2 (SS)
+     -
+     -
+     -

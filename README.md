@@ -7,11 +7,11 @@ with the decoder's priors, and returns 6-bit extrinsic LLRs. The block,
 `plumbago_eq`, is implemented flat on ASAP7 at 1.1 GHz with 14 SRAM macros,
 eight complex multiplier lanes and an AHB-Lite register interface.
 
-![placed layout](runs/placed.png)
+![placed layout, run P5](runs/placed.png)
 
 **Status: not signed off.** The RTL passes its testbench (15 of 15 items,
 98% of lines and 96% of branches covered, 26 of 30 and 17 of 20 mutants
-caught) and the current design is placed with its clock tree. An older
+caught) and the current design is placed with its clock tree (setup -13.2 ps at SS, run C3). An older
 netlist of the same design went through routing, fill, the hand-off views and
 one full sign-off run (run S1), which ended in SIGNOFF FAIL. Every open item
 stands in `signoff/pending` with its figure and cause. The RTL is not frozen.
@@ -20,14 +20,14 @@ figures, each with the run that made it (the run records are in `runs/`).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | WNS 0 at 909 ps | PLACED_WNS ps after placement; -304.9 ps routed | P5; R1 (older netlist) |
+| core clock at SS, 0.63 V, 100 C, OCV | WNS 0 at 909 ps | -77.9 ps after placement, -13.2 ps after the clock tree; -304.9 ps routed | P5, C3; R1 (older netlist) |
 | fabric clock at SS | WNS 0 at 3,333 ps | met, +1,257 ps after placement | P2 |
-| hold at SS and FF | 0 | -29.8 ps routed (scan inputs) | S1 on R1 |
+| hold at SS and FF | 0 | +21.2 ps at SS after the clock tree; -29.8 ps routed (scan inputs) | C3; S1 on R1 |
 | throughput | 25 M vectors/s | 36.5 M vectors/s (30.10 cycles a vector) | bench `workload`, commit 24480a1 |
 | pipeline fill | 40 cycles | 40 cycles | bench `workload`, commit 24480a1 |
 | SLVT share | 28% of cells | 5.7% | `make check-vt`, placement of 18:10 |
-| clock skew | 80 ps | 82.7 ps | C2 |
-| clock insertion | 350 ps | 341.7 ps | C2 |
+| clock skew | 80 ps | 71.6 ps over the core flops | C3 (read by hand) |
+| clock insertion | 350 ps | 363.4 ps mean | C3 (read by hand) |
 | idle power | 15% of load | 11.9% (3.70 against 31.20 mW, SRAMs excluded) | `make check-idle-power`, tree of 18:27 |
 | utilization | 53% | 52.1% | S1 on R1 |
 | static IR drop | 3% per rail | not measured | S1 (feed points miss R1's outline) |
