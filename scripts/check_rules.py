@@ -118,12 +118,14 @@ def check(odb_path):
                              for box in reserved[layer]) for layer in RESERVED_LAYERS}
     import bisect
     intrusions = []
+    examined = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
         for layer, x1, y1, x2, y2 in wire_shapes(net):
             if layer not in reserved:
                 continue
+            examined += 1
             low, high = (y1, y2) if horizontal[layer] else (x1, x2)
             keys = centers[layer]
             start = bisect.bisect_left(keys, (low - 100, ()))
@@ -133,7 +135,7 @@ def check(odb_path):
                 if x1 < box[2] and box[0] < x2 and y1 < box[3] and box[1] < y2:
                     intrusions.append(f"{net.getName()} on {layer}")
                     break
-    print(f"reserved tracks: {len(intrusions)} signal shapes on them")
+    print(f"reserved tracks: {len(intrusions)} of {examined} signal shapes on M6 and M7 lie on them")
     if intrusions:
         failures.append(f"signal wiring on reserved tracks, for example {intrusions[:5]}")
 
