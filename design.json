@@ -8,6 +8,7 @@
     "rtl/eq_core_cfg.sv",
     "rtl/eq_demapper.sv",
     "rtl/eq_lane.sv",
+    "rtl/eq_late_select.sv",
     "rtl/eq_llr_if.sv",
     "rtl/eq_reset_sync.sv",
     "rtl/eq_sample_if.sv",

@@ -61,6 +61,8 @@ close $constraints
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
   -constr $out_dir/abc.constr -D $::env(CLOCK_PERIOD_PS)
 
+# the late-select levels were mapped apart from the logic around them; join them now
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L

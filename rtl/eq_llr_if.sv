@@ -366,21 +366,53 @@ module eq_llr_if
   logic [PTR_BITS-1:0] fifo_write;
   logic [PTR_BITS-1:0] fifo_read;
   logic [3:0]          fifo_count;
-  logic [3:0]          fifo_count_next;
   logic                fifo_empty;
   logic                load;
-  logic                pop;
-  logic                push;
   logic [202:0]        x_word;
   logic [202:0]        next_word;
 
   assign x_word = {x_last, x_pass, x_tag, x_llr};
   assign fifo_empty = (fifo_count == 4'd0);
   assign load = ~ext_valid | ext_ready;
-  assign pop = load & ~fifo_empty;
-  assign push = x_valid & ~(load & fifo_empty);
   assign next_word = fifo_empty ? x_word : fifo_entry[fifo_read];
-  assign fifo_count_next = fifo_count + {3'd0, push} - {3'd0, pop};
+
+  // the pointer and count updates are formed for both values of load ahead of it, so that
+  // ext_ready passes one select on its way to these flops
+  logic [PTR_BITS-1:0] read_stay;
+  logic [PTR_BITS-1:0] read_load;
+  logic [PTR_BITS-1:0] write_stay;
+  logic [PTR_BITS-1:0] write_load;
+  logic [3:0]          count_stay;
+  logic [3:0]          count_load;
+  logic [3:0]          free_stay;
+  logic [3:0]          free_load;
+  logic [PTR_BITS-1:0] read_next;
+  logic [PTR_BITS-1:0] write_next;
+  logic [3:0]          count_next_sel;
+  logic [3:0]          free_next;
+
+  function automatic logic [PTR_BITS-1:0] advance(input logic [PTR_BITS-1:0] pointer);
+    return (pointer == PTR_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // load low: nothing leaves; x_valid writes an entry
+  assign read_stay  = fifo_read;
+  assign write_stay = x_valid ? advance(fifo_write) : fifo_write;
+  assign count_stay = fifo_count + {3'd0, x_valid};
+  // load high: the head leaves if there is one; x_valid writes an entry unless it passes
+  // straight through an empty FIFO
+  assign read_load  = fifo_empty ? fifo_read : advance(fifo_read);
+  assign write_load = (x_valid & ~fifo_empty) ? advance(fifo_write) : fifo_write;
+  assign count_load = fifo_empty ? fifo_count : fifo_count + {3'd0, x_valid} - 4'd1;
+  assign free_stay  = 4'(DEPTH) - count_stay;
+  assign free_load  = 4'(DEPTH) - count_load;
+
+  eq_late_select #(.WIDTH(2 * PTR_BITS + 8)) count_select (
+    .sel       (load),
+    .when_high ({read_load, write_load, count_load, free_load}),
+    .when_low  ({read_stay, write_stay, count_stay, free_stay}),
+    .out       ({read_next, write_next, count_next_sel, free_next})
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -389,16 +421,14 @@ module eq_llr_if
       fifo_count <= 4'd0;
       fifo_free <= 4'(DEPTH);
     end else begin
-      if (push)
-        fifo_write <= (fifo_write == PTR_BITS'(DEPTH - 1)) ? '0 : fifo_write + 1'b1;
-      if (pop)
-        fifo_read <= (fifo_read == PTR_BITS'(DEPTH - 1)) ? '0 : fifo_read + 1'b1;
-      fifo_count <= fifo_count_next;
-      fifo_free <= 4'(DEPTH) - fifo_count_next;
+      fifo_write <= write_next;
+      fifo_read <= read_next;
+      fifo_count <= count_next_sel;
+      fifo_free <= free_next;
     end
   end
 
-  // every vector is written at the write pointer, and only the pointer follows push, so that
+  // every vector is written at the write pointer, and only the pointer follows a push, so that
   // ext_ready stays out of the enable of the FIFO's 200 flops. a vector that passes straight
   // through leaves its copy in a free entry, which the next push overwrites.
   logic fifo_clk;
@@ -425,31 +455,31 @@ module eq_llr_if
   end
 
   // both outcomes are formed without ext_ready, which then only selects between them in front
-  // of the output flops
+  // of the output flops. The flops hold the inverted word: the scan flops have only an inverted
+  // output, so the ports are then driven without an inverter.
   logic         have_word;
   logic [202:0] word_now;
   logic [202:0] word_taken;
   logic [202:0] word_kept;
+  logic [202:0] word_next;
+  logic [202:0] word_held_n;
 
   assign have_word = x_valid | ~fifo_empty;
   assign word_now = {ext_last, ext_pass, ext_tag, ext_llr};
-  assign word_taken = have_word ? next_word : word_now;
-  assign word_kept = (have_word & ~ext_valid) ? next_word : word_now;
+  assign word_taken = rst ? '0 : have_word ? next_word : word_now;
+  assign word_kept = rst ? '0 : (have_word & ~ext_valid) ? next_word : word_now;
+
+  eq_late_select #(.WIDTH(203)) output_select (
+    .sel       (ext_ready),
+    .when_high (word_taken),
+    .when_low  (word_kept),
+    .out       (word_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (rst)
-      {ext_last, ext_pass, ext_tag} <= '0;
-    else if (ext_ready)
-      {ext_last, ext_pass, ext_tag} <= word_taken[202:192];
-    else
-      {ext_last, ext_pass, ext_tag} <= word_kept[202:192];
+    word_held_n <= ~word_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (ext_ready)
-      ext_llr <= word_taken[191:0];
-    else
-      ext_llr <= word_kept[191:0];
-  end
+  assign {ext_last, ext_pass, ext_tag, ext_llr} = ~word_held_n;
 
 endmodule
