@@ -32,7 +32,7 @@ define stage
 endef
 
 .PHONY: all picture libs synth floorplan pdn power-sources scan place place-quick ci early early-quick check-floorplan check-floorplan-quick \
-  check-floorplan-bad sizing signoff cts route final views check-rules clean
+  check-floorplan-bad sizing signoff cts route final views check-rules check-clock-final project-checks clean
 
 all: place
 
@@ -129,7 +129,7 @@ early-quick: place-quick
 ci:
 	signoff run signoff/plumbago_eq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	python3 -m unittest discover -s model -p 'test_*.py'
-	$(MAKE) check-reset-x check-reset-x-bad check-vt-bad check-util-bad
+	$(MAKE) check-reset-x check-reset-x-bad check-vt-bad check-util-bad check-clock-bad
 	$(MAKE) place-quick
 	$(MAKE) early-quick check-floorplan-quick check-floorplan-bad
 
@@ -137,10 +137,20 @@ ci:
 check-rules: route
 	$(PYTHON_EXE) scripts/check_rules.py $(BUILD)/route.odb
 
+# clock tree of the routed block with its extracted parasitics
+check-clock-final: views
+	$(MAKE) check-clock CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/plumbago_eq_SS.spef
+
+# the project's own checks, each on the latest database
+project-checks: check-rules check-rules-bad check-floorplan check-clock-final checks checks-bad
+
 # the whole build, the sign-off command and the project's own checks
+# every part runs even when an earlier one fails, and the target fails if any did
 signoff: views
-	signoff run signoff/plumbago_eq.toml --out build/signoff
-	$(MAKE) check-rules check-floorplan
+	@status=0; \
+	signoff run signoff/plumbago_eq.toml --out build/signoff || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
 
 # trial synthesis at 7 and 10 lanes, from a copy of the package
 sizing: libs

@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
-"""Hold a routed plumbago_eq to the manufacturability rules.
 
-Usage: check_rules.py build/plumbago_eq/route.odb
-
-Reports clock trunk wiring below M6, pin-dense cells without their padding site, and signal wires or
-vias on the reserved M6 and M7 tracks. Runs itself under OpenROAD's Python to read the database.
-"""
+import argparse
+import bisect
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -13,78 +10,96 @@ from pathlib import Path
 TRUNK_RULE = "clock_trunk"
 TRUNK_LAYERS = {"M6", "M7"}
 PIN_ACCESS_UM = 1.0
-RESERVED_LAYERS = ("M6", "M7")
+DENSE_PINS = 5
 NEIGHBOURS_ALLOWED = ("FILLER", "DECAP", "TAPCELL")
+RESERVED_LAYERS = ("M6", "M7")
+RESERVED_SHARE = 0.25
+RULES = ("trunk layers", "padding", "reserved tracks")
+RUN_LIMIT_S = 3600
+
+
+def fail(message):
+    print(f"check_rules: FAIL {message}")
+    sys.exit(1)
+
+
+def via_layers(via):
+    return (via.getTopLayer(), via.getBottomLayer()) if via is not None else ()
 
 
 def wire_shapes(net):
     import odb
 
-    wire = net.getWire()
-    if wire is None:
-        return []
     shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        item = odb.dbWirePathShape()
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
+    wire = net.getWire()
+    if wire is not None:
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            item = odb.dbWirePathShape()
+            while paths.getNextShape(item):
+                shape = item.shape
                 # a via counts on its top and bottom layers with its outline
-                via = shape.getTechVia() or shape.getVia()
-                layers = (via.getTopLayer(), via.getBottomLayer()) if via is not None else ()
-            else:
-                layers = (item.layer,)
+                layers = via_layers(shape.getTechVia() or shape.getVia()) if shape.isVia() else (item.layer,)
+                for layer in layers:
+                    shapes.append((layer.getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+
+    # special wiring on a signal net is held to the same rules
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            layers = via_layers(box.getTechVia() or box.getBlockVia()) if box.isVia() else (box.getTechLayer(),)
             for layer in layers:
-                shapes.append((layer.getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                shapes.append((layer.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     return shapes
 
 
-def check(odb_path):
-    import odb
-
-    db = odb.dbDatabase.create()
-    odb.read_db(db, str(odb_path))
-    block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-    failures = []
-
-    # clock trunk layers
-    trunk_nets = [net for net in block.getNets() if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == TRUNK_RULE]
+def judge_trunks(block):
+    # a shape below M6 is allowed only inside the access area of a pin, so a low wire that merely starts
+    # at a pin is still caught
+    findings = []
+    margin = PIN_ACCESS_UM * block.getDbUnitsPerMicron()
+    trunk_nets = [net for net in block.getNets()
+                  if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == TRUNK_RULE]
     if not trunk_nets:
-        failures.append(f"no net carries the {TRUNK_RULE} rule")
+        findings.append((False, f"no net carries the {TRUNK_RULE} rule"))
     for net in trunk_nets:
         name = net.getName()
-        pins = []
-        for iterm in net.getITerms():
-            pins.append(iterm.getBBox())
-        for bterm in net.getBTerms():
-            pins.append(bterm.getBBox())
+        pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        shapes = wire_shapes(net)
+        if not shapes:
+            findings.append((False, f"trunk net {name} has no routed wire"))
+            continue
         low = 0
-        for layer, x1, y1, x2, y2 in wire_shapes(net):
+        for layer, x1, y1, x2, y2 in shapes:
             if layer in TRUNK_LAYERS:
                 continue
-            near = any(x1 < pin.xMax() + PIN_ACCESS_UM * dbu and pin.xMin() - PIN_ACCESS_UM * dbu < x2 and
-                       y1 < pin.yMax() + PIN_ACCESS_UM * dbu and pin.yMin() - PIN_ACCESS_UM * dbu < y2 for pin in pins)
-            if not near:
+            inside = any(pin.xMin() - margin <= x1 and x2 <= pin.xMax() + margin and
+                         pin.yMin() - margin <= y1 and y2 <= pin.yMax() + margin for pin in pins)
+            if not inside:
                 low += 1
-        print(f"trunk {name}: {low} shapes below M6 away from its pins")
+        print(f"trunk {name}: {low} of {len(shapes)} shapes below M6 away from its pins")
         if low:
-            failures.append(f"trunk net {name} has {low} shapes below M6")
+            findings.append((True, f"{name} has {low} of {len(shapes)} shapes below M6 away from its pins"))
+    return findings
 
-    # padding
+
+def judge_padding(block):
+    findings = []
     rows = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or not inst.isPlaced():
             continue
         left, bottom = inst.getLocation()
-        dense = sum(1 for mterm in master.getMTerms() if mterm.getSigType() in ("SIGNAL", "CLOCK")) >= 5
+        signal_pins = sum(1 for mterm in master.getMTerms() if mterm.getSigType() in ("SIGNAL", "CLOCK"))
         filler = master.getName().startswith(NEIGHBOURS_ALLOWED)
-        rows.setdefault(bottom, []).append((left, left + master.getWidth(), dense, filler, inst.getName()))
+        rows.setdefault(bottom, []).append((left, left + master.getWidth(), signal_pins >= DENSE_PINS, filler,
+                                            inst.getName()))
+    if not block.getRows() or not rows:
+        return [(False, "the block has no rows or no placed cells")]
     site = block.getRows()[0].getSite().getWidth()
+
     unpadded = []
     dense_count = 0
     for row in rows.values():
@@ -99,24 +114,42 @@ def check(odb_path):
             if (before is not None and left - before < site) or (after is not None and after - right < site):
                 unpadded.append(name)
     print(f"padding: {len(unpadded)} of {dense_count} pin-dense cells without a free site on each side")
+    if not dense_count:
+        findings.append((False, f"no placed cell has {DENSE_PINS} or more signal pins"))
     if unpadded:
-        failures.append(f"unpadded cells, for example {unpadded[:5]}")
+        findings.append((True, f"{len(unpadded)} of {dense_count} pin-dense cells without a free site on each side, "
+                               f"for example {' '.join(unpadded[:5])}"))
+    return findings
 
-    # reserved tracks
+
+def judge_reserved(block):
+    findings = []
     reserved = {layer: [] for layer in RESERVED_LAYERS}
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
-        layer = box.getTechLayer().getName()
-        if layer in reserved:
-            reserved[layer].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    for layer in RESERVED_LAYERS:
-        print(f"reserved tracks: {len(reserved[layer])} on {layer}")
-        if not reserved[layer]:
-            failures.append(f"no reserved tracks on {layer}")
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() in reserved:
+            reserved[layer.getName()].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     horizontal = {layer: block.getTech().findLayer(layer).getDirection() == "HORIZONTAL" for layer in RESERVED_LAYERS}
-    centers = {layer: sorted(((box[1] + box[3]) // 2 if horizontal[layer] else (box[0] + box[2]) // 2, box)
-                             for box in reserved[layer]) for layer in RESERVED_LAYERS}
-    import bisect
+    for layer in RESERVED_LAYERS:
+        grid = block.findTrackGrid(block.getTech().findLayer(layer))
+        tracks = 0 if grid is None else len(grid.getGridY() if horizontal[layer] else grid.getGridX())
+        print(f"reserved tracks: {len(reserved[layer])} of {tracks} on {layer}")
+        if not reserved[layer] or not tracks:
+            findings.append((False, f"no reserved tracks or no track grid on {layer}"))
+        elif len(reserved[layer]) < RESERVED_SHARE * tracks:
+            findings.append((True, f"{len(reserved[layer])} of {tracks} {layer} tracks reserved, under a quarter"))
+    if any(not boxes for boxes in reserved.values()):
+        return findings
+
+    # boxes sorted by track center
+    centers = {}
+    reach = 0
+    for layer, boxes in reserved.items():
+        axis = 1 if horizontal[layer] else 0
+        centers[layer] = sorted(((box[axis] + box[axis + 2]) // 2, box) for box in boxes)
+        reach = max(reach, max(box[axis + 2] - box[axis] for box in boxes))
+
     intrusions = []
     examined = 0
     for net in block.getNets():
@@ -128,33 +161,91 @@ def check(odb_path):
             examined += 1
             low, high = (y1, y2) if horizontal[layer] else (x1, x2)
             keys = centers[layer]
-            start = bisect.bisect_left(keys, (low - 100, ()))
-            for center, box in keys[start:]:
-                if center > high + 100:
+            for center, box in keys[bisect.bisect_left(keys, (low - reach, ())):]:
+                if center > high + reach:
                     break
                 if x1 < box[2] and box[0] < x2 and y1 < box[3] and box[1] < y2:
-                    intrusions.append(f"{net.getName()} on {layer}")
+                    intrusions.append(f"{net.getName()}/{layer}")
                     break
     print(f"reserved tracks: {len(intrusions)} of {examined} signal shapes on M6 and M7 lie on them")
+    if not examined:
+        findings.append((False, "no signal shape on M6 or M7 was found to examine"))
     if intrusions:
-        failures.append(f"signal wiring on reserved tracks, for example {intrusions[:5]}")
+        findings.append((True, f"{len(intrusions)} of {examined} signal shapes on M6 and M7 lie on reserved tracks, "
+                               f"for example {' '.join(intrusions[:5])}"))
+    return findings
 
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print("check_rules: " + ("FAIL" if failures else "PASS"))
-    return 1 if failures else 0
+
+def judge(odb_path, fault):
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, odb_path)
+    chip = db.getChip()
+    block = chip.getBlock() if chip is not None else None
+    if block is None:
+        print(f"check_rules: FAIL {odb_path} holds no block")
+        return 1
+
+    # the fault edits this copy in memory, and nothing is written back
+    if fault:
+        exec(compile(Path(fault).read_text(), fault, "exec"), {"odb": odb, "block": block})
+
+    failures = []
+    for rule, judge_rule in zip(RULES, (judge_trunks, judge_padding, judge_reserved)):
+        failures += [(rule, broken, message) for broken, message in judge_rule(block)]
+    for rule, broken, message in failures:
+        print(f"FAIL {rule}: {message}" if broken else f"FAIL {rule}, not judged: {message}")
+
+    if not failures:
+        print("check_rules: PASS")
+        return 0
+    broken_rules = {rule for rule, broken, _ in failures if broken}
+    unjudged_rules = {rule for rule, broken, _ in failures if not broken}
+    counts = []
+    if broken_rules:
+        counts.append(f"{len(broken_rules)} of {len(RULES)} rules broken")
+    if unjudged_rules:
+        counts.append(f"{len(unjudged_rules)} of {len(RULES)} rules not judged")
+    print("check_rules: FAIL with " + " and ".join(counts))
+    return 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb", help="routed database")
+    parser.add_argument("--fault", help="Python run on the database in memory before it is judged, with block in scope")
+    parser.add_argument("--inside", action="store_true", help=argparse.SUPPRESS)
+    args = parser.parse_args()
+    if args.inside:
+        sys.exit(judge(args.odb, args.fault))
+
+    for path in (args.odb, args.fault):
+        if path is not None and not Path(path).is_file():
+            fail(f"{path} does not exist")
+    if shutil.which("openroad") is None:
+        fail("openroad is not installed")
+
+    # the judging runs under OpenROAD's Python, which reads the database
+    command = ["openroad", "-python", "-exit", "-no_init", str(Path(__file__).resolve()), "--inside", args.odb]
+    if args.fault:
+        command += ["--fault", args.fault]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=RUN_LIMIT_S)
+    except subprocess.TimeoutExpired:
+        fail(f"openroad ran past {RUN_LIMIT_S} s")
+    banner = ("OpenROAD", "Features", "This program", "Components", "[WARNING ORD-0039]")
+    lines = [line for line in result.stdout.splitlines() if not line.startswith(banner)]
+    print("\n".join(lines))
+    verdicts = [line for line in lines if line.startswith("check_rules:")]
+    if not verdicts:
+        print(result.stderr[-2000:])
+        fail("the check did not finish")
+    if result.returncode and verdicts[-1] == "check_rules: PASS":
+        print(result.stderr[-2000:])
+        fail(f"openroad ended with code {result.returncode} after the verdict")
+    sys.exit(0 if verdicts[-1] == "check_rules: PASS" else 1)
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 3 and sys.argv[1] == "--inside":
-        sys.exit(check(sys.argv[2]))
-    if len(sys.argv) != 2:
-        sys.exit(__doc__)
-    command = ["openroad", "-python", "-exit", "-no_init", str(Path(__file__).resolve()), "--inside", sys.argv[1]]
-    result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
-    lines = [line for line in result.stdout.splitlines() if not line.startswith(("OpenROAD", "Features", "This program", "Components", "[WARNING ORD-0039]"))]
-    print("\n".join(lines))
-    if result.returncode and "check_rules:" not in result.stdout:
-        print(result.stderr[-2000:])
-        print("check_rules: FAIL (the check did not finish)")
-    sys.exit(result.returncode or (0 if "check_rules: PASS" in result.stdout else 1))
+    main()

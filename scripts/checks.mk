@@ -15,11 +15,12 @@ define expect_failure
 endef
 
 .PHONY: checks checks-bad check-reset-x check-reset-x-bad check-scan check-scan-bad check-vt check-vt-bad \
-  check-util check-util-bad check-idle-power check-idle-power-bad
+  check-util check-util-bad check-idle-power check-idle-power-bad check-rules-bad check-clock check-clock-bad
 
-checks: check-reset-x check-vt check-util check-scan check-idle-power
+checks: check-reset-x check-vt check-util check-scan check-idle-power check-clock
 
-checks-bad: check-reset-x-bad check-vt-bad check-util-bad check-scan-bad check-idle-power-bad
+checks-bad: check-reset-x-bad check-vt-bad check-util-bad check-scan-bad check-idle-power-bad check-rules-bad \
+  check-clock-bad
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x
@@ -48,6 +49,13 @@ check-scan-bad:
 	$(call expect_failure,check-scan-bad,python3 scripts/check_scan.py $(SCAN_DB) \
 	  --fault tests/faults/scan/skip_flop.tcl --out $(CHECKS)/scan_bad,do not shift as recorded)
 
+# the routed block with one break of each manufacturability rule made in memory
+RULES_DB ?= $(BUILD)/route.odb
+
+check-rules-bad:
+	$(call expect_failure,check-rules-bad,python3 scripts/check_rules.py $(RULES_DB) \
+	  --fault tests/faults/rules/three_breaks.py,3 of 3 rules broken)
+
 # the gate-level bench of the latest database takes about 15 minutes to build and run, most of it in
 # the workload run, so these targets stay out of CI
 POWER_DB ?= $(or $(CHECK_DB),$(BUILD)/place.odb)
@@ -60,3 +68,13 @@ check-idle-power:
 check-idle-power-bad:
 	$(call expect_failure,check-idle-power-bad,python3 scripts/check_idle_power.py $(POWER_ARGS) \
 	  --fault tests/faults/idle_power/open_gates.tcl --out $(CHECKS)/idle_power_bad,over its share)
+
+# clock tree figures that sign-off does not measure, on the tree or a routed database
+CLOCK_DB ?= $(BUILD)/cts.odb
+CLOCK_SPEF ?=
+
+check-clock:
+	python3 scripts/check_clock.py $(CLOCK_DB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) --out $(CHECKS)/clock
+
+check-clock-bad:
+	$(call expect_failure,check-clock-bad,python3 scripts/check_clock.py tests/cases/clock_bad/facts.json,after the register mean)
