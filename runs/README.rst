@@ -117,3 +117,12 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - P6
+     - 2aea968, flow of d5716a6
+     - placement, timing repair in functional mode
+     - -56.5
+     - -7.3
+     -
+     -
+     -
+     - 13,260
