@@ -29,7 +29,8 @@ foreach lib [concat $cell_libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(SYNTH_FILES)
+# the reader keeps the hierarchy, so that synthesis can map eq_late_select apart
+read_slang --best-effort-hierarchy -D SYNTHESIS --ignore-assertions --top $top {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
@@ -62,6 +63,7 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use
   -constr $out_dir/abc.constr -D $::env(CLOCK_PERIOD_PS)
 
 # the late-select levels were mapped apart from the logic around them; join them now
+setattr -mod -unset keep_hierarchy
 flatten
 splitnets
 opt_clean -purge

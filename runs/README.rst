@@ -126,3 +126,12 @@ standard-cell area without fill and taps.
      -
      -
      - 13,260
+   * - P7
+     - 2aea968, flow with the hierarchy kept
+     - placement, timing repair in functional mode
+     - -10.0
+     - -0.25
+     -
+     -
+     -
+     - 13,336
