@@ -12,6 +12,9 @@ export PLACE_DENSITY ?= 0.62
 
 RTL := rtl/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OPENROAD := openroad -exit -no_init -threads 4
+# detailed routing is most of the run, so it takes eight threads; every stage keeps its own fixed count,
+# so that a rerun repeats exactly
+OPENROAD_ROUTE := openroad -exit -no_init -threads 8
 SETUP := flow/setup.tcl flow/rules.tcl
 
 # a stage runs only when the hash of its inputs differs from the one stored with its checkpoint
@@ -32,7 +35,7 @@ define stage
 endef
 
 .PHONY: all picture libs synth floorplan pdn power-sources scan place place-quick ci early early-quick check-floorplan check-floorplan-quick \
-  check-floorplan-bad sizing signoff cts route final views check-rules check-clock-final project-checks clean
+  check-floorplan-bad sizing signoff cts grt route final views check-rules check-clock-final project-checks clean
 
 all: place
 
@@ -82,9 +85,14 @@ cts: place
 	  STAGE_DIR=$(BUILD) CORNERS="SS FF" $(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD)/cts_summary.rpt
 
-route: cts
-	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl $(FUNC_SDC) $(SETUP),\
-	  STAGE_DIR=$(BUILD) CORNERS="SS FF" $(OPENROAD) flow/route.tcl)
+grt: cts
+	$(call stage,grt,$(BUILD)/cts.odb flow/grt.tcl $(FUNC_SDC) $(SETUP),\
+	  STAGE_DIR=$(BUILD) CORNERS="SS FF" $(OPENROAD) flow/grt.tcl)
+	@cat $(BUILD)/global_route_summary.rpt
+
+route: grt
+	$(call stage,route,$(BUILD)/grt.odb flow/route.tcl $(SETUP),\
+	  STAGE_DIR=$(BUILD) $(OPENROAD_ROUTE) flow/route.tcl)
 
 final: route
 	$(call stage,final,$(BUILD)/route.odb flow/final.tcl $(SETUP),\

@@ -346,7 +346,11 @@ is one more place. A slot starts only when the FIFO has an entry for it and for
 every vector already in flight, so a stalled ``ext_ready`` stops a pass at a
 slot boundary and loses nothing. ``ext_ready`` goes straight into the load
 logic of the output register and nowhere else, so a vector that the decoder has
-taken is never repeated.
+taken is never repeated. Both next words of the output register (the one taken
+and the one kept) and the FIFO pointers for both outcomes are formed before
+``ext_ready`` arrives, so the port passes one multiplexer on its way to each of
+these flops. The output flops hold the inverted word, because the scan flops
+have only an inverted output.
 
 Pass schedule
 -------------
@@ -585,21 +589,27 @@ MY only, because their pins are on M4. The manufacturability rules add one site
 of padding on each side of every cell with five or more signal pins, and
 reserve one M6 and one M7 track in every four over the whole block for the
 modem's buses. Reserving single tracks rather than bands leaves every cell rail
-a free M6 track for its power via stack. Signals route on M1 to M7.
+a free M6 track for its power via stack. The reserved track of each group of
+four is the one that meets no rail stack, and an SRAM power stack that would
+meet a reserved track is left out, which every SRAM supply pin can spare
+because each has many stripes under several straps. Signals route on M1 to M7.
 
 Clock structure
 ---------------
 
-``core_clk`` enters at the middle of the north edge. A trunk on M7 runs to the
+``core_clk`` enters at the middle of the north edge, where a BUFx16f port
+buffer takes it, so that the port's driver sees one input. A trunk on M7 runs to the
 block center, then on M6 and M7 to four first-branch buffers at the quadrant
 centers. Trunk nets use a double-width, double-spacing rule and avoid the
 reserved tracks. Each unit has its own ``eq_clock_gate`` just below the nearest
 branch buffer, driven by the sequencer's busy signals, so that an idle block
-stops its clock near the root. ``eq_sample_if`` hangs on the west branch and
-``eq_llr_if`` on the east. The leaf trees are built from the gate outputs. The
-SRAM clock pins are sinks of these trees, each with its own leaf buffer, and
-arrive about 60 ps ahead of the mean register arrival, which gives the SRAM
-inputs their hold without delay cells. With no block in flight only the trunk,
+stops its clock near the root. The gates are SLVT ICGx2 cells, which take
+about 25 ps into their leaf trees where an ICGx1 takes 40. ``eq_sample_if``
+hangs on the west branch and ``eq_llr_if`` on the east. The leaf trees are
+built from the gate outputs. The SRAM clock pins are sinks of these trees, each
+with its own leaf buffer, fed from the level of its unit's tree whose arrival
+brings the pin about 60 ps ahead of the mean register arrival, which gives the
+SRAM inputs their hold without delay cells. With no block in flight only the trunk,
 the gates, the stream interfaces, the sequencer and the register file are
 clocked.
 
@@ -613,8 +623,9 @@ Power grid
 
 The cell rails are on M1 and M2. M8 (horizontal) and M9 (vertical) carry only
 the grid, about 70% of each layer, and reach the rails and the SRAMs' M4 power
-pins through stacked vias that keep off the reserved tracks. No power strap
-runs on M3 to M7. The grid is fed where its M9 straps meet the north and south
+pins through stacked vias that keep off the reserved tracks. Each via of a
+stack has two cuts at a 78 nm pitch, which keeps the 45 nm V6 spacing. No power
+strap runs on M3 to M7. The grid is fed where its M9 straps meet the north and south
 edges and its M8 straps meet the west and east edges. The static drop limit is
 18.9 mV, 3% of 0.63 V at SS. With 60 mW of SRAM power (4 mW per 256x64, 6 mW
 per 64x256), about 30 mW of cell power and the banks and lanes at the center, a

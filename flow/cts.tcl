@@ -83,6 +83,33 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# port buffer
+# the port's driver would otherwise carry the wire from the north edge to the root buffer at the middle,
+# about 60 ps, so a large buffer takes the port's loads right at the pin
+set port_net [[$block findBTerm core_clk] getNet]
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_buffer [new_buffer core_clk_port_buffer BUFx16f_ASAP7_75t_SL \
+  [expr {[$port_box xMin] - round(1.0 * $dbu)}] [expr {[$core yMax] - round(1.08 * $dbu)}]]
+set port_loads [$port_net getITerms]
+set tree_net [odb::dbNet_create $block core_clk_port]
+$tree_net setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $tree_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $tree_net
+
+# clock gate sizes
+# an ICGx1 takes about 40 ps into its leaf tree's root buffer, so each gate becomes an SLVT ICGx2
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+  }
+}
+global_connect
+detailed_placement
+
 # clock trees
 # SLVT buffers, with the clock wire estimated on M5, keep the insertion delay under 350 ps. LVT ones gave
 # 378 ps, and the few hundred buffers are a small part of the SLVT share.
@@ -97,11 +124,10 @@ clock_tree_synthesis \
 
 # trunk rule on the root net and the first branch nets
 create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
-set port_net [[$block findBTerm core_clk] getNet]
-set trunk_nets [list $port_net]
-foreach iterm [$port_net getITerms] {
+set trunk_nets [list $port_net $tree_net]
+foreach iterm [$tree_net getITerms] {
   set net [[[$iterm getInst] findITerm Y] getNet]
-  if {$net ne "NULL"} { lappend trunk_nets $net }
+  if {$net ne "NULL" && $net ne $tree_net} { lappend trunk_nets $net }
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -109,6 +135,9 @@ foreach net $trunk_nets {
 puts "clock trunk: [llength $trunk_nets] nets"
 
 # SRAM clock buffers
+# each SRAM gets its own buffer, fed from the net above the nearest register's leaf whose arrival, plus the
+# buffer, lands closest to 60 ps ahead of the mean register arrival. The search stays below the unit's
+# clock gate, so an idle unit stops its SRAM clocks too.
 proc driver_input {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -118,22 +147,58 @@ proc driver_input {net} {
   }
   return ""
 }
+
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path ne "NULL"} { return [expr {[$path arrival] * 1e12}] }
+    }
+  }
+  return ""
+}
+
+# the constraints are read once the clock tree is final, because the port budgets take their reference
+# register then, so these steps use propagated clocks alone
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+set total 0.0
+set count 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} continue
+  set total [expr {$total + [$path arrival] * 1e12}]
+  incr count
+}
+set register_mean [expr {$total / $count}]
+set sram_buffer_ps 35.0
+set wanted [expr {$register_mean - 60.0 - $sram_buffer_ps}]
+puts [format "SRAM clocks: register mean %.1f ps over %d registers, feed wanted at %.1f ps" $register_mean $count $wanted]
+
 set index 0
 foreach entry $sram_clocks {
   lassign $entry inst root nearest
   set feed $root
   if {$nearest ne ""} {
     set leaf [[$nearest findITerm CLK] getNet]
-    foreach level {1 2} {
-      set upper [driver_input $leaf]
-      if {$upper eq "" || $upper eq $root} break
-      set leaf $upper
+    set best ""
+    while {$leaf ne "" && $leaf ne "NULL"} {
+      set arrival [driver_arrival $leaf]
+      if {$arrival ne "" && ($best eq "" || abs($arrival - $wanted) < abs($best - $wanted))} {
+        set best $arrival
+        set feed $leaf
+      }
+      if {$leaf eq $root} break
+      set leaf [driver_input $leaf]
     }
-    set feed $leaf
+    puts [format "SRAM clocks: %s fed from %s at %.1f ps" [$inst getName] [$feed getName] $best]
   }
   lassign [$inst getLocation] x y
   set pin_x [expr {[$inst getOrient] eq "MY" ? $x + [[$inst getMaster] getWidth] + round(1.0 * $dbu) : $x - round(1.0 * $dbu)}]
-  set buffer [new_buffer sram_clock_buffer_$index BUFx6f_ASAP7_75t_L $pin_x $y]
+  set buffer [new_buffer sram_clock_buffer_$index BUFx6f_ASAP7_75t_SL $pin_x $y]
   [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
@@ -144,20 +209,36 @@ foreach entry $sram_clocks {
 global_connect
 detailed_placement
 
+proc clock_arrival {pin} {
+  if {$pin eq ""} { return "" }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} { return "" }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+global_connect
+detailed_placement
+
 # timing after the tree, port budgets against the mean register arrival
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_input_delay 0 -clock core_clk [get_ports {scan_en scan_mode}]
 set_propagated_clock [all_clocks]
+
+# both sign-off modes hold scan_en and scan_mode constant, so no hold path starts at them. They are left
+# free only so that the shift paths into the scan inputs of the flops are repaired too.
+set_false_path -hold -from [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
 # setup repair in functional mode with the tree in place, then hold repair with the scan
-# enable free so that shift paths are repaired too
+# enable free so that shift paths are repaired too. Hold repair may not spend setup slack, because
+# hold buffers on a driver shared with a long path cost that path up to 170 ps.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 5 -max_passes 5
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
@@ -165,6 +246,15 @@ global_connect
 # reports
 estimate_parasitics -placement
 set report_dir $::env(STAGE_DIR)
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set arrival [clock_arrival [get_pins -quiet [$inst getName]/clk]]
+  if {$arrival eq ""} {
+    puts "SRAM clocks: [$inst getName] has no clock arrival"
+  } else {
+    puts [format "SRAM clocks: %s arrives at %.1f ps" [$inst getName] $arrival]
+  }
+}
 report_clock_skew > $report_dir/cts_clock.rpt
 report_clock_latency >> $report_dir/cts_clock.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/cts_setup.rpt

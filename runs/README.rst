@@ -135,3 +135,12 @@ standard-cell area without fill and taps.
      -
      -
      - 13,336
+   * - C5
+     - 2aea968, flow with the hierarchy kept
+     - clock tree, setup and hold repair
+     - -15.0
+     - -0.05
+     - +22.1 (SS)
+     -
+     -
+     -

@@ -132,77 +132,77 @@ sources.VDD = [
   ["M8", 2.260, 177.930],
   ["M8", 2.260, 178.470],
   ["M8", 2.260, 179.010],
-  ["M8", 265.580, 2.430],
-  ["M8", 265.580, 2.970],
-  ["M8", 265.580, 3.510],
-  ["M8", 265.580, 4.050],
-  ["M8", 265.580, 4.590],
-  ["M8", 265.580, 5.130],
-  ["M8", 265.580, 5.670],
-  ["M8", 265.580, 6.210],
-  ["M8", 265.580, 6.750],
-  ["M8", 265.580, 7.290],
-  ["M8", 265.580, 7.830],
-  ["M8", 265.580, 8.370],
-  ["M8", 265.580, 8.910],
-  ["M8", 265.580, 9.450],
-  ["M8", 265.580, 9.990],
-  ["M8", 265.580, 10.530],
-  ["M8", 265.580, 11.070],
-  ["M8", 265.580, 11.610],
-  ["M8", 265.580, 12.150],
-  ["M8", 265.580, 12.690],
-  ["M8", 265.580, 13.230],
-  ["M8", 265.580, 13.770],
-  ["M8", 265.580, 14.310],
-  ["M8", 265.580, 14.850],
-  ["M8", 265.580, 15.390],
-  ["M8", 265.580, 15.930],
-  ["M8", 265.580, 16.470],
-  ["M8", 265.580, 17.010],
-  ["M8", 265.580, 17.550],
-  ["M8", 265.580, 18.090],
-  ["M8", 265.580, 18.630],
-  ["M8", 265.580, 19.170],
-  ["M8", 265.580, 19.710],
-  ["M8", 265.580, 20.250],
-  ["M8", 265.580, 20.790],
-  ["M8", 265.580, 21.330],
-  ["M8", 265.580, 160.650],
-  ["M8", 265.580, 161.190],
-  ["M8", 265.580, 161.730],
-  ["M8", 265.580, 162.270],
-  ["M8", 265.580, 162.810],
-  ["M8", 265.580, 163.350],
-  ["M8", 265.580, 163.890],
-  ["M8", 265.580, 164.430],
-  ["M8", 265.580, 164.970],
-  ["M8", 265.580, 165.510],
-  ["M8", 265.580, 166.050],
-  ["M8", 265.580, 166.590],
-  ["M8", 265.580, 167.130],
-  ["M8", 265.580, 167.670],
-  ["M8", 265.580, 168.210],
-  ["M8", 265.580, 168.750],
-  ["M8", 265.580, 169.290],
-  ["M8", 265.580, 169.830],
-  ["M8", 265.580, 170.370],
-  ["M8", 265.580, 170.910],
-  ["M8", 265.580, 171.450],
-  ["M8", 265.580, 171.990],
-  ["M8", 265.580, 172.530],
-  ["M8", 265.580, 173.070],
-  ["M8", 265.580, 173.610],
-  ["M8", 265.580, 174.150],
-  ["M8", 265.580, 174.690],
-  ["M8", 265.580, 175.230],
-  ["M8", 265.580, 175.770],
-  ["M8", 265.580, 176.310],
-  ["M8", 265.580, 176.850],
-  ["M8", 265.580, 177.390],
-  ["M8", 265.580, 177.930],
-  ["M8", 265.580, 178.470],
-  ["M8", 265.580, 179.010],
+  ["M8", 267.740, 2.430],
+  ["M8", 267.740, 2.970],
+  ["M8", 267.740, 3.510],
+  ["M8", 267.740, 4.050],
+  ["M8", 267.740, 4.590],
+  ["M8", 267.740, 5.130],
+  ["M8", 267.740, 5.670],
+  ["M8", 267.740, 6.210],
+  ["M8", 267.740, 6.750],
+  ["M8", 267.740, 7.290],
+  ["M8", 267.740, 7.830],
+  ["M8", 267.740, 8.370],
+  ["M8", 267.740, 8.910],
+  ["M8", 267.740, 9.450],
+  ["M8", 267.740, 9.990],
+  ["M8", 267.740, 10.530],
+  ["M8", 267.740, 11.070],
+  ["M8", 267.740, 11.610],
+  ["M8", 267.740, 12.150],
+  ["M8", 267.740, 12.690],
+  ["M8", 267.740, 13.230],
+  ["M8", 267.740, 13.770],
+  ["M8", 267.740, 14.310],
+  ["M8", 267.740, 14.850],
+  ["M8", 267.740, 15.390],
+  ["M8", 267.740, 15.930],
+  ["M8", 267.740, 16.470],
+  ["M8", 267.740, 17.010],
+  ["M8", 267.740, 17.550],
+  ["M8", 267.740, 18.090],
+  ["M8", 267.740, 18.630],
+  ["M8", 267.740, 19.170],
+  ["M8", 267.740, 19.710],
+  ["M8", 267.740, 20.250],
+  ["M8", 267.740, 20.790],
+  ["M8", 267.740, 21.330],
+  ["M8", 267.740, 160.650],
+  ["M8", 267.740, 161.190],
+  ["M8", 267.740, 161.730],
+  ["M8", 267.740, 162.270],
+  ["M8", 267.740, 162.810],
+  ["M8", 267.740, 163.350],
+  ["M8", 267.740, 163.890],
+  ["M8", 267.740, 164.430],
+  ["M8", 267.740, 164.970],
+  ["M8", 267.740, 165.510],
+  ["M8", 267.740, 166.050],
+  ["M8", 267.740, 166.590],
+  ["M8", 267.740, 167.130],
+  ["M8", 267.740, 167.670],
+  ["M8", 267.740, 168.210],
+  ["M8", 267.740, 168.750],
+  ["M8", 267.740, 169.290],
+  ["M8", 267.740, 169.830],
+  ["M8", 267.740, 170.370],
+  ["M8", 267.740, 170.910],
+  ["M8", 267.740, 171.450],
+  ["M8", 267.740, 171.990],
+  ["M8", 267.740, 172.530],
+  ["M8", 267.740, 173.070],
+  ["M8", 267.740, 173.610],
+  ["M8", 267.740, 174.150],
+  ["M8", 267.740, 174.690],
+  ["M8", 267.740, 175.230],
+  ["M8", 267.740, 175.770],
+  ["M8", 267.740, 176.310],
+  ["M8", 267.740, 176.850],
+  ["M8", 267.740, 177.390],
+  ["M8", 267.740, 177.930],
+  ["M8", 267.740, 178.470],
+  ["M8", 267.740, 179.010],
   ["M9", 6.232, 0.100],
   ["M9", 6.232, 181.340],
   ["M9", 12.376, 0.100],
@@ -363,78 +363,78 @@ sources.VSS = [
   ["M8", 2.260, 178.200],
   ["M8", 2.260, 178.740],
   ["M8", 2.260, 179.280],
-  ["M8", 265.580, 2.160],
-  ["M8", 265.580, 2.700],
-  ["M8", 265.580, 3.240],
-  ["M8", 265.580, 3.780],
-  ["M8", 265.580, 4.320],
-  ["M8", 265.580, 4.860],
-  ["M8", 265.580, 5.400],
-  ["M8", 265.580, 5.940],
-  ["M8", 265.580, 6.480],
-  ["M8", 265.580, 7.020],
-  ["M8", 265.580, 7.560],
-  ["M8", 265.580, 8.100],
-  ["M8", 265.580, 8.640],
-  ["M8", 265.580, 9.180],
-  ["M8", 265.580, 9.720],
-  ["M8", 265.580, 10.260],
-  ["M8", 265.580, 10.800],
-  ["M8", 265.580, 11.340],
-  ["M8", 265.580, 11.880],
-  ["M8", 265.580, 12.420],
-  ["M8", 265.580, 12.960],
-  ["M8", 265.580, 13.500],
-  ["M8", 265.580, 14.040],
-  ["M8", 265.580, 14.580],
-  ["M8", 265.580, 15.120],
-  ["M8", 265.580, 15.660],
-  ["M8", 265.580, 16.200],
-  ["M8", 265.580, 16.740],
-  ["M8", 265.580, 17.280],
-  ["M8", 265.580, 17.820],
-  ["M8", 265.580, 18.360],
-  ["M8", 265.580, 18.900],
-  ["M8", 265.580, 19.440],
-  ["M8", 265.580, 19.980],
-  ["M8", 265.580, 20.520],
-  ["M8", 265.580, 21.060],
-  ["M8", 265.580, 21.600],
-  ["M8", 265.580, 160.920],
-  ["M8", 265.580, 161.460],
-  ["M8", 265.580, 162.000],
-  ["M8", 265.580, 162.540],
-  ["M8", 265.580, 163.080],
-  ["M8", 265.580, 163.620],
-  ["M8", 265.580, 164.160],
-  ["M8", 265.580, 164.700],
-  ["M8", 265.580, 165.240],
-  ["M8", 265.580, 165.780],
-  ["M8", 265.580, 166.320],
-  ["M8", 265.580, 166.860],
-  ["M8", 265.580, 167.400],
-  ["M8", 265.580, 167.940],
-  ["M8", 265.580, 168.480],
-  ["M8", 265.580, 169.020],
-  ["M8", 265.580, 169.560],
-  ["M8", 265.580, 170.100],
-  ["M8", 265.580, 170.640],
-  ["M8", 265.580, 171.180],
-  ["M8", 265.580, 171.720],
-  ["M8", 265.580, 172.260],
-  ["M8", 265.580, 172.800],
-  ["M8", 265.580, 173.340],
-  ["M8", 265.580, 173.880],
-  ["M8", 265.580, 174.420],
-  ["M8", 265.580, 174.960],
-  ["M8", 265.580, 175.500],
-  ["M8", 265.580, 176.040],
-  ["M8", 265.580, 176.580],
-  ["M8", 265.580, 177.120],
-  ["M8", 265.580, 177.660],
-  ["M8", 265.580, 178.200],
-  ["M8", 265.580, 178.740],
-  ["M8", 265.580, 179.280],
+  ["M8", 267.740, 21.600],
+  ["M8", 268.252, 2.160],
+  ["M8", 268.252, 2.700],
+  ["M8", 268.252, 3.240],
+  ["M8", 268.252, 3.780],
+  ["M8", 268.252, 4.320],
+  ["M8", 268.252, 4.860],
+  ["M8", 268.252, 5.400],
+  ["M8", 268.252, 5.940],
+  ["M8", 268.252, 6.480],
+  ["M8", 268.252, 7.020],
+  ["M8", 268.252, 7.560],
+  ["M8", 268.252, 8.100],
+  ["M8", 268.252, 8.640],
+  ["M8", 268.252, 9.180],
+  ["M8", 268.252, 9.720],
+  ["M8", 268.252, 10.260],
+  ["M8", 268.252, 10.800],
+  ["M8", 268.252, 11.340],
+  ["M8", 268.252, 11.880],
+  ["M8", 268.252, 12.420],
+  ["M8", 268.252, 12.960],
+  ["M8", 268.252, 13.500],
+  ["M8", 268.252, 14.040],
+  ["M8", 268.252, 14.580],
+  ["M8", 268.252, 15.120],
+  ["M8", 268.252, 15.660],
+  ["M8", 268.252, 16.200],
+  ["M8", 268.252, 16.740],
+  ["M8", 268.252, 17.280],
+  ["M8", 268.252, 17.820],
+  ["M8", 268.252, 18.360],
+  ["M8", 268.252, 18.900],
+  ["M8", 268.252, 19.440],
+  ["M8", 268.252, 19.980],
+  ["M8", 268.252, 20.520],
+  ["M8", 268.252, 21.060],
+  ["M8", 268.252, 160.920],
+  ["M8", 268.252, 161.460],
+  ["M8", 268.252, 162.000],
+  ["M8", 268.252, 162.540],
+  ["M8", 268.252, 163.080],
+  ["M8", 268.252, 163.620],
+  ["M8", 268.252, 164.160],
+  ["M8", 268.252, 164.700],
+  ["M8", 268.252, 165.240],
+  ["M8", 268.252, 165.780],
+  ["M8", 268.252, 166.320],
+  ["M8", 268.252, 166.860],
+  ["M8", 268.252, 167.400],
+  ["M8", 268.252, 167.940],
+  ["M8", 268.252, 168.480],
+  ["M8", 268.252, 169.020],
+  ["M8", 268.252, 169.560],
+  ["M8", 268.252, 170.100],
+  ["M8", 268.252, 170.640],
+  ["M8", 268.252, 171.180],
+  ["M8", 268.252, 171.720],
+  ["M8", 268.252, 172.260],
+  ["M8", 268.252, 172.800],
+  ["M8", 268.252, 173.340],
+  ["M8", 268.252, 173.880],
+  ["M8", 268.252, 174.420],
+  ["M8", 268.252, 174.960],
+  ["M8", 268.252, 175.500],
+  ["M8", 268.252, 176.040],
+  ["M8", 268.252, 176.580],
+  ["M8", 268.252, 177.120],
+  ["M8", 268.252, 177.660],
+  ["M8", 268.252, 178.200],
+  ["M8", 268.252, 178.740],
+  ["M8", 268.252, 179.280],
   ["M9", 3.160, 0.100],
   ["M9", 3.160, 181.340],
   ["M9", 9.304, 0.100],
@@ -521,6 +521,8 @@ sources.VSS = [
   ["M9", 255.064, 181.340],
   ["M9", 261.208, 0.100],
   ["M9", 261.208, 181.340],
+  ["M9", 267.352, 0.100],
+  ["M9", 267.352, 181.340],
 ]
 
 [[crossing]]
