@@ -132,163 +132,173 @@ sources.VDD = [
   ["M8", 2.260, 177.930],
   ["M8", 2.260, 178.470],
   ["M8", 2.260, 179.010],
-  ["M8", 267.740, 2.430],
-  ["M8", 267.740, 2.970],
-  ["M8", 267.740, 3.510],
-  ["M8", 267.740, 4.050],
-  ["M8", 267.740, 4.590],
-  ["M8", 267.740, 5.130],
-  ["M8", 267.740, 5.670],
-  ["M8", 267.740, 6.210],
-  ["M8", 267.740, 6.750],
-  ["M8", 267.740, 7.290],
-  ["M8", 267.740, 7.830],
-  ["M8", 267.740, 8.370],
-  ["M8", 267.740, 8.910],
-  ["M8", 267.740, 9.450],
-  ["M8", 267.740, 9.990],
-  ["M8", 267.740, 10.530],
-  ["M8", 267.740, 11.070],
-  ["M8", 267.740, 11.610],
-  ["M8", 267.740, 12.150],
-  ["M8", 267.740, 12.690],
-  ["M8", 267.740, 13.230],
-  ["M8", 267.740, 13.770],
-  ["M8", 267.740, 14.310],
-  ["M8", 267.740, 14.850],
-  ["M8", 267.740, 15.390],
-  ["M8", 267.740, 15.930],
-  ["M8", 267.740, 16.470],
-  ["M8", 267.740, 17.010],
-  ["M8", 267.740, 17.550],
-  ["M8", 267.740, 18.090],
-  ["M8", 267.740, 18.630],
-  ["M8", 267.740, 19.170],
-  ["M8", 267.740, 19.710],
-  ["M8", 267.740, 20.250],
-  ["M8", 267.740, 20.790],
-  ["M8", 267.740, 21.330],
-  ["M8", 267.740, 160.650],
-  ["M8", 267.740, 161.190],
-  ["M8", 267.740, 161.730],
-  ["M8", 267.740, 162.270],
-  ["M8", 267.740, 162.810],
-  ["M8", 267.740, 163.350],
-  ["M8", 267.740, 163.890],
-  ["M8", 267.740, 164.430],
-  ["M8", 267.740, 164.970],
-  ["M8", 267.740, 165.510],
-  ["M8", 267.740, 166.050],
-  ["M8", 267.740, 166.590],
-  ["M8", 267.740, 167.130],
-  ["M8", 267.740, 167.670],
-  ["M8", 267.740, 168.210],
-  ["M8", 267.740, 168.750],
-  ["M8", 267.740, 169.290],
-  ["M8", 267.740, 169.830],
-  ["M8", 267.740, 170.370],
-  ["M8", 267.740, 170.910],
-  ["M8", 267.740, 171.450],
-  ["M8", 267.740, 171.990],
-  ["M8", 267.740, 172.530],
-  ["M8", 267.740, 173.070],
-  ["M8", 267.740, 173.610],
-  ["M8", 267.740, 174.150],
-  ["M8", 267.740, 174.690],
-  ["M8", 267.740, 175.230],
-  ["M8", 267.740, 175.770],
-  ["M8", 267.740, 176.310],
-  ["M8", 267.740, 176.850],
-  ["M8", 267.740, 177.390],
-  ["M8", 267.740, 177.930],
-  ["M8", 267.740, 178.470],
-  ["M8", 267.740, 179.010],
+  ["M8", 2.260, 179.550],
+  ["M8", 2.260, 180.090],
+  ["M8", 2.260, 180.630],
+  ["M8", 2.260, 181.170],
+  ["M8", 272.060, 2.430],
+  ["M8", 272.060, 2.970],
+  ["M8", 272.060, 3.510],
+  ["M8", 272.060, 4.050],
+  ["M8", 272.060, 4.590],
+  ["M8", 272.060, 5.130],
+  ["M8", 272.060, 5.670],
+  ["M8", 272.060, 6.210],
+  ["M8", 272.060, 6.750],
+  ["M8", 272.060, 7.290],
+  ["M8", 272.060, 7.830],
+  ["M8", 272.060, 8.370],
+  ["M8", 272.060, 8.910],
+  ["M8", 272.060, 9.450],
+  ["M8", 272.060, 9.990],
+  ["M8", 272.060, 10.530],
+  ["M8", 272.060, 11.070],
+  ["M8", 272.060, 11.610],
+  ["M8", 272.060, 12.150],
+  ["M8", 272.060, 12.690],
+  ["M8", 272.060, 13.230],
+  ["M8", 272.060, 13.770],
+  ["M8", 272.060, 14.310],
+  ["M8", 272.060, 14.850],
+  ["M8", 272.060, 15.390],
+  ["M8", 272.060, 15.930],
+  ["M8", 272.060, 16.470],
+  ["M8", 272.060, 17.010],
+  ["M8", 272.060, 17.550],
+  ["M8", 272.060, 18.090],
+  ["M8", 272.060, 18.630],
+  ["M8", 272.060, 19.170],
+  ["M8", 272.060, 19.710],
+  ["M8", 272.060, 20.250],
+  ["M8", 272.060, 20.790],
+  ["M8", 272.060, 21.330],
+  ["M8", 272.060, 160.650],
+  ["M8", 272.060, 161.190],
+  ["M8", 272.060, 161.730],
+  ["M8", 272.060, 162.270],
+  ["M8", 272.060, 162.810],
+  ["M8", 272.060, 163.350],
+  ["M8", 272.060, 163.890],
+  ["M8", 272.060, 164.430],
+  ["M8", 272.060, 164.970],
+  ["M8", 272.060, 165.510],
+  ["M8", 272.060, 166.050],
+  ["M8", 272.060, 166.590],
+  ["M8", 272.060, 167.130],
+  ["M8", 272.060, 167.670],
+  ["M8", 272.060, 168.210],
+  ["M8", 272.060, 168.750],
+  ["M8", 272.060, 169.290],
+  ["M8", 272.060, 169.830],
+  ["M8", 272.060, 170.370],
+  ["M8", 272.060, 170.910],
+  ["M8", 272.060, 171.450],
+  ["M8", 272.060, 171.990],
+  ["M8", 272.060, 172.530],
+  ["M8", 272.060, 173.070],
+  ["M8", 272.060, 173.610],
+  ["M8", 272.060, 174.150],
+  ["M8", 272.060, 174.690],
+  ["M8", 272.060, 175.230],
+  ["M8", 272.060, 175.770],
+  ["M8", 272.060, 176.310],
+  ["M8", 272.060, 176.850],
+  ["M8", 272.060, 177.390],
+  ["M8", 272.060, 177.930],
+  ["M8", 272.060, 178.470],
+  ["M8", 272.060, 179.010],
+  ["M8", 272.060, 179.550],
+  ["M8", 272.060, 180.090],
+  ["M8", 272.060, 180.630],
+  ["M8", 272.060, 181.170],
   ["M9", 6.232, 0.100],
-  ["M9", 6.232, 181.340],
+  ["M9", 6.232, 183.500],
   ["M9", 12.376, 0.100],
-  ["M9", 12.376, 181.340],
+  ["M9", 12.376, 183.500],
   ["M9", 18.520, 0.100],
-  ["M9", 18.520, 181.340],
+  ["M9", 18.520, 183.500],
   ["M9", 24.664, 0.100],
-  ["M9", 24.664, 181.340],
+  ["M9", 24.664, 183.500],
   ["M9", 30.808, 0.100],
-  ["M9", 30.808, 181.340],
+  ["M9", 30.808, 183.500],
   ["M9", 36.952, 0.100],
-  ["M9", 36.952, 181.340],
+  ["M9", 36.952, 183.500],
   ["M9", 43.096, 0.100],
-  ["M9", 43.096, 181.340],
+  ["M9", 43.096, 183.500],
   ["M9", 49.240, 0.100],
-  ["M9", 49.240, 181.340],
+  ["M9", 49.240, 183.500],
   ["M9", 55.384, 0.100],
-  ["M9", 55.384, 181.340],
+  ["M9", 55.384, 183.500],
   ["M9", 61.528, 0.100],
-  ["M9", 61.528, 181.340],
+  ["M9", 61.528, 183.500],
   ["M9", 67.672, 0.100],
-  ["M9", 67.672, 181.340],
+  ["M9", 67.672, 183.500],
   ["M9", 73.816, 0.100],
-  ["M9", 73.816, 181.340],
+  ["M9", 73.816, 183.500],
   ["M9", 79.960, 0.100],
-  ["M9", 79.960, 181.340],
+  ["M9", 79.960, 183.500],
   ["M9", 86.104, 0.100],
-  ["M9", 86.104, 181.340],
+  ["M9", 86.104, 183.500],
   ["M9", 92.248, 0.100],
-  ["M9", 92.248, 181.340],
+  ["M9", 92.248, 183.500],
   ["M9", 98.392, 0.100],
-  ["M9", 98.392, 181.340],
+  ["M9", 98.392, 183.500],
   ["M9", 104.536, 0.100],
-  ["M9", 104.536, 181.340],
+  ["M9", 104.536, 183.500],
   ["M9", 110.680, 0.100],
-  ["M9", 110.680, 181.340],
+  ["M9", 110.680, 183.500],
   ["M9", 116.824, 0.100],
-  ["M9", 116.824, 181.340],
+  ["M9", 116.824, 183.500],
   ["M9", 122.968, 0.100],
-  ["M9", 122.968, 181.340],
+  ["M9", 122.968, 183.500],
   ["M9", 129.112, 0.100],
-  ["M9", 129.112, 181.340],
+  ["M9", 129.112, 183.500],
   ["M9", 135.256, 0.100],
-  ["M9", 135.256, 181.340],
+  ["M9", 135.256, 183.500],
   ["M9", 141.400, 0.100],
-  ["M9", 141.400, 181.340],
+  ["M9", 141.400, 183.500],
   ["M9", 147.544, 0.100],
-  ["M9", 147.544, 181.340],
+  ["M9", 147.544, 183.500],
   ["M9", 153.688, 0.100],
-  ["M9", 153.688, 181.340],
+  ["M9", 153.688, 183.500],
   ["M9", 159.832, 0.100],
-  ["M9", 159.832, 181.340],
+  ["M9", 159.832, 183.500],
   ["M9", 165.976, 0.100],
-  ["M9", 165.976, 181.340],
+  ["M9", 165.976, 183.500],
   ["M9", 172.120, 0.100],
-  ["M9", 172.120, 181.340],
+  ["M9", 172.120, 183.500],
   ["M9", 178.264, 0.100],
-  ["M9", 178.264, 181.340],
+  ["M9", 178.264, 183.500],
   ["M9", 184.408, 0.100],
-  ["M9", 184.408, 181.340],
+  ["M9", 184.408, 183.500],
   ["M9", 190.552, 0.100],
-  ["M9", 190.552, 181.340],
+  ["M9", 190.552, 183.500],
   ["M9", 196.696, 0.100],
-  ["M9", 196.696, 181.340],
+  ["M9", 196.696, 183.500],
   ["M9", 202.840, 0.100],
-  ["M9", 202.840, 181.340],
+  ["M9", 202.840, 183.500],
   ["M9", 208.984, 0.100],
-  ["M9", 208.984, 181.340],
+  ["M9", 208.984, 183.500],
   ["M9", 215.128, 0.100],
-  ["M9", 215.128, 181.340],
+  ["M9", 215.128, 183.500],
   ["M9", 221.272, 0.100],
-  ["M9", 221.272, 181.340],
+  ["M9", 221.272, 183.500],
   ["M9", 227.416, 0.100],
-  ["M9", 227.416, 181.340],
+  ["M9", 227.416, 183.500],
   ["M9", 233.560, 0.100],
-  ["M9", 233.560, 181.340],
+  ["M9", 233.560, 183.500],
   ["M9", 239.704, 0.100],
-  ["M9", 239.704, 181.340],
+  ["M9", 239.704, 183.500],
   ["M9", 245.848, 0.100],
-  ["M9", 245.848, 181.340],
+  ["M9", 245.848, 183.500],
   ["M9", 251.992, 0.100],
-  ["M9", 251.992, 181.340],
+  ["M9", 251.992, 183.500],
   ["M9", 258.136, 0.100],
-  ["M9", 258.136, 181.340],
+  ["M9", 258.136, 183.500],
   ["M9", 264.280, 0.100],
-  ["M9", 264.280, 181.340],
+  ["M9", 264.280, 183.500],
+  ["M9", 270.424, 0.100],
+  ["M9", 270.424, 183.500],
 ]
 sources.VSS = [
   ["M8", 2.260, 2.160],
@@ -363,166 +373,174 @@ sources.VSS = [
   ["M8", 2.260, 178.200],
   ["M8", 2.260, 178.740],
   ["M8", 2.260, 179.280],
-  ["M8", 267.740, 21.600],
-  ["M8", 268.252, 2.160],
-  ["M8", 268.252, 2.700],
-  ["M8", 268.252, 3.240],
-  ["M8", 268.252, 3.780],
-  ["M8", 268.252, 4.320],
-  ["M8", 268.252, 4.860],
-  ["M8", 268.252, 5.400],
-  ["M8", 268.252, 5.940],
-  ["M8", 268.252, 6.480],
-  ["M8", 268.252, 7.020],
-  ["M8", 268.252, 7.560],
-  ["M8", 268.252, 8.100],
-  ["M8", 268.252, 8.640],
-  ["M8", 268.252, 9.180],
-  ["M8", 268.252, 9.720],
-  ["M8", 268.252, 10.260],
-  ["M8", 268.252, 10.800],
-  ["M8", 268.252, 11.340],
-  ["M8", 268.252, 11.880],
-  ["M8", 268.252, 12.420],
-  ["M8", 268.252, 12.960],
-  ["M8", 268.252, 13.500],
-  ["M8", 268.252, 14.040],
-  ["M8", 268.252, 14.580],
-  ["M8", 268.252, 15.120],
-  ["M8", 268.252, 15.660],
-  ["M8", 268.252, 16.200],
-  ["M8", 268.252, 16.740],
-  ["M8", 268.252, 17.280],
-  ["M8", 268.252, 17.820],
-  ["M8", 268.252, 18.360],
-  ["M8", 268.252, 18.900],
-  ["M8", 268.252, 19.440],
-  ["M8", 268.252, 19.980],
-  ["M8", 268.252, 20.520],
-  ["M8", 268.252, 21.060],
-  ["M8", 268.252, 160.920],
-  ["M8", 268.252, 161.460],
-  ["M8", 268.252, 162.000],
-  ["M8", 268.252, 162.540],
-  ["M8", 268.252, 163.080],
-  ["M8", 268.252, 163.620],
-  ["M8", 268.252, 164.160],
-  ["M8", 268.252, 164.700],
-  ["M8", 268.252, 165.240],
-  ["M8", 268.252, 165.780],
-  ["M8", 268.252, 166.320],
-  ["M8", 268.252, 166.860],
-  ["M8", 268.252, 167.400],
-  ["M8", 268.252, 167.940],
-  ["M8", 268.252, 168.480],
-  ["M8", 268.252, 169.020],
-  ["M8", 268.252, 169.560],
-  ["M8", 268.252, 170.100],
-  ["M8", 268.252, 170.640],
-  ["M8", 268.252, 171.180],
-  ["M8", 268.252, 171.720],
-  ["M8", 268.252, 172.260],
-  ["M8", 268.252, 172.800],
-  ["M8", 268.252, 173.340],
-  ["M8", 268.252, 173.880],
-  ["M8", 268.252, 174.420],
-  ["M8", 268.252, 174.960],
-  ["M8", 268.252, 175.500],
-  ["M8", 268.252, 176.040],
-  ["M8", 268.252, 176.580],
-  ["M8", 268.252, 177.120],
-  ["M8", 268.252, 177.660],
-  ["M8", 268.252, 178.200],
-  ["M8", 268.252, 178.740],
-  ["M8", 268.252, 179.280],
+  ["M8", 2.260, 179.820],
+  ["M8", 2.260, 180.360],
+  ["M8", 2.260, 180.900],
+  ["M8", 2.260, 181.440],
+  ["M8", 272.060, 2.160],
+  ["M8", 272.060, 2.700],
+  ["M8", 272.060, 3.240],
+  ["M8", 272.060, 3.780],
+  ["M8", 272.060, 4.320],
+  ["M8", 272.060, 4.860],
+  ["M8", 272.060, 5.400],
+  ["M8", 272.060, 5.940],
+  ["M8", 272.060, 6.480],
+  ["M8", 272.060, 7.020],
+  ["M8", 272.060, 7.560],
+  ["M8", 272.060, 8.100],
+  ["M8", 272.060, 8.640],
+  ["M8", 272.060, 9.180],
+  ["M8", 272.060, 9.720],
+  ["M8", 272.060, 10.260],
+  ["M8", 272.060, 10.800],
+  ["M8", 272.060, 11.340],
+  ["M8", 272.060, 11.880],
+  ["M8", 272.060, 12.420],
+  ["M8", 272.060, 12.960],
+  ["M8", 272.060, 13.500],
+  ["M8", 272.060, 14.040],
+  ["M8", 272.060, 14.580],
+  ["M8", 272.060, 15.120],
+  ["M8", 272.060, 15.660],
+  ["M8", 272.060, 16.200],
+  ["M8", 272.060, 16.740],
+  ["M8", 272.060, 17.280],
+  ["M8", 272.060, 17.820],
+  ["M8", 272.060, 18.360],
+  ["M8", 272.060, 18.900],
+  ["M8", 272.060, 19.440],
+  ["M8", 272.060, 19.980],
+  ["M8", 272.060, 20.520],
+  ["M8", 272.060, 21.060],
+  ["M8", 272.060, 21.600],
+  ["M8", 272.060, 160.920],
+  ["M8", 272.060, 161.460],
+  ["M8", 272.060, 162.000],
+  ["M8", 272.060, 162.540],
+  ["M8", 272.060, 163.080],
+  ["M8", 272.060, 163.620],
+  ["M8", 272.060, 164.160],
+  ["M8", 272.060, 164.700],
+  ["M8", 272.060, 165.240],
+  ["M8", 272.060, 165.780],
+  ["M8", 272.060, 166.320],
+  ["M8", 272.060, 166.860],
+  ["M8", 272.060, 167.400],
+  ["M8", 272.060, 167.940],
+  ["M8", 272.060, 168.480],
+  ["M8", 272.060, 169.020],
+  ["M8", 272.060, 169.560],
+  ["M8", 272.060, 170.100],
+  ["M8", 272.060, 170.640],
+  ["M8", 272.060, 171.180],
+  ["M8", 272.060, 171.720],
+  ["M8", 272.060, 172.260],
+  ["M8", 272.060, 172.800],
+  ["M8", 272.060, 173.340],
+  ["M8", 272.060, 173.880],
+  ["M8", 272.060, 174.420],
+  ["M8", 272.060, 174.960],
+  ["M8", 272.060, 175.500],
+  ["M8", 272.060, 176.040],
+  ["M8", 272.060, 176.580],
+  ["M8", 272.060, 177.120],
+  ["M8", 272.060, 177.660],
+  ["M8", 272.060, 178.200],
+  ["M8", 272.060, 178.740],
+  ["M8", 272.060, 179.280],
+  ["M8", 272.060, 179.820],
+  ["M8", 272.060, 180.360],
+  ["M8", 272.060, 180.900],
+  ["M8", 272.060, 181.440],
   ["M9", 3.160, 0.100],
-  ["M9", 3.160, 181.340],
+  ["M9", 3.160, 183.500],
   ["M9", 9.304, 0.100],
-  ["M9", 9.304, 181.340],
+  ["M9", 9.304, 183.500],
   ["M9", 15.448, 0.100],
-  ["M9", 15.448, 181.340],
+  ["M9", 15.448, 183.500],
   ["M9", 21.592, 0.100],
-  ["M9", 21.592, 181.340],
+  ["M9", 21.592, 183.500],
   ["M9", 27.736, 0.100],
-  ["M9", 27.736, 181.340],
+  ["M9", 27.736, 183.500],
   ["M9", 33.880, 0.100],
-  ["M9", 33.880, 181.340],
+  ["M9", 33.880, 183.500],
   ["M9", 40.024, 0.100],
-  ["M9", 40.024, 181.340],
+  ["M9", 40.024, 183.500],
   ["M9", 46.168, 0.100],
-  ["M9", 46.168, 181.340],
+  ["M9", 46.168, 183.500],
   ["M9", 52.312, 0.100],
-  ["M9", 52.312, 181.340],
+  ["M9", 52.312, 183.500],
   ["M9", 58.456, 0.100],
-  ["M9", 58.456, 181.340],
+  ["M9", 58.456, 183.500],
   ["M9", 64.600, 0.100],
-  ["M9", 64.600, 181.340],
+  ["M9", 64.600, 183.500],
   ["M9", 70.744, 0.100],
-  ["M9", 70.744, 181.340],
+  ["M9", 70.744, 183.500],
   ["M9", 76.888, 0.100],
-  ["M9", 76.888, 181.340],
+  ["M9", 76.888, 183.500],
   ["M9", 83.032, 0.100],
-  ["M9", 83.032, 181.340],
+  ["M9", 83.032, 183.500],
   ["M9", 89.176, 0.100],
-  ["M9", 89.176, 181.340],
+  ["M9", 89.176, 183.500],
   ["M9", 95.320, 0.100],
-  ["M9", 95.320, 181.340],
+  ["M9", 95.320, 183.500],
   ["M9", 101.464, 0.100],
-  ["M9", 101.464, 181.340],
+  ["M9", 101.464, 183.500],
   ["M9", 107.608, 0.100],
-  ["M9", 107.608, 181.340],
+  ["M9", 107.608, 183.500],
   ["M9", 113.752, 0.100],
-  ["M9", 113.752, 181.340],
+  ["M9", 113.752, 183.500],
   ["M9", 119.896, 0.100],
-  ["M9", 119.896, 181.340],
+  ["M9", 119.896, 183.500],
   ["M9", 126.040, 0.100],
-  ["M9", 126.040, 181.340],
+  ["M9", 126.040, 183.500],
   ["M9", 132.184, 0.100],
-  ["M9", 132.184, 181.340],
+  ["M9", 132.184, 183.500],
   ["M9", 138.328, 0.100],
-  ["M9", 138.328, 181.340],
+  ["M9", 138.328, 183.500],
   ["M9", 144.472, 0.100],
-  ["M9", 144.472, 181.340],
+  ["M9", 144.472, 183.500],
   ["M9", 150.616, 0.100],
-  ["M9", 150.616, 181.340],
+  ["M9", 150.616, 183.500],
   ["M9", 156.760, 0.100],
-  ["M9", 156.760, 181.340],
+  ["M9", 156.760, 183.500],
   ["M9", 162.904, 0.100],
-  ["M9", 162.904, 181.340],
+  ["M9", 162.904, 183.500],
   ["M9", 169.048, 0.100],
-  ["M9", 169.048, 181.340],
+  ["M9", 169.048, 183.500],
   ["M9", 175.192, 0.100],
-  ["M9", 175.192, 181.340],
+  ["M9", 175.192, 183.500],
   ["M9", 181.336, 0.100],
-  ["M9", 181.336, 181.340],
+  ["M9", 181.336, 183.500],
   ["M9", 187.480, 0.100],
-  ["M9", 187.480, 181.340],
+  ["M9", 187.480, 183.500],
   ["M9", 193.624, 0.100],
-  ["M9", 193.624, 181.340],
+  ["M9", 193.624, 183.500],
   ["M9", 199.768, 0.100],
-  ["M9", 199.768, 181.340],
+  ["M9", 199.768, 183.500],
   ["M9", 205.912, 0.100],
-  ["M9", 205.912, 181.340],
+  ["M9", 205.912, 183.500],
   ["M9", 212.056, 0.100],
-  ["M9", 212.056, 181.340],
+  ["M9", 212.056, 183.500],
   ["M9", 218.200, 0.100],
-  ["M9", 218.200, 181.340],
+  ["M9", 218.200, 183.500],
   ["M9", 224.344, 0.100],
-  ["M9", 224.344, 181.340],
+  ["M9", 224.344, 183.500],
   ["M9", 230.488, 0.100],
-  ["M9", 230.488, 181.340],
+  ["M9", 230.488, 183.500],
   ["M9", 236.632, 0.100],
-  ["M9", 236.632, 181.340],
+  ["M9", 236.632, 183.500],
   ["M9", 242.776, 0.100],
-  ["M9", 242.776, 181.340],
+  ["M9", 242.776, 183.500],
   ["M9", 248.920, 0.100],
-  ["M9", 248.920, 181.340],
+  ["M9", 248.920, 183.500],
   ["M9", 255.064, 0.100],
-  ["M9", 255.064, 181.340],
+  ["M9", 255.064, 183.500],
   ["M9", 261.208, 0.100],
-  ["M9", 261.208, 181.340],
+  ["M9", 261.208, 183.500],
   ["M9", 267.352, 0.100],
-  ["M9", 267.352, 181.340],
+  ["M9", 267.352, 183.500],
 ]
 
 [[crossing]]
