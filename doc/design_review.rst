@@ -97,7 +97,8 @@ and the results are in the run records and the testbench's run list.
        a leaf, and insertion reaches 375 ps
      - serious
      - ``eq_sample_if`` on the west branch and ``eq_llr_if`` on the east
-     - clock tree report after CTS, sign-off clocks
+     - clock tree report (``make check-clock``, insertion and skew per
+       register group) after CTS and on the routed block, sign-off clocks
    * - DR-12
      - the slots beside the banks cannot hold the mappers, the demapper and
        the combine unit
@@ -111,12 +112,14 @@ and the results are in the run records and the testbench's run list.
      - serious
      - SRAM clock pins are sinks with their own leaf buffers, about 60 ps
        ahead of the registers
-     - CTS run record with SRAM arrivals and hold slack at the SRAM inputs
+     - clock tree report with each SRAM clock pin against the register mean,
+       sign-off hold at FF at the SRAM inputs
    * - DR-14
      - the port buffer drives over 40 fF of trunk and takes 52 ps, not 30
      - minor
-     - 55 ps for the port buffer, 310 ps in all against 350
-     - insertion-delay report after CTS
+     - a BUFx16f port buffer at the pin, so the port's driver sees one input,
+       and 310 ps in all against 350
+     - clock tree report (mean insertion) after CTS and on the routed block
    * - DR-15
      - the IR limit was taken at the typical voltage and with uniform load
      - minor

@@ -548,12 +548,15 @@ Floorplan
 The outline is a 3:2 rectangle, long side east to west, sized for 53%
 utilization of cells and macros over the core area. The plan's estimate of
 50,000 cells and 7,800 um2 gave a core of about 234 um by 156 um. The
-synthesized netlist of commit 0701206 holds 85,621 cells, 77,523 of them logic
-cells (buffers and ties aside), in 11,031 um2, because the units around the
-lanes came out larger than planned (the sizing record in the run records
-gives the split). With 1.15 times that area for scan and repair, 633 um2 of
-padding and 11,539 um2 of macros, the core is 265.68 um by 177.12 um. The
-figure is recomputed from the routed cell area at RTL freeze.
+synthesized netlist of commit a803ff1 holds 90,366 cells, 81,156 of them logic
+cells (buffers and ties aside), in 11,431 um2 of standard cells, because the units
+around the lanes came out larger than planned (the sizing record in the run
+records gives the split). The floorplan stage sizes the core from the netlist,
+with 1.15 times its area for scan and repair, the padding and 11,539 um2 of
+macros, which gives 270.00 um by 179.28 um. At RTL freeze the routed block
+holds 12,566 um2 of standard cells without fill and taps, which with the
+macros gives a core of 45,481 um2 at 53%, an outline of 261.36 um by 174.96 um
+on the 2.16 um grid.
 
 .. list-table::
    :header-rows: 1

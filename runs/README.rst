@@ -144,3 +144,12 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - R2
+     - d8b0868
+     - global and detailed route, fill, views
+     - -32.2 (global route)
+     - -0.30 (global route)
+     - +9.2 (global route)
+     - 0
+     - 0 router markers
+     - 12,566

@@ -22,7 +22,7 @@ from a separate OpenSTA session on ``place.odb``:
      - failing endpoints
      - cells after synthesis
      - logic cells
-     - cell area after synthesis (um2)
+     - area after synthesis with macros (um2)
    * - P6
      - -56.5
      - 214
@@ -39,5 +39,5 @@ from a separate OpenSTA session on ``place.odb``:
 ``ext_ready`` now passes an inverter and one buffer level on its way to the
 multiplexers, and placement is within 1.1% of the period, inside the aim of
 -45 ps. The hierarchical read costs 4,416 logic cells (5.8%) and 420 um2
-(1.9%) of cell area, because ABC maps the design from a different starting
+(3.8% of the standard cells), because ABC maps the design from a different starting
 structure. The placed area is 13,336 um2 and the utilization 49%.
