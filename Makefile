@@ -142,8 +142,8 @@ ci:
 	$(MAKE) early-quick check-floorplan-quick check-floorplan-bad
 
 # manufacturability rules on the routed block
-check-rules: route
-	$(PYTHON_EXE) scripts/check_rules.py $(BUILD)/route.odb
+check-rules: final
+	$(PYTHON_EXE) scripts/check_rules.py $(BUILD)/final.odb
 
 # clock tree of the routed block with its extracted parasitics
 check-clock-final: views

@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_path, png_path = sys.argv[1], sys.argv[2]
+routed = "--routed" in sys.argv[3:]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 options = db.LoadLayoutOptions()
@@ -17,7 +18,7 @@ lefdef.lef_files = [os.path.join(platform, "lef", name) for name in (
     "fakeram_256x64.lef",
     "fakeram7_64x256.lef",
 )]
-lefdef.produce_routing = False
+lefdef.produce_routing = routed
 lefdef.produce_special_routing = False
 lefdef.produce_obstructions = False
 lefdef.produce_blockages = False

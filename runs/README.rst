@@ -153,3 +153,21 @@ standard-cell area without fill and taps.
      - 0
      - 0 router markers
      - 12,566
+   * - E1
+     - R2 layout
+     - timing ECO, stopped before detailed routing
+     - +62.9 (session, not sign-off's)
+     -
+     - -76.4 (session)
+     -
+     -
+     -
+   * - S2
+     - R2 layout (d8b0868)
+     - full sign-off, both modes, three corners
+     - -24.3
+     - -0.35
+     - -4.7 (FF)
+     - 0
+     - 5,750 V8 markers
+     - 12,566

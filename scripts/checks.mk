@@ -50,7 +50,7 @@ check-scan-bad:
 	  --fault tests/faults/scan/skip_flop.tcl --out $(CHECKS)/scan_bad,do not shift as recorded)
 
 # the routed block with one break of each manufacturability rule made in memory
-RULES_DB ?= $(BUILD)/route.odb
+RULES_DB ?= $(BUILD)/final.odb
 
 check-rules-bad:
 	$(call expect_failure,check-rules-bad,python3 scripts/check_rules.py $(RULES_DB) \

@@ -7,33 +7,40 @@ with the decoder's priors, and returns 6-bit extrinsic LLRs. The block,
 `plumbago_eq`, is implemented flat on ASAP7 at 1.1 GHz with 14 SRAM macros,
 eight complex multiplier lanes and an AHB-Lite register interface.
 
-![placed layout, run P5](runs/placed.png)
+![routed layout, run R2](runs/routed.png)
 
-**Status: not signed off.** The RTL passes its testbench (15 of 15 items,
-98% of lines and 96% of branches covered, 26 of 30 and 17 of 20 mutants
-caught) and the current design is placed with its clock tree (setup -13.2 ps at SS, run C3). An older
-netlist of the same design went through routing, fill, the hand-off views and
-one full sign-off run (run S1), which ended in SIGNOFF FAIL. Every open item
-stands in `signoff/pending` with its figure and cause. The RTL is not frozen.
+**Status: not signed off.** The current design is routed with its fill and
+hand-off views (run R2, commit d8b0868), and one full sign-off run on that
+GDS in both modes (run S2) ended in SIGNOFF FAIL. Of its 34 checks, 21 pass
+and 5 do not apply. The bench, gate-level simulation, LVS, routing, the power
+grid and power pass, and equivalence with the synthesized netlist and the run
+record failed only on rows of the pending list that no longer failed. The misses are setup by
+24.3 ps on the prior inputs, hold by up to 4.7 ps, port skew, one tie net's
+slew, static IR drop, V8 spacing in the grid and the RTL comparison. Each
+stands in `signoff/pending` with its figure and cause, as do the project's
+own misses (clock skew, SRAM clock offset, utilization, two of the three
+manufacturability rules). The RTL is frozen at commit 2aea968 (`runs/freeze.rst`).
 The table gives the targets of the specification against the latest measured
 figures, each with the run that made it (the run records are in `runs/`).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | WNS 0 at 909 ps | -77.9 ps after placement, -13.2 ps after the clock tree; -304.9 ps routed | P5, C3; R1 (older netlist) |
-| fabric clock at SS | WNS 0 at 3,333 ps | met, +1,257 ps after placement | P2 |
-| hold at SS and FF | 0 | +21.2 ps at SS after the clock tree; -29.8 ps routed (scan inputs) | C3; S1 on R1 |
-| throughput | 25 M vectors/s | 36.5 M vectors/s (30.10 cycles a vector) | bench `workload`, commit 24480a1 |
-| pipeline fill | 40 cycles | 40 cycles | bench `workload`, commit 24480a1 |
-| SLVT share | 28% of cells | 5.7% | `make check-vt`, placement of 18:10 |
-| clock skew | 80 ps | 71.6 ps over the core flops | C3 (read by hand) |
-| clock insertion | 350 ps | 363.4 ps mean | C3 (read by hand) |
-| idle power | 15% of load | 11.9% (3.70 against 31.20 mW, SRAMs excluded) | `make check-idle-power`, tree of 18:27 |
-| utilization | 53% | 52.1% | S1 on R1 |
-| static IR drop | 3% per rail | not measured | S1 (feed points miss R1's outline) |
-| DRC and LVS | no marker beyond a stock block's | LVS clean, 6,330 V6 spacing markers | S1 on R1 |
-| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free | all three hold | `make check-rules` on R1 |
-| size | about 50,000 cells | 77,523 logic cells | synthesis of 0701206 |
+| core clock at SS, 0.63 V, 100 C, OCV | WNS 0 at 909 ps | -10.0 ps after placement; -15.0 ps after the clock tree; -24.3 ps routed and extracted | P7; C5; S2 |
+| fabric clock at SS | WNS 0 at 3,333 ps | met: no `fabric_clk` path is among the misses | S2 |
+| hold at SS and FF | 0 | -2.7 ps at SS (scan input), -4.7 ps at FF (SRAM `ce_in`) | S2 |
+| throughput | 25 M vectors/s | 36.5 M vectors/s (30.10 cycles a vector) | S2 bench `workload` |
+| pipeline fill | 40 cycles | 40 cycles | S2 bench `workload` |
+| SLVT share | 28% of cells | 10.8% | `scripts/check_vt.py` on R2 |
+| clock skew | 80 ps | 130.5 ps over the core flops | `scripts/check_clock.py` on R2 with SPEF |
+| clock insertion | 350 ps | 316.1 ps mean | `scripts/check_clock.py` on R2 with SPEF |
+| port register skew | 45.5 ps | 93.3 ps | S2 |
+| idle power | 15% of load | 11.9% (3.70 against 31.20 mW, SRAMs excluded), not repeated on R2 | `make check-idle-power`, tree of 18:27 |
+| power at SS | | 133.9 mW on `workload` | S2 |
+| utilization | 53% | 49.8% | `scripts/check_util.py` on R2 |
+| static IR drop | 3% per rail | 9.98% VDD, 11.1% VSS | S2 |
+| DRC and LVS | no marker beyond a stock block's | LVS clean, 5,750 V8 spacing markers | S2 |
+| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free | padding holds, no signal wire on a reserved track; 5 trunk shapes below M6 and one M7 track short of a quarter | `scripts/check_rules.py` on R2 |
+| size | about 50,000 cells | 90,366 cells, 81,156 of them logic | synthesis of a803ff1 |
 
 ## Tools
 
@@ -46,10 +53,12 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through a quick global placement, the early sign-off on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model tests, the four-state reset check, the bad inputs of the Vt, utilization and clock checks, a quick global placement, the early sign-off on it and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan and timing-driven placement under `build/plumbago_eq/` |
-| `make signoff` | every stage to GDS and the hand-off views, then the full sign-off run (hours, outside CI) |
-| `make checks` | the project's own checks: four-state reset, scan shift, Vt mix, utilization, idle power |
+| `make views` | clock tree, global routing (`grt`), detailed routing (`route`), fill (`final`), GDS and the hand-off views (Liberty and SPEF per corner, LEF, netlist, constraints) |
+| `make signoff` | every stage to the views, then the full sign-off run and every project check (about three hours, outside CI) |
+| `make checks`, `make checks-bad` | the project's own checks (four-state reset, scan shift, Vt mix, utilization, idle power, clock tree) and the kept bad input of each |
+| `make check-rules`, `make check-clock-final` | the manufacturability rules report and the clock tree report on the routed block |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | reference model tests |
 
 Each stage keeps a checkpoint and a stamp of the content of its inputs, and
