@@ -171,3 +171,12 @@ standard-cell area without fill and taps.
      - 0
      - 5,750 V8 markers
      - 12,566
+   * - S3
+     - R2 layout (d8b0868)
+     - full sign-off with the new pending list: SIGNOFF OPEN
+     - -24.3
+     - -0.35
+     - -4.7 (FF)
+     - 0
+     - 5,750 V8 markers
+     - 12,566

@@ -34,6 +34,9 @@ The project's checks on this block, each run on ``route.odb`` or
                 reserved tracks: 0 of 17,312 signal shapes on them, but 1,071 of
                 4,286 M7 tracks reserved, under a quarter: FAIL
    check_rules with the kept fault file: 3 of 3 rules broken, refused as expected
+   check_idle_power  gate-level idle and workload runs with the SS SPEF: cells 4.59 mW
+                idle against 35.15 mW under load, 13.1% against 15%: PASS
+                (SRAMs 37.3 and 43.3 mW, estimates)
 
 The outline was sized from the synthesized area with 15% for scan and repair,
 and the block grew by less, so utilization sits 0.2 points outside its band.

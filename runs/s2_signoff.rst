@@ -58,3 +58,10 @@ SRAMs of the east edge, which lost the stacks that met reserved tracks. This
 is the first suspect, but the drop map was not examined. The RTL comparison
 disagrees with gate-level simulation and with equivalence to the synthesized
 netlist, and its cause was not found. Each miss stands in ``signoff/pending``.
+
+Run S3 repeated the whole sign-off on the same GDS and database with the
+pending list rewritten from S2 and without ``--record``. It ended in SIGNOFF
+OPEN: 23 checks pass (equiv and record among them, the record within 2% of
+``runs/signoff.csv``), 5 do not apply, and rtl, ir, drc, slack, clocks and
+electrical are open, each miss on a row of the pending list with the figures
+of S2.

@@ -10,13 +10,14 @@ eight complex multiplier lanes and an AHB-Lite register interface.
 ![routed layout, run R2](runs/routed.png)
 
 **Status: not signed off.** The current design is routed with its fill and
-hand-off views (run R2, commit d8b0868), and one full sign-off run on that
-GDS in both modes (run S2) ended in SIGNOFF FAIL. Of its 34 checks, 21 pass
-and 5 do not apply. The bench, gate-level simulation, LVS, routing, the power
-grid and power pass, and equivalence with the synthesized netlist and the run
-record failed only on rows of the pending list that no longer failed. The misses are setup by
-24.3 ps on the prior inputs, hold by up to 4.7 ps, port skew, one tie net's
-slew, static IR drop, V8 spacing in the grid and the RTL comparison. Each
+hand-off views (run R2, commit d8b0868). The full sign-off on that GDS in
+both modes ends in SIGNOFF OPEN (run S3): 23 of its 34 checks pass, among them
+the bench, gate-level simulation, equivalence with the synthesized netlist,
+LVS, routing, the power grid and power, 5 do not apply, and 6 are open. The
+first run on the block (run S2) ended in SIGNOFF FAIL, because the pending
+list still held rows of the older layout and did not yet name the V8 markers.
+The open misses are setup by 24.3 ps on the prior inputs, hold by up to
+4.7 ps, port skew, the slew of one clock pin and of one tie net, static IR drop, V8 spacing in the grid and the RTL comparison. Each
 stands in `signoff/pending` with its figure and cause, as do the project's
 own misses (clock skew, SRAM clock offset, utilization, two of the three
 manufacturability rules). The RTL is frozen at commit 2aea968 (`runs/freeze.rst`).
@@ -34,7 +35,7 @@ figures, each with the run that made it (the run records are in `runs/`).
 | clock skew | 80 ps | 130.5 ps over the core flops | `scripts/check_clock.py` on R2 with SPEF |
 | clock insertion | 350 ps | 316.1 ps mean | `scripts/check_clock.py` on R2 with SPEF |
 | port register skew | 45.5 ps | 93.3 ps | S2 |
-| idle power | 15% of load | 11.9% (3.70 against 31.20 mW, SRAMs excluded), not repeated on R2 | `make check-idle-power`, tree of 18:27 |
+| idle power | 15% of load | 13.1% (4.59 against 35.15 mW of cell power, SRAMs excluded) | `scripts/check_idle_power.py` on R2 with SPEF |
 | power at SS | | 133.9 mW on `workload` | S2 |
 | utilization | 53% | 49.8% | `scripts/check_util.py` on R2 |
 | static IR drop | 3% per rail | 9.98% VDD, 11.1% VSS | S2 |
