@@ -5,7 +5,10 @@ Run R2 took the clock tree of run C5 through global routing with setup and
 hold repair (``flow/grt.tcl``), detailed routing at eight threads, fill, the
 GDS and the hand-off views. Its inputs are those of commit d8b0868: the RTL of
 commit 2aea968, synthesis with the hierarchy kept (run P7), and the grid with
-the 78 nm V6 pitch.
+the 78 nm V6 pitch. Synthesis to placement ran through make; the tree, the
+global route and the detailed route ran as the same stage scripts started one
+at a time, and fill and the views through make again. ``make signoff`` was
+not run end to end from a clean checkout.
 
 ::
 
