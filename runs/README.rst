@@ -299,3 +299,14 @@ standard-cell area without fill and taps.
      - 0
      - not read
      -
+   * - S8
+     - R5 layout
+     - sign-off of DRC only (``--only drc -j 4``, 1,548 s)
+     -
+     -
+     -
+     -
+     - none outside the rules that stock blocks break (34,921 markers in 18
+       such rules, not judged); the four pending DRC rows reported as
+       passing
+     -

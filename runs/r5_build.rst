@@ -152,3 +152,13 @@ as S6. Static drop reads 12.6 mV (2.00%) on VDD and 8.15 mV (1.29%) on VSS
 at the 432 feed points of each rail. Its DRC, mutant and RTL comparison
 checks, its verdict and the project checks after it had not reported, so
 the DRC rows of R3 stay in the pending list unconfirmed either way.
+
+The DRC check then ran alone on the R5 layout (S8, ``signoff run
+signoff/plumbago_eq.toml --only drc -j 4``, 1,548 s, on the 98 windows the
+check draws). Of its seven items, three passed and the other four were the
+four pending rows of R3 (M5.AUX.3, M7.AUX.3, M7.W.5 and M9.L.1), each
+failed with "nothing fails under the pending row". The rest of the markers,
+34,921 in 18 rules, lie in rules that stock blocks break too and are not
+judged. The grid rework of record K2 has therefore removed the four rule
+classes on the windows drawn, as probe D1 had shown on two windows, and
+their rows leave the pending list.
