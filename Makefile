@@ -100,7 +100,7 @@ route: grt
 
 # timing ECO on the routed block, in sessions that read the sign-off's constraints and parasitics
 eco: route
-	$(call stage,eco,$(BUILD)/route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl \
+	$(call stage,eco,$(BUILD)/route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_report.tcl flow/sram_clock.tcl flow/merge_spef.py \
 	  flow/timing_session.tcl $(FUNC_SDC) $(SETUP),\
 	  flow/eco.sh $(BUILD))
 	@cat $(BUILD)/eco_summary.rpt

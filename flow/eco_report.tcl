@@ -16,4 +16,8 @@ foreach corner $timing_corners {
   }
   puts $summary $line
 }
+source $::env(FLOW_DIR)/sram_clock.tcl
+dict for {name lead} [sram_leads] {
+  puts $summary [format "routed again     SRAM clock %s leads by %.1f ps" $name $lead]
+}
 close $summary
