@@ -310,3 +310,14 @@ standard-cell area without fill and taps.
        such rules, not judged); the four pending DRC rows reported as
        passing
      -
+   * - E4a
+     - R5 ``route.odb``, flow of a75e47c before its repair rounds
+     - ECO repair session alone, with the changed nets read from their
+       placement estimates (record E4)
+     - +15.2 in the repair's reading, -1.3 with its nets' estimates, +0.4
+       after a second repair
+     -
+     - +6.2 at FF with the estimates
+     -
+     - not routed
+     -
