@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all picture pictures libs synth floorplan pdn power-sources scan place place-quick ci early early-quick check-floorplan check-floorplan-quick \
-  check-floorplan-bad ci-function ci-flow sizing signoff cts grt route eco trunk final views check-rules check-clock-final project-checks clean
+  check-floorplan-bad ci-function ci-flow sizing signoff cts grt route eco final views check-rules check-clock-final project-checks clean
 
 all: place
 
@@ -105,13 +105,8 @@ eco: route
 	  flow/eco.sh $(BUILD))
 	@cat $(BUILD)/eco_summary.rpt
 
-# the clock root net routed again on the trunk layers
-trunk: eco
-	$(call stage,trunk,$(BUILD)/eco.odb flow/trunk.tcl $(SETUP),\
-	  STAGE_DIR=$(BUILD) $(OPENROAD_ROUTE) flow/trunk.tcl > $(BUILD)/trunk.log 2>&1 || (tail -20 $(BUILD)/trunk.log; exit 1))
-
-final: trunk
-	$(call stage,final,$(BUILD)/trunk.odb flow/final.tcl $(SETUP),\
+final: eco
+	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(SETUP),\
 	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/final.tcl)
 
 # hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist and constraints
