@@ -5,17 +5,17 @@ plumbago_eq,bench_idle_end_ns,15214.5
 plumbago_eq,bench_idle_start_ns,12214.5
 plumbago_eq,bench_load_end_ns,72176.2
 plumbago_eq,bench_load_start_ns,16082
-plumbago_eq,cell_area_um2,12511.5
+plumbago_eq,cell_area_um2,12528.5
 plumbago_eq,core_area_um2,45727.5
 plumbago_eq,die_area_um2,47631.1
 plumbago_eq,excepted_endpoints,3492
 plumbago_eq,exceptions,16
-plumbago_eq,hold_slack_ns,-0.002793
+plumbago_eq,hold_slack_ns,0.006043
 plumbago_eq,max_delays_ns,10.909
 plumbago_eq,period_ns,0.909
-plumbago_eq,power_mw,133.964
-plumbago_eq,setup_slack_ns,-0.039523
+plumbago_eq,power_mw,133.998
+plumbago_eq,setup_slack_ns,0.009693
 plumbago_eq,synth_cells,89799
 plumbago_eq,throughput_mvps,36.5449
 plumbago_eq,timed_endpoints,44984
-plumbago_eq,wire_length_um,581299
+plumbago_eq,wire_length_um,582002
