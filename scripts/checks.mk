@@ -17,7 +17,7 @@ endef
 .PHONY: check-timing-bad checks checks-bad check-reset-x check-reset-x-bad check-reset-x-gate-bad check-scan check-scan-bad check-vt check-vt-bad \
   check-util check-util-bad check-idle-power check-idle-power-bad check-rules-bad check-clock check-clock-bad
 
-checks: check-reset-x check-vt check-util check-scan check-idle-power check-clock
+checks: check-reset-x check-vt check-util check-scan check-idle-power check-clock-final
 
 checks-bad: check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-scan-bad check-idle-power-bad check-rules-bad \
   check-clock-bad check-timing-bad

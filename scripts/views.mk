@@ -25,5 +25,7 @@ check-lef:
 	python3 scripts/check_lef_tracks.py $(VIEWS_DIR)/plumbago_eq.lef $(VIEWS_DB)
 
 check-lef-bad:
-	$(call expect_failure,check-lef-bad,python3 scripts/check_lef_tracks.py tests/cases/lef_bad/plumbago_eq.lef \
+	@mkdir -p $(CHECKS)/lef_bad
+	python3 tests/cases/lef_bad/inject_faults.py $(VIEWS_DIR)/plumbago_eq.lef $(CHECKS)/lef_bad/plumbago_eq.lef
+	$(call expect_failure,check-lef-bad,python3 scripts/check_lef_tracks.py $(CHECKS)/lef_bad/plumbago_eq.lef \
 	  $(VIEWS_DB),is blocked by)
