@@ -9,9 +9,11 @@ M6 and M7 tracks, and times the block by its Liberty views. Every port is
 registered at the block edge, and no output depends combinationally on an
 input.
 
-The figures here come from build R3 on the frozen outline (a core of 261.36 um
-by 174.96 um) and its sign-off run S4, except where a row names an older run.
-The block is not signed off, and the README lists the open misses.
+The figures here come from build R6 on the frozen outline (a core of 261.36 um
+by 174.96 um), release 1.0, and its sign-off run S9, except where a row names
+an older run. Sign-off passes on R6, but the manufacturability rules report
+finds one piece of clock trunk wire below M6, so the block is not signed off
+as a whole, and the README says what is open.
 
 Views
 -----
@@ -116,19 +118,19 @@ points.
      - value
      - source
    * - power at SS, ``workload`` test (estimate)
-     - 133.9 mW (SRAMs 102.6 mW, cells 31.3 mW)
-     - run S2, 133.96 mW in run S4
+     - 134.0 mW (of it, in run S2: SRAMs 102.6 mW, cells 31.3 mW)
+     - run S9; the split from run S2 (133.9 mW in all)
    * - current per rail at 0.63 V (estimate)
-     - 212.5 mA
-     - run S2
+     - 212.7 mA
+     - run S9, 134.0 mW at 0.63 V
    * - estimated worst drop, pad-fed grid
      - about 9 mV (1.4%), at a buffer macro
      - specification, Power grid
    * - measured drop, fed at the pad points
-     - 12.2 mV (1.93%) on VDD, 7.9 mV (1.25%) on VSS
-     - run S4
+     - 12.6 mV (2.00%) on VDD, 8.15 mV (1.29%) on VSS
+     - run S9
 
-The block thus takes 1.93% of its 3% on VDD and 1.25% on VSS at the pad
+The block thus takes 2.00% of its 3% on VDD and 1.29% on VSS at the pad
 points, and the top keeps the rest of its budget for the path from the supply
 to the pads.
 
@@ -190,9 +192,11 @@ south          ``scan_*``                                        M5     34
 =============  ================================================  =====  ====
 
 ``core_clk`` stands on the M7 track nearest the middle of the north edge
-(x = 132.816 um on this outline), 0.032 um wide and 0.4 um deep, because the
-trunk runs on M6 and M7. A BUFx16f at the pin takes the clock, and the pin
-sees one input.
+(x = 132.816 um on this outline), 0.032 um wide, because the trunk runs on M6
+and M7. The floorplan draws it 0.4 um long, centred on the edge; the ECO stage
+extends it 1.0 um into the block, so that in the routed block and its LEF it
+runs from y = 178.08 um, 1.2 um inside the edge, to 0.2 um beyond it. A
+BUFx16f at the pin takes the clock, and the pin sees one input.
 
 Clocks
 ------
@@ -207,15 +211,36 @@ edge is the one the port budgets count from.
 ==============================================  ========  ===========
 figure                                          SS        source
 ==============================================  ========  ===========
-``core_clk`` register mean, late, clock report  302.7 ps  R3
-``core_clk`` skew over the core flops           69.7 ps   R3
-``core_clk`` LLR port registers, late           291.0 to  R3
-                                                306.8 ps
-``core_clk`` port registers against the mean    met at    S4
+``core_clk`` register mean, late, clock report  284.9 ps  R6
+``core_clk`` skew over the core flops           66.8 ps   R6
+``core_clk`` LLR port registers, late           287.2 to  R6
+                                                302.9 ps
+``core_clk`` sample port registers, late        260.3 to  R6
+                                                270.1 ps
+``core_clk`` port registers against the mean    met at    S9
                                                 SS, TT,
                                                 FF
-``fabric_clk`` register mean, late              134.8 ps  R3
+``fabric_clk`` register mean, late              134.6 ps  R6
+SRAM clock pins ahead of the register mean      40.8 to   R6
+                                                72.8 ps
 ==============================================  ========  ===========
+
+The Liberty views of R6 give these clock tree paths from each clock pin, the
+latency that the top balances against (``min_clock_tree_path`` and
+``max_clock_tree_path``, rise):
+
+==============  ==================  ==================  ==================
+pin             SS min / max        TT min / max        FF min / max
+==============  ==================  ==================  ==================
+``core_clk``    180.6 / 293.9 ps    143.2 / 237.4 ps    123.2 / 209.1 ps
+``fabric_clk``  76.2 / 92.2 ps      60.6 / 74.1 ps      52.2 / 64.8 ps
+==============  ==================  ==================  ==================
+
+These were read from ``plumbago_eq_SS.lib``, ``_TT.lib`` and ``_FF.lib`` of
+R6. The clock report's register figures are late arrivals over every
+register; how ``write_timing_model`` chose the registers behind its clock
+tree path (the ``fabric_clk`` maximum lies below the register mean of the
+clock report) was not examined.
 
 The clock report takes the late arrivals with the SS SPEF. The skew and the
 insertion meet their 80 ps and 350 ps, and sign-off finds every port register
@@ -246,17 +271,16 @@ outside at the 10 ns period. The reset ports are bounded to 909 ps without
 clock latency and have no hold check. The block's sign-off drives every input
 with a BUFx2_ASAP7_75t_R and loads every output with 5 fF.
 
-In run S4 every port meets its budget at every corner except two sample
-inputs, which miss hold at FF by up to 2.8 ps (``smp_data[40]``). The
-earlier run S2 found the prior inputs 24.3 ps short at SS, which the clock
-branch of the port registers removed.
+In run S9 every port meets its budget at every corner. The earlier run S4
+found two sample inputs short of hold at FF by up to 2.8 ps and run S2 the
+prior inputs 24.3 ps short of setup at SS.
 
 The Liberty leaves out the paths inside the block. Flat timing, with
 ``final.v`` and each corner's SPEF read on the block's instance, has read hold
 inside a block 4 to 6 ps worse than the block alone. It is recommended that
 the top keep 6 ps of hold slack on the paths that cross the block's edge and
-run flat hold at FF before tape-out. The block's own hold was -4.7 ps at FF
-in run S2.
+run flat hold at FF before tape-out. The block's own worst hold was +6.0 ps
+in run S9.
 
 Resets
 ------
@@ -315,14 +339,15 @@ location after global placement, and their order is written to
 ``build/plumbago_eq/place.chains``.
 
 =======  ==============  =====================================  ==================================
-chains   clock           ports                                  flops in R3
+chains   clock           ports                                  flops in R6
 =======  ==============  =====================================  ==================================
 0 to 14  ``core_clk``    ``scan_in[14:0]``, ``scan_out[14:0]``  643 each, 645 on 7 and 640 on 14
 15       ``fabric_clk``  ``scan_in[15]``, ``scan_out[15]``      799
 =======  ==============  =====================================  ==================================
 
-The R3 chains hold 10,443 flops. The longest takes 799 shift cycles, 7.99 us
-at 100 MHz.
+The R6 chains hold 10,443 flops (``scripts/check_scan.py`` on the placed
+database, which shifts through every chain). The longest takes 799 shift
+cycles, 7.99 us at 100 MHz.
 
 Estimates
 ---------

@@ -321,3 +321,52 @@ standard-cell area without fill and taps.
      -
      - not routed
      -
+   * - R6
+     - as P9, flow of a75e47c; R5's database up to routing
+     - ``make views`` in R5's folder: the ECO stage of record E4, fill, GDS and
+       views (record R6)
+     - +9.7 after the ECO (two-corner session)
+     -
+     - +6.2 at FF after the ECO (two-corner session)
+     - 0
+     - 1 router marker (ECO stage)
+     - 24,142 after the tree
+   * - S9
+     - R6 layout
+     - ``make signoff``'s full sign-off (``-j 8 --record``, 1,904 s): SIGNOFF
+       PASS, 28 checks
+     - +9.7
+     - 0
+     - +6.0
+     - 0
+     - none in the judged rules
+     -
+   * - T1
+     - R6 ``eco.odb``
+     - the root net routed again with M6 and M7 guides only (record R6)
+     -
+     -
+     -
+     -
+     - 1 router marker; the same 2.674 um trunk piece
+     -
+   * - S10
+     - R6 layout
+     - release run, ``signoff run --release -j 8``: SIGNOFF PASS, 29 checks
+       with the record check (release 1.0)
+     - +9.7
+     - 0
+     - +6.0
+     - 0
+     - none in the judged rules
+     -
+   * - P10
+     - R6 layout, checks of fc6ccdb
+     - ``make -k project-checks``: every project check passes except the
+       rules report (1 piece of trunk wire below M6)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -120,3 +120,45 @@ record do not apply. From its log and ``runs/signoff.csv``:
 The mutant check passes with the seven survivors of record V1, which its
 notes list again. The RTL comparison passes with 33 of 33,804 compare points
 resting on 20,000 random cycles rather than a proof, as its note says.
+
+Trunk piece at the port buffer
+------------------------------
+
+On the route stage's database the root net ``core_clk_port`` runs down its
+M7 track at x = 132.48 um as far as y = 176.544 um and reaches the port
+buffer's output pin (y 176.877 to 177.093 um) over 0.4 um of M3 to M5, which
+the rules report counted as pin access on R5. After the ECO stage's routing
+on R6 its M7 ends at y = 174.240 um and M3 carries it the remaining 2.66 um
+to the pin. The ECO did not name that net among its changed nets, so the
+detailed router took it up again in its own repair passes.
+
+Trial T1 (``flow/trunk.tcl`` of commit 87445f1, withdrawn in 910b434) ran on
+R6's ``eco.odb`` in a session of its own at four threads: it removed the
+root net's wires, global-routed it again with the clock layers limited to M6
+and M7 (its guides below M6 then lay only in the two gcells of its pins), and
+routed it in detail, with one marker left as before. ``scripts/check_rules.py``
+on the result found the same 2.674 um piece at the same place, so the
+router leaves M7 there for a reason that the guides do not change. The M6
+reserved-track obstructions cross the output pin's height at y 176.896 to
+176.928 um and 177.152 to 177.184 um.
+
+A listing of the M5 to M7 wires and the V4 to V7 vias within x 132.3 to
+132.7 um and y 173.9 to 177.0 um, on ``route.odb`` and on R6's
+``final.odb``, shows one difference beside the root net itself: the AHB input
+``ahb_haddr[3]``, which the ECO routed again, now comes down M5 at x = 132.636
+um to a VIA45 at y = 176.508 um, 0.14 um east of where the root net's VIA56
+and VIA45 stood (x = 132.492 um, y = 176.528 and 176.748 um). The router
+then moved the root net's drop 2.3 um south. That is the likely cause; a fix
+(keeping the trunk's wires as they were routed, or keeping other nets' vias
+away from its drop) was not tried in this round.
+
+Pictures
+--------
+
+``make pictures`` on R6: ``runs/r6_units.png`` (cells by unit, grid
+hidden), ``runs/r6_clock.png`` (clock nets by tree level, routed wires),
+``runs/r6_congestion.png`` (global-route congestion of the route stage's
+database, shared with R5) and ``runs/r6_drop.png`` (the flow's own static
+drop analysis with STA's default activity, which overstates the power: 4.58%
+worst on VDD there, against the 2.00% that sign-off reads with the bench's
+activity in S9).
