@@ -339,10 +339,16 @@ foreach layer_name {M6 M7} {
   set origin [lindex $tracks 0]
   set step [expr {[lindex $tracks 1] - $origin}]
 
+  # a pin ends inside the block, and a bus wire beside that end needs the end-of-line rule's reach of 40 nm
+  # (SPACING 0.03 ENDOFLINE 0.0375 WITHIN 0.04 on M6 and M7 in the technology LEF), not the 32 nm of two
+  # parallel wires. With 32 nm the core_clk pin's neighbouring M7 track was reserved, and the detailed router
+  # kept one marker at the pin's end through every iteration, routing the nets around it again each time.
+  set pins [pin_shapes $layer_name]
   array unset blocked
-  foreach pad [concat [power_pads $layer_name 0] [pin_shapes $layer_name]] {
+  foreach pad [concat [power_pads $layer_name 0] $pins] {
     lassign $pad x1 y1 x2 y2
     set spacing [expr {min($x2 - $x1, $y2 - $y1) > 32 ? 72 : 32}]
+    if {$pad in $pins} { set spacing [expr {max($spacing, 40)}] }
     set low [expr {($horizontal ? $y1 : $x1) - $half_width - $spacing}]
     set high [expr {($horizontal ? $y2 : $x2) + $half_width + $spacing}]
     set first [expr {int(floor(double($low - $origin) / $step)) + 1}]
@@ -352,9 +358,10 @@ foreach layer_name {M6 M7} {
     }
   }
   array unset rail_blocked
-  foreach pad [concat [power_pads $layer_name 1] [pin_shapes $layer_name]] {
+  foreach pad [concat [power_pads $layer_name 1] $pins] {
     lassign $pad x1 y1 x2 y2
     set spacing [expr {min($x2 - $x1, $y2 - $y1) > 32 ? 72 : 32}]
+    if {$pad in $pins} { set spacing [expr {max($spacing, 40)}] }
     set low [expr {($horizontal ? $y1 : $x1) - $half_width - $spacing}]
     set high [expr {($horizontal ? $y2 : $x2) + $half_width + $spacing}]
     set first [expr {int(floor(double($low - $origin) / $step)) + 1}]
