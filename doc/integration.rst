@@ -149,7 +149,11 @@ M7     vertical    0.064 um  x = 0.016 um  tracks 4g to 4g+3 from the first
 
 A track is clear where a 32 nm wire on it keeps the spacing table's distance
 from every power via pad and every pin, 32 nm from a shape no wider than the
-wire and 72 nm from a wider one. The grid's V5 and V6 vias have one cut and
+wire and 72 nm from a wider one, and at least 40 nm from a pin, whose end
+inside the block takes the end-of-line rule's reach (SPACING 0.03 ENDOFLINE
+0.0375 WITHIN 0.04 in the technology LEF). No reserved M7 track lies beside
+the ``core_clk`` pin, so a bus wire on a reserved track passes the pin's end
+at 96 nm or more. The grid's V5 and V6 vias have one cut and
 pads of track width, which ask 32 nm. For each layer the pdn stage takes the
 position in the group (the phase) that meets the fewest pads and pins. A
 group whose track at that phase is not clear takes the nearest clear track of

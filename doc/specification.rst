@@ -660,7 +660,16 @@ with pads of track width (0.070 um by 0.032 um on M6, 0.032 um by 0.070 um on
 M7). A bus wire on a reserved track then needs only the 32 nm spacing that
 the table gives minimum-width shapes, where a wider pad would ask 72 nm. A
 reserved track counts as free only where it keeps that spacing from every
-pad and pin. The buffer macros stand with their origins 0.096 um above a
+pad, and 40 nm from every pin. A pin ends inside the block, and the
+technology LEF's end-of-line rule on M6 and M7 (SPACING 0.03 ENDOFLINE 0.0375
+WITHIN 0.04) keeps a wire running past that end 40 nm to the side, so the
+tracks beside the ``core_clk`` pin on M7 are not reserved. The detailed
+router applied that rule between the pin's end and the blockage of the
+reserved track beside it, and kept one marker there through every iteration
+of routing and of the ECO on build R6. It reports none between the grid's
+pads and the blockages, and the sign-off's DRC deck asks 32 nm between M7
+wires on adjacent tracks (M7.S.1) and has no end-of-line rule beside a
+parallel wire, so the tracks beside grid pads stay eligible. The buffer macros stand with their origins 0.096 um above a
 multiple of 0.192 um, which keeps their pins on the 0.048 um M4 pitch and
 puts them 0.032 um above an M6 track period, and the banks a whole number of
 0.768 um stripe periods from them. Every SRAM stripe is then centered on an
