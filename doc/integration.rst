@@ -215,33 +215,33 @@ edge is the one the port budgets count from.
 ==============================================  ========  ===========
 figure                                          SS        source
 ==============================================  ========  ===========
-``core_clk`` register mean, late, clock report  284.9 ps  R6
-``core_clk`` skew over the core flops           66.8 ps   R6
-``core_clk`` LLR port registers, late           287.2 to  R6
-                                                302.9 ps
-``core_clk`` sample port registers, late        260.3 to  R6
+``core_clk`` register mean, late, clock report  284.9 ps  R7
+``core_clk`` skew over the core flops           66.8 ps   R7
+``core_clk`` LLR port registers, late           287.1 to  R7
+                                                302.8 ps
+``core_clk`` sample port registers, late        260.3 to  R7
                                                 270.1 ps
-``core_clk`` port registers against the mean    met at    S9
+``core_clk`` port registers against the mean    met at    S11
                                                 SS, TT,
                                                 FF
-``fabric_clk`` register mean, late              134.6 ps  R6
-SRAM clock pins ahead of the register mean      40.8 to   R6
+``fabric_clk`` register mean, late              134.6 ps  R7
+SRAM clock pins ahead of the register mean      40.8 to   R7
                                                 72.8 ps
 ==============================================  ========  ===========
 
-The Liberty views of R6 give these clock tree paths from each clock pin, the
+The Liberty views of R7 give these clock tree paths from each clock pin, the
 latency that the top balances against (``min_clock_tree_path`` and
 ``max_clock_tree_path``, rise):
 
 ==============  ==================  ==================  ==================
 pin             SS min / max        TT min / max        FF min / max
 ==============  ==================  ==================  ==================
-``core_clk``    180.6 / 293.9 ps    143.2 / 237.4 ps    123.2 / 209.1 ps
-``fabric_clk``  76.2 / 92.2 ps      60.6 / 74.1 ps      52.2 / 64.8 ps
+``core_clk``    179.9 / 293.1 ps    142.5 / 236.7 ps    122.6 / 208.4 ps
+``fabric_clk``  76.2 / 92.3 ps      60.6 / 74.1 ps      52.2 / 64.8 ps
 ==============  ==================  ==================  ==================
 
 These were read from ``plumbago_eq_SS.lib``, ``_TT.lib`` and ``_FF.lib`` of
-R6. The clock report's register figures are late arrivals over every
+R7. The clock report's register figures are late arrivals over every
 register; how ``write_timing_model`` chose the registers behind its clock
 tree path (the ``fabric_clk`` maximum lies below the register mean of the
 clock report) was not examined.

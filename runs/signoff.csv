@@ -10,12 +10,12 @@ plumbago_eq,core_area_um2,45727.5
 plumbago_eq,die_area_um2,47631.1
 plumbago_eq,excepted_endpoints,3492
 plumbago_eq,exceptions,16
-plumbago_eq,hold_slack_ns,0.006043
+plumbago_eq,hold_slack_ns,0.006241
 plumbago_eq,max_delays_ns,10.909
 plumbago_eq,period_ns,0.909
 plumbago_eq,power_mw,133.998
-plumbago_eq,setup_slack_ns,0.009693
+plumbago_eq,setup_slack_ns,0.011372
 plumbago_eq,synth_cells,89799
 plumbago_eq,throughput_mvps,36.5449
 plumbago_eq,timed_endpoints,44984
-plumbago_eq,wire_length_um,582002
+plumbago_eq,wire_length_um,582010
