@@ -75,9 +75,25 @@ for bottom in sorted(rows):
 print(f"fault: {moved[1]} moved against the right edge of {moved[0]}, into its padding site")
 
 # trunk wire below M6
-# a loose segment under the middle third of the longest trunk wire, far from every pin
-trunk_nets = [net for net in block.getNets()
-              if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == "clock_trunk"]
+# a loose segment under the middle third of the longest trunk wire, far from every pin. The trunk is the
+# core_clk port's net, the net that the port's load drives and the nets that its loads drive. The nets with
+# the clock_trunk routing rule include the SRAM clock wires too, which are no trunk, and on build R7 the
+# longest of those took the segment, so the fault broke no trunk rule.
+def driven(nets):
+    found = []
+    for net in nets:
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal() and output.getNet() is not None and output.getNet() not in found:
+                    found.append(output.getNet())
+    return found
+
+
+port_net = block.findBTerm("core_clk").getNet()
+root_nets = driven([port_net])
+trunk_nets = [port_net] + root_nets + [net for net in driven(root_nets) if net not in root_nets]
 layer, x1, y1, x2, y2, net = max(((*shape, net) for net in trunk_nets for shape in segments(net, {"M6", "M7"})),
                                  key=lambda found: max(found[3] - found[1], found[4] - found[2]))
 low_layer = {"M6": "M4", "M7": "M5"}[layer]
