@@ -9,11 +9,10 @@ M6 and M7 tracks, and times the block by its Liberty views. Every port is
 registered at the block edge, and no output depends combinationally on an
 input.
 
-The figures here come from build R6 on the frozen outline (a core of 261.36 um
-by 174.96 um), release 1.0, and its sign-off run S9, except where a row names
-an older run. Sign-off passes on R6, but the manufacturability rules report
-finds one piece of clock trunk wire below M6, so the block is not signed off
-as a whole, and the README says what is open.
+The figures here come from build R7 on the frozen outline (a core of 261.36 um
+by 174.96 um), release 1.0.1, and its sign-off run S11, except where a row
+names an older run. Sign-off passes on R7, and so do the manufacturability
+rules report and the project's other checks.
 
 Views
 -----
@@ -119,16 +118,16 @@ points.
      - source
    * - power at SS, ``workload`` test (estimate)
      - 134.0 mW (of it, in run S2: SRAMs 102.6 mW, cells 31.3 mW)
-     - run S9; the split from run S2 (133.9 mW in all)
+     - run S11; the split from run S2 (133.9 mW in all)
    * - current per rail at 0.63 V (estimate)
      - 212.7 mA
-     - run S9, 134.0 mW at 0.63 V
+     - run S11, 134.0 mW at 0.63 V
    * - estimated worst drop, pad-fed grid
      - about 9 mV (1.4%), at a buffer macro
      - specification, Power grid
    * - measured drop, fed at the pad points
      - 12.6 mV (2.00%) on VDD, 8.15 mV (1.29%) on VSS
-     - run S9
+     - run S11
 
 The block thus takes 2.00% of its 3% on VDD and 1.29% on VSS at the pad
 points, and the top keeps the rest of its budget for the path from the supply
@@ -275,7 +274,7 @@ outside at the 10 ns period. The reset ports are bounded to 909 ps without
 clock latency and have no hold check. The block's sign-off drives every input
 with a BUFx2_ASAP7_75t_R and loads every output with 5 fF.
 
-In run S9 every port meets its budget at every corner. The earlier run S4
+In run S11 every port meets its budget at every corner. The earlier run S4
 found two sample inputs short of hold at FF by up to 2.8 ps and run S2 the
 prior inputs 24.3 ps short of setup at SS.
 
@@ -283,8 +282,8 @@ The Liberty leaves out the paths inside the block. Flat timing, with
 ``final.v`` and each corner's SPEF read on the block's instance, has read hold
 inside a block 4 to 6 ps worse than the block alone. It is recommended that
 the top keep 6 ps of hold slack on the paths that cross the block's edge and
-run flat hold at FF before tape-out. The block's own worst hold was +6.0 ps
-in run S9.
+run flat hold at FF before tape-out. The block's own worst hold was +6.2 ps
+in run S11.
 
 Resets
 ------
@@ -343,13 +342,13 @@ location after global placement, and their order is written to
 ``build/plumbago_eq/place.chains``.
 
 =======  ==============  =====================================  ==================================
-chains   clock           ports                                  flops in R6
+chains   clock           ports                                  flops in R7
 =======  ==============  =====================================  ==================================
 0 to 14  ``core_clk``    ``scan_in[14:0]``, ``scan_out[14:0]``  643 each, 645 on 7 and 640 on 14
 15       ``fabric_clk``  ``scan_in[15]``, ``scan_out[15]``      799
 =======  ==============  =====================================  ==================================
 
-The R6 chains hold 10,443 flops (``scripts/check_scan.py`` on the placed
+The R7 chains hold 10,443 flops (``scripts/check_scan.py`` on the placed
 database, which shifts through every chain). The longest takes 799 shift
 cycles, 7.99 us at 100 MHz.
 

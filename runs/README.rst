@@ -370,3 +370,46 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - R7
+     - as P9, flow of 08c3137
+     - ``make route`` and ``make signoff`` from an empty build folder, with no
+       reserved M7 track beside the clock pin (record R7)
+     - +11.4 after the ECO (two-corner session); -13.2 at global route
+     -
+     - +6.2 at FF after the ECO (two-corner session)
+     - 0
+     - 0 router markers after routing and after the ECO
+     - as R6
+   * - S11
+     - R7 layout
+     - ``make signoff``'s full sign-off (``-j 8 --record``, 2,055 s to its
+       last check): SIGNOFF PASS, 28 checks
+     - +11.4
+     - 0
+     - +6.2
+     - 0
+     - none in the judged rules
+     -
+   * - S12
+     - R7 layout
+     - release run, ``signoff run --release -j 8`` (2,517 s to its last
+       check): SIGNOFF PASS, 29 checks with the record check, 22 of 22
+       figures within the record (release 1.0.1)
+     - +11.4
+     - 0
+     - +6.2
+     - 0
+     - none in the judged rules
+     -
+   * - P11
+     - R7 layout, checks of 08c3137; the rules check's bad input again at
+       8298306
+     - ``make -k project-checks`` of ``make signoff``: every check passes;
+       the rules check's bad input broke 3 of 4 rules and so failed its
+       check, and with the fault corrected it breaks 4 of 4
+     -
+     -
+     -
+     -
+     -
+     -

@@ -109,3 +109,61 @@ pin             SS min / max        TT min / max        FF min / max
 ``core_clk``    179.9 / 293.1 ps    142.5 / 236.7 ps    122.6 / 208.4 ps
 ``fabric_clk``  76.2 / 92.3 ps      60.6 / 74.1 ps      52.2 / 64.8 ps
 ==============  ==================  ==================  ==================
+
+Sign-off run S11
+----------------
+
+``make signoff`` ran ``signoff run signoff/plumbago_eq.toml -j 8 --record``
+after the views (its last check, the mutants, reported at 2,055 s): SIGNOFF
+PASS, 28 checks pass and frozen, antenna, rebuilt, levels, faults and record
+do not apply. From its log and ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R6 (S9)
+     - R7 (S11)
+   * - setup WNS, worst corner and mode
+     - +9.7 ps
+     - +11.4 ps
+   * - hold WNS
+     - +6.0 ps
+     - +6.2 ps
+   * - static IR drop, from the IR check's logs
+     - 12.6 mV (2.00%) VDD, 8.15 mV (1.29%) VSS
+     - 12.6 mV (2.00%) VDD, 8.15 mV (1.29%) VSS
+   * - DRC, 98 windows drawn
+     - 3 of 3 items pass
+     - 3 of 3 items pass; 34,935 markers in 17 rules that stock blocks break,
+       not judged
+   * - power, ``workload``
+     - 134.00 mW
+     - 134.00 mW (133.998)
+   * - cell area
+     - 12,528.5 um2
+     - 12,528.5 um2
+   * - wire length
+     - 582,002 um
+     - 582,010 um
+
+The mutant check passes with the seven survivors of record V1. The RTL
+comparison passes with 33 of 33,804 compare points resting on 20,000 random
+cycles rather than a proof, as its note says.
+
+Pictures
+--------
+
+``make pictures`` on R7: ``runs/r7_units.png`` (cells by unit, grid
+hidden), ``runs/r7_clock.png`` (clock nets by tree level, routed wires),
+``runs/r7_congestion.png`` (global-route congestion, M6 at 6.2% and M7 at
+1.2% of their tracks) and ``runs/r7_drop.png`` (the flow's own static drop
+analysis with STA's default activity, which overstates the power: worst
+28.9 mV on VDD and 39.0 mV on VSS there, against the 12.6 mV and 8.15 mV
+that sign-off reads with the bench's activity in S11).
+
+Project checks
+--------------
+
+Run P11, the ``make -k project-checks`` of ``make signoff`` on R7, and the
+rules check's bad input run again at 8298306: ``runs/release_1_0_1.rst``.

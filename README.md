@@ -7,33 +7,31 @@ with the decoder's priors, and returns 6-bit extrinsic LLRs. The block,
 `plumbago_eq`, is implemented flat on ASAP7 at 1.1 GHz with 14 SRAM macros,
 eight complex multiplier lanes and an AHB-Lite register interface.
 
-![routed block of build R6, cells coloured by unit](runs/r6_units.png)
+![routed block of build R7, cells coloured by unit](runs/r7_units.png)
 
-**Status: SIGNOFF PASS on build R6, but not signed off as a whole.** Release
-1.0 is build R6 (`runs/release_1_0.rst`). `make signoff` on R6 (run S9,
-commit 9a81740) ends in SIGNOFF PASS with 28 checks passing and 6 not
-applicable: setup +9.7 ps and hold +6.0 ps at the worst corner, every clock
-and electrical check, DRC on the judged rules, LVS, RTL comparison,
-equivalence, gate-level simulation, static IR drop and the mutant check. The
-release run (S10, `signoff run --release`) ends in SIGNOFF PASS with 29 checks, the record check among them. One project
-check fails: the manufacturability rules report finds one 2.674 um piece of
-clock trunk wire below M6, where the root net leaves the port buffer. Three
-attempts at it are listed in `signoff/pending`; the likely cause, a via that
-the ECO's new route of `ahb_haddr[3]` put beside the root net's drop, was
-found after the last build (`runs/r6_build.rst`). The customer's criterion that the rules hold is therefore not met,
-and the block is not signed off. Every other project check passes on R6
-(run P10: four-state reset, scan shift through all 16 chains, clock and SRAM
-leads, Vt mix, utilization, idle power ratio, the hand-off view checks, and
-each check's bad input).
+**Status: signed off on build R7, release 1.0.1** (`runs/release_1_0_1.rst`).
+The sign-off run of `make signoff`, started from an empty build folder (run
+S11, flow of commit 08c3137), ends in SIGNOFF PASS with 28 checks passing and 6 not applicable:
+setup +11.4 ps and hold +6.2 ps at the worst corner, every clock and
+electrical check, DRC on the judged rules, LVS, RTL comparison, equivalence,
+gate-level simulation, static IR drop and the mutant check. The release run
+(S12, `signoff run --release`) ends in SIGNOFF PASS with 29 checks, the
+record check among them. Every
+project check passes on R7 (run P11): the manufacturability rules report,
+four-state reset, scan shift through all 16 chains, clock and SRAM leads, Vt
+mix, utilization, idle power ratio and the hand-off view checks, and each
+check's bad input is refused. The rules check's bad input broke only 3 of
+its 4 rules in P11, so `make signoff` ended with exit status 2; with its
+trunk break moved onto the traced trunk (commit 8298306) it breaks all 4 and
+is refused, and `make signoff` was not run again after that. `signoff/pending` holds no row.
 
-Build R6 is the routed database of build R5 (a clean-checkout `make signoff`
-of commit 01cce9c) with the ECO stage of record E4 run again on it: the
-ECO session now reads the nets it changes from their placement estimates
-(the timer had read them without wires), adds SRAM clock delay stages one at
-a time and measures each, repairs in rounds until 5 ps of setup and hold are
-left in that reading, and extends the `core_clk` pin 1 um into the block.
-The RTL is frozen at commit 2aea968 with one later change
-(`runs/freeze.rst`).
+Release 1.0 (build R6, `runs/release_1_0.rst`) had one piece of clock trunk
+wire below M6. Its cause was a reserved M7 track beside the `core_clk` pin:
+the detailed router kept one end-of-line marker between the pin and that
+track's blockage and, in the ECO's routing, rerouted the clock root net
+around it down to M3. The power grid stage now keeps reserved tracks 40 nm
+from every pin (record R7). The RTL is frozen at commit 2aea968 with one
+later change (`runs/freeze.rst`).
 
 The table gives each target of the specification against the latest
 measured figure, with the run and the commit it comes from (records in
@@ -41,25 +39,25 @@ measured figure, with the run and the commit it comes from (records in
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | WNS 0 at 909 ps | +9.7 ps routed and extracted (R3: -39.5 ps) | S9 on R6, 9a81740 |
-| fabric clock at SS | WNS 0 at 3,333 ps | met | S9 on R6, 9a81740 |
-| hold at SS, TT and FF | 0 | +6.0 ps at the worst corner (R3: -2.8 ps at FF) | S9 on R6, 9a81740 |
-| throughput | 25 M vectors/s | 36.5 M vectors/s (30.1 cycles a vector) | S9 bench `workload`, 9a81740 |
-| pipeline fill | 40 cycles | 40 cycles | S9 bench `workload`, 9a81740 |
-| SLVT share | 28% of cells | 10.9% (9,890 of 90,659 cells) | `scripts/check_vt.py` on R6 |
-| clock skew | 80 ps | 66.8 ps over the core flops | `scripts/check_clock.py` on R6 with SPEF |
-| clock insertion | 350 ps | 284.9 ps mean | `scripts/check_clock.py` on R6 with SPEF |
-| port register skew | 45.5 ps | met at SS, TT and FF | S9 on R6, 9a81740 |
-| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 72.8 ps on all 14 | `scripts/check_clock.py` on R6 with SPEF |
-| idle power | 15% of load | 13.8% (4.88 against 35.29 mW of cell power at SS; SRAMs 37.3 and 43.3 mW, estimates, kept out) | `scripts/check_idle_power.py` on R6 with SPEF |
-| power at SS | | 134.0 mW on `workload` (SRAMs estimated, see the integration notes) | S9 on R6, 9a81740 |
-| utilization | 53% +/- 3 points | 52.6% | `scripts/check_util.py` on R6 |
-| outline | 47,700 um2 | 47,631 um2 (265.68 um by 179.28 um) | S9 on R6 |
-| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV), fed at the 80 bump pads | S9 on R6, 9a81740 |
-| DRC and LVS | no marker beyond a stock block's | DRC passes on the judged rules (98 windows), LVS passes | S9 on R6, 9a81740 |
-| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | padding, free tracks and share hold; 1 piece of trunk wire below M6 (2.674 um) | `scripts/check_rules.py` on R6 |
-| hand-off views | Liberty within a few ps of the block, reserved tracks open in the LEF | every Liberty arc within 2 ps at SS, TT and FF; 1,739 reserved tracks open in the LEF | `make check-views` on R6 |
-| size | about 50,000 cells | 89,799 cells after synthesis | S9 |
+| core clock at SS, 0.63 V, 100 C, OCV | WNS 0 at 909 ps | +11.4 ps routed and extracted (R3: -39.5 ps) | S11 on R7, 08c3137 |
+| fabric clock at SS | WNS 0 at 3,333 ps | met | S11 on R7, 08c3137 |
+| hold at SS, TT and FF | 0 | +6.2 ps at the worst corner (R3: -2.8 ps at FF) | S11 on R7, 08c3137 |
+| throughput | 25 M vectors/s | 36.5 M vectors/s (30.1 cycles a vector) | S11 bench `workload`, 08c3137 |
+| pipeline fill | 40 cycles | 40 cycles | S11 bench `workload`, 08c3137 |
+| SLVT share | 28% of cells | 10.9% (9,890 of 90,659 cells) | `scripts/check_vt.py` on R7 (P11) |
+| clock skew | 80 ps | 66.8 ps over the core flops | `scripts/check_clock.py` on R7 with SPEF (P11) |
+| clock insertion | 350 ps | 284.9 ps mean | `scripts/check_clock.py` on R7 with SPEF (P11) |
+| port register skew | 45.5 ps | met at SS, TT and FF | S11 on R7, 08c3137 |
+| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 72.8 ps on all 14 | `scripts/check_clock.py` on R7 with SPEF (P11) |
+| idle power | 15% of load | 13.8% (4.88 against 35.29 mW of cell power at SS; SRAMs 37.3 and 43.3 mW, estimates, kept out) | `scripts/check_idle_power.py` on R7 with SPEF (P11) |
+| power at SS | | 134.0 mW on `workload` (SRAMs estimated, see the integration notes) | S11 on R7, 08c3137 |
+| utilization | 53% +/- 3 points | 52.6% | `scripts/check_util.py` on R7 (P11) |
+| outline | 47,700 um2 | 47,631 um2 (265.68 um by 179.28 um) | S11 on R7 |
+| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV), fed at the 80 bump pads | S11 on R7, 08c3137 |
+| DRC and LVS | no marker beyond a stock block's | DRC passes on the judged rules (98 windows), LVS passes | S11 on R7, 08c3137 |
+| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | all four hold: no trunk wire below M6, 0 of 22,760 pin-dense cells unpadded, 0 signal shapes on reserved tracks, 25.03% of M6 and 25.01% of M7 reserved (R6: 1 piece of trunk wire below M6, 2.674 um) | `scripts/check_rules.py` on R7 (P11) |
+| hand-off views | Liberty within a few ps of the block, reserved tracks open in the LEF | every Liberty arc within 2 ps at SS, TT and FF; 1,739 reserved tracks open in the LEF | `make check-views` on R7 (P11) |
+| size | about 50,000 cells | 89,799 cells after synthesis | S11 |
 
 ## Tools
 
@@ -77,7 +75,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make views` | clock tree, global routing (`grt`), detailed routing (`route`), the timing ECO (`eco`), fill (`final`), GDS and the hand-off views under `build/plumbago_eq/views/`: GDS, LEF abstract with the reserved tracks open, Liberty and SPEF at SS, TT and FF, netlist, constraints per mode, the bump pads |
 | `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, and the reserved tracks against the LEF |
 | `make pictures` | the routed block by unit, the clock tree, the global-route congestion and the static drop map |
-| `make signoff` | every stage to the views, then the full sign-off run and every project check (about four and a half hours from an empty build folder on 15 cores, outside CI) |
+| `make signoff` | every stage to the views, then the full sign-off run and every project check (about five and a half hours from an empty build folder on 15 cores for build R7, outside CI) |
 | `make checks`, `make checks-bad` | the project's own checks (four-state reset, scan shift, Vt mix, utilization, idle power, clock tree) and the kept bad input of each |
 | `make check-rules`, `make check-clock-final` | the manufacturability rules report and the clock tree report on the routed block |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | reference model tests |
