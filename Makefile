@@ -207,3 +207,4 @@ clean:
 
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco1.mk

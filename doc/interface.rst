@@ -170,6 +170,12 @@ writes.
      - RW
      - 0
      - [12:0] threshold ``T_i``
+   * - 0x02C
+     - ``VARIANCE``
+     - R
+     - 0
+     - [12:0] normalized variance ``v``, [18:16] filter set, [21:20] pass (1 or
+       2, 0 before the first reading), [31:24] reading count
    * - 0x040
      - ``SWAP``
      - W
@@ -187,6 +193,15 @@ writes.
      - staging buffer, ``STAGEi`` holds bits ``[32i+31:32i]`` of the word
 
 ``core ready`` is 1 when the core is out of reset and has its configuration.
+``VARIANCE`` (from release 1.1) gives the most recent turbo pass whose filter
+set has been fixed. Its count advances by one at every such pass and wraps
+from 255 to 0. A reading with a nonzero pass field whose count differs from
+the last count read is new, and a count 2 or more ahead shows that readings
+were replaced before they were delivered. A new reading appears about 10
+fabric cycles after the pass fixes its set. The set comes from the thresholds
+that the block copied with its first sample. After a fabric reset software
+must treat the first reading as possibly seen before, since the reset clears
+``VARIANCE`` and the reload brings back the same count.
 ``active bank``, ``swap pending`` and ``epoch`` are the core's values as last
 reported by the status handshake.
 
@@ -231,8 +246,20 @@ Collisions
        needed its configuration (a short core reset went unseen)
      - ERROR, nothing written; software repeats it, which is safe because
        commands are idempotent
-   * - a write to ``ID``
+   * - a write to ``ID`` or ``VARIANCE``
      - ignored, OKAY
+   * - a read of ``VARIANCE`` whose wait state ends at the edge that loads a
+       new reading
+     - the previous reading, whole; the next read returns the new one
+   * - two turbo passes fix their sets within one status round trip, or
+       while reports are held back by a fabric reset
+     - only the most recent reading is delivered, and its count shows how many
+       were captured
+   * - a core reset alone
+     - ``VARIANCE`` and its count are kept; the next turbo pass advances the count
+   * - a fabric reset alone
+     - ``VARIANCE`` reads 0 from the reset until the status report after the
+       release, which brings back the most recent reading and its count
    * - a read of ``SWAP`` or ``COEF_COMMIT``
      - 0, OKAY
    * - a sticky event and a W1C of the same bit in one cycle

@@ -502,13 +502,55 @@ coefficient commit (a word and its address) and a swap (the bank to make
 active). Each is idempotent and uses one four-phase request and acknowledge
 handshake with ``eq_sync2`` on each level. The data is held until the
 acknowledge returns. Status returns through a second handshake from the core,
-which carries the active bank, the pending swap, the epoch and the sticky error
-events, and is sent whenever it changes and after every fabric reset.
+which carries the active bank, the pending swap, the epoch, the sticky error
+events and the variance reading, and is sent whenever it changes and after
+every fabric reset.
 
 Each side ignores the other while the other's synchronized reset is asserted.
 ``ahb_hreadyout`` is low while an access waits for the core. An access that
 needs the core while the core is in reset, or that would wait more than 64
 fabric cycles, ends with an ERROR response.
+
+Variance reading
+~~~~~~~~~~~~~~~~
+
+From release 1.1 the ``VARIANCE`` register shows the normalized variance ``v``
+and the filter set of the most recent turbo pass whose set has been fixed, so
+that the thresholds can be calibrated on a live link. The set of a turbo pass
+is fixed in the cycle after the write-side mapper delivers the block's ``v``,
+which is after its 256th prior has been written and usually after the pass has
+started. In that cycle the sequencer captures ``v``, the set and the pass
+number (1 or 2) into a holding register and advances an 8-bit reading count,
+which wraps from 255 to 0. The count advances at every capture, so two
+readings with equal fields still differ. A pass 0 fixes its set from
+``v = 4096`` and makes no reading. The set comes from the thresholds that the
+block copied with its first sample, so a threshold write shows only in the
+readings of blocks that enter the sample buffer after the write has reached
+the core.
+
+The holding register reaches the fabric domain in the status word. A status
+report is sent whenever the count differs from the count last sent, besides
+the other causes of a report. The status word has no reset. It is copied from
+the holding register only when a report starts, while the status request and
+the synchronized acknowledge are both low, and is held from request to
+acknowledge and after it. The fabric side loads all four fields into
+``VARIANCE`` at the clock edge at which it takes the report. A read returns
+``VARIANCE`` as it stood during the read's wait state, so it returns the fields
+of one capture, either the previous reading or the new one. A capture
+while a report is in flight is sent in the next report, about one round trip
+(7 to 10 fabric cycles) later. A later capture before that report starts
+replaces it, and the count then advances by 2 or more. This happens when the
+priors of both loop blocks complete within one round trip, or while reports are
+held back by a fabric reset.
+
+After power-on ``VARIANCE`` reads 0, and a pass field of 0 means that no
+reading has arrived. A core reset alone keeps the holding register and its
+count, like the active bank and the epoch, so ``VARIANCE`` keeps its reading
+and the count never goes back. A core reset that overlaps a fabric reset
+clears the holding register, as it clears the bank and the epoch. A fabric
+reset alone clears ``VARIANCE``. A report in flight at a fabric reset is
+withdrawn, and after the release the core sends a new report, copied from the
+holding register, which reloads the most recent reading with its count.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

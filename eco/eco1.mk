@@ -1,0 +1,59 @@
+# ECO 1, the variance reading, on release 1.0.1's routed database
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_RTL = $(ECO1_SRC)/rtl/eq_pkg.sv $(filter-out $(ECO1_SRC)/rtl/eq_pkg.sv,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)))
+
+.PHONY: eco1-src
+
+# frozen RTL and bench with the ECO's patches, in a copy
+eco1-src:
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb $(ECO1_SRC)/
+	@for patch in eco/*.patch; do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	@echo "eco1-src: $(words $(wildcard eco/*.patch)) patches applied in $(ECO1_SRC)"
+
+# a stage of the ECO runs only when the hash of its inputs differs from the one stored with its result
+# $(1) stage, $(2) input files, $(3) command
+define eco1_stage
+	@mkdir -p $(ECO1)
+	@hash=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(ECO1)/$(1).stamp 2>/dev/null)" ]; then \
+	  echo "eco1 $(1): inputs unchanged"; \
+	else \
+	  rm -f $(ECO1)/$(1).stamp; \
+	  echo "eco1 $(1): running"; \
+	  start=$$(date +%s); \
+	  $(3) > $(ECO1)/$(1).log 2>&1 || { tail -20 $(ECO1)/$(1).log; echo "eco1 $(1): failed, see $(ECO1)/$(1).log"; exit 1; }; \
+	  echo "eco1 $(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(ECO1)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: eco1-synth eco1 eco1-views
+
+# the patched RTL through the frozen synthesis script
+eco1-synth: libs eco1-src
+	$(call eco1_stage,synth,$(ECO1_RTL) flow/synth.tcl,\
+	  STAGE_DIR=$(ECO1) SYNTH_FILES="$(ECO1_RTL)" yosys -q -l $(ECO1)/synth.yosys.log -c flow/synth.tcl)
+	@grep -A3 "Chip area" $(ECO1)/synth_stat.txt | head -2
+
+# the functional ECO on release 1.0.1's final database
+ECO1_SCRIPTS := eco/eco1.sh eco/eco1_plan.py eco/eco1_apply.py eco/eco1_place.tcl eco/eco1_fill.tcl flow/eco_route.tcl \
+  flow/timing_session.tcl flow/merge_spef.py $(FUNC_SDC) $(SETUP)
+
+eco1: views eco1-synth
+	$(call eco1_stage,eco,$(BUILD)/final.odb $(BUILD)/synth.v $(BUILD)/place.chains $(BUILD)/plumbago_eq_SS.spef \
+	  $(ECO1)/synth.v $(ECO1_SCRIPTS),eco/eco1.sh $(BUILD) $(ECO1))
+	@cat $(ECO1)/eco.log | grep -E "eco1_plan: [0-9]|gates swept|cells added|nets rerouted|fillers kept|removed or resized"
+	@if ! cmp -s $(ECO1)/eco1_changed_cells.txt eco/eco1_changed_cells.txt; then \
+	  echo "eco1: the start cells that the ECO removed or resized differ from eco/eco1_changed_cells.txt"; exit 1; fi
+
+# hand-off views of the ECO's database
+eco1-views: eco1
+	$(call eco1_stage,gds,$(ECO1)/final.def flow/gds.py,\
+	  $(PYTHON_EXE) flow/gds.py $(ECO1)/final.def $(ECO1)/final.gds)
+	$(call eco1_stage,views,$(ECO1)/final.odb flow/views.tcl $(FUNC_SDC) $(SETUP),\
+	  for corner in SS TT FF; do STAGE_DIR=$(ECO1) CORNERS=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+	@mkdir -p $(ECO1)/views
+	cp $(ECO1)/final.gds $(ECO1)/plumbago_eq.lef $(ECO1)/final.v $(ECO1)/plumbago_eq_*.lib \
+	  $(ECO1)/plumbago_eq_*.spef $(ECO1)/views.sdc $(BUILD)/power_pads.csv $(ECO1)/views/

@@ -1,0 +1,2 @@
+[frozen]
+except = ["none"]
