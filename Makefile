@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all picture pictures libs synth floorplan pdn power-sources scan place place-quick ci early early-quick check-floorplan check-floorplan-quick \
-  check-floorplan-bad ci-function ci-flow sizing signoff cts grt route eco final views check-rules check-clock-final project-checks clean
+  check-floorplan-bad ci-function ci-flow ci-eco1 sizing signoff cts grt route eco final views check-rules check-clock-final project-checks clean
 
 all: place
 
@@ -148,7 +148,7 @@ early-quick: place-quick
 
 # the function checks and the quick flow run side by side, each taking about a quarter hour
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-function ci-flow ci-eco1
 
 ci-function:
 	signoff run signoff/plumbago_eq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
@@ -158,6 +158,10 @@ ci-function:
 ci-flow:
 	$(MAKE) place-quick
 	$(MAKE) early-quick check-floorplan-quick check-floorplan-bad
+
+# the ECO's patched copy: lock, design and bench
+ci-eco1: eco1-src
+	signoff run signoff/plumbago_eq_eco1.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco1
 
 # manufacturability rules on the routed block, kept beside the views
 check-rules: views
@@ -184,12 +188,14 @@ check-clock-final: views
 project-checks: check-rules check-rules-bad check-floorplan check-clock-final checks checks-bad check-views \
   check-liberty-bad check-lef-bad
 
-# the whole build, the sign-off command and the project's own checks
+# the whole build, release 1.0.1 and its ECO, the sign-off command on both and the project's own checks
 # every part runs even when an earlier one fails, and the target fails if any did
-signoff: views
+signoff: views eco1-views
 	@status=0; \
 	signoff run signoff/plumbago_eq.toml -j 8 --record --out build/signoff_full || status=1; \
+	signoff run signoff/plumbago_eq_eco1.toml -j 8 --record --out build/signoff_eco1 || status=1; \
 	$(MAKE) -k project-checks || status=1; \
+	$(MAKE) -k eco1-project-checks || status=1; \
 	exit $$status
 
 # trial synthesis at 7 and 10 lanes, from a copy of the package

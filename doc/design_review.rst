@@ -6,7 +6,9 @@ working concrete cases through it. Each finding below was accepted, and the
 specification carries its fix. A second reading of the plan added the cases
 DR-16 to DR-21. The bump-pad feed of the grid and the clock tree's branch level
 were reviewed in the same way before the runs that depend on them, which
-added DR-22 to DR-30. The last column names the test or run that covers the case,
+added DR-22 to DR-30. The plan of ECO 1, the variance reading of release 1.1,
+brought DR-31 to DR-35, and a review of the specification and the ECO plan
+before the RTL patch added DR-36 to DR-45. The last column names the test or run that covers the case,
 and the results are in the run records and the testbench's run list.
 
 .. list-table::
@@ -243,3 +245,122 @@ and the results are in the run records and the testbench's run list.
      - minor
      - both sentences corrected
      - none needed
+   * - DR-31
+     - the new address changes the read multiplexer, the decode behind the
+       response and the status-change compare, whose old gates are swept, and
+       repair may resize cells, where the frozen table allowed only filler
+       under new cells to go
+     - serious
+     - no start cell moves; the ECO stage lists every start cell that it
+       removes or resizes, the list is committed and named under ``except``
+       with the reason, and goals bound the cells added and the nets changed
+     - ``frozen`` check of ``plumbago_eq-eco1``, list size in the ECO record
+   * - DR-32
+     - the new fabric-side register sits beside ``core_cfg`` in the north,
+       where the nearest chain flop is on ``core_clk``, so nearest-chain
+       stitching would mix domains
+     - serious
+     - each new flop joins the nearest chain of its own clock domain; the
+       stage stops if any chain holds a flop of another domain
+     - ``check_scan.py`` on the ECO database
+   * - DR-33
+     - a stale-tag drop raises a report at cycle t and a pass fixes its set at
+       t+8, so one block's ``v`` could arrive with another's set; two equal
+       readings change nothing and send no report
+     - serious
+     - holding register in the sequencer, copied into the status word only
+       while request and synchronized acknowledge are low; a reading count in
+       the word
+     - bench run ``variance``, parts ``varStatus`` and ``varRepeat``
+   * - DR-34
+     - keeping the even pad columns leaves the east buffer column without pads
+       overhead, keeping the odd ones the west column, so one coarser figure is
+       ambiguous
+     - moderate
+     - both are run, the kept columns named and the worse given
+     - two sign-off IR runs with those sources, each in its own folder
+   * - DR-35
+     - a pass starts about 20 cycles before its ``v`` exists; the router also
+       touches neighbours of changed nets; R7's stage summaries time
+       ``scan_en`` free
+     - minor
+     - the register shows the latest pass whose set is fixed; goals count
+       nets whose pins changed; the records note the frozen summaries and the
+       ECO stage reports in functional mode
+     - ECO record
+   * - DR-36
+     - a core reset alone cleared the count, so a count of 1 after the reset
+       read as 252 lost readings and a later count equal to the last one read
+       as no new reading
+     - moderate
+     - the holding register and its count survive a core reset alone, like
+       the active bank and the epoch; only a reset of both clears them
+     - bench run ``variance``, part ``varCoreReset``
+   * - DR-37
+     - a fabric or core reset that cuts off a report in flight had no stated
+       outcome, and a cleared status word could reach the fabric side
+     - moderate
+     - the status word has no reset and changes only when a report starts; a
+       report in flight at a fabric reset is withdrawn and a new one copied
+       after the release
+     - bench run ``variance``, parts ``varFabricReset`` and
+       ``varCoreReset``, sign-off crossings
+   * - DR-38
+     - random values separate the response flop's old and new cones only when
+       the address is 0x02C with a legal transfer (1 in 2^18), so sampling
+       alone would class it unchanged
+     - moderate
+     - random simulation only filters; every register that it does not
+       separate is proved equal by ABC's ``cec``, and an undecided one stops
+       the stage
+     - stage log, sign-off ``equiv`` and ``rtl`` on the ECO netlist
+   * - DR-39
+     - 26 new flops on the nearest leaf would add about 27 fF to one or two
+       leaf nets and move their arrival by 15 to 30 ps
+     - moderate
+     - no leaf net takes more than 3 new sinks, and the stage lists the sinks
+       added to each leaf
+     - stage log, sign-off clocks and port skew, ``check_clock.py``
+   * - DR-40
+     - the ECO placement did not name the pin-dense padding, and new scan
+       flops and read-multiplexer cells have five or more signal pins
+     - moderate
+     - the stage sets the placement stage's padding before legalizing, and
+       the reserved-track blockages of the start stay in the database
+     - ``check_rules.py`` on the ECO database
+   * - DR-41
+     - the cycle in which a read meets a load was not defined
+     - minor
+     - a read returns ``VARIANCE`` as it stood during its wait state
+     - bench run ``variance``, part ``varFields`` (24 reads back to back
+       across each update)
+   * - DR-42
+     - the priors of the two loop blocks can complete two cycles apart, so the
+       count can advance by two without a fabric reset
+     - minor
+     - the spacing claim is dropped; a count 2 or more ahead means that
+       readings were replaced before they were delivered
+     - bench run ``variance``, part ``varSwap`` (priors of both blocks
+       interleaved, captures 2 cycles apart)
+   * - DR-43
+     - the ECO stage wrote the committed list of removed cells itself, so an
+       unintended removal would be excepted at once
+     - minor
+     - the stage writes its list under ``build/eco1``, and make stops when it
+       differs from the committed list that the configuration names
+     - ``make eco1`` from a clean checkout
+   * - DR-44
+     - refill after placement adds filler and decap instances, which the
+       sign-off counts among the cells added
+     - minor
+     - the goal takes the refill into account, and the record gives logic
+       cells and refill apart
+     - ``goals`` of ``plumbago_eq-eco1``, ECO record
+   * - DR-45
+     - software that lowers a threshold sees readings of the old threshold
+       for up to three block times
+     - minor
+     - the interface manual states that a reading's set comes from the
+       thresholds that its block copied with its first sample
+     - bench run ``variance``, part ``varFields`` (sets against each
+       block's own thresholds)

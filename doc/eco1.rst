@@ -62,29 +62,40 @@ runs these steps:
 1. Synthesize the patched RTL with the frozen synthesis script.
 2. Find the registers whose next state changed. Every register of the three
    units is compared between the frozen and the patched netlist by bit-parallel
-   simulation of its input cone on random values of the registers, ports and
-   macro outputs that the cone reads. A register that differs on any value is
-   changed, and every register that the patched netlist adds is new.
+   simulation of its input cones on 4,096 values of the registers, ports and
+   macro outputs that the cones read, each value fixed by the leaf's name. A
+   register that differs on any value is changed. Every other one is given to
+   ABC's ``cec`` as a pair of cones over the same leaves and is unchanged only
+   when proved equal; an undecided cone stops the stage. Every register that
+   the patched netlist adds is new.
 3. Take the input cone of each changed and new register from the patched
    netlist, down to registers, ports and macro outputs, and reuse any net of
    the database whose logic has the same structure over the same registers.
 4. Add the cones' cells and the new flops (as scan flops, like every other
    flop of the block), move each changed register's data input to its new
    cone, and remove the gates that then drive nothing.
-5. Remove the filler and decap cells where the new cells go, place only the
-   new cells with every start cell locked, and fill the gaps again.
+5. Take out the filler and decap cells, place only the new cells with every
+   start cell locked and the placement stage's pin-dense padding set, and
+   after routing put back every start filler clear of the new cells under its
+   own name, filling the remaining gaps with new ones.
 6. Hook each new flop to the leaf clock net of the nearest flop of its own
-   unit, to the scan enable net of that flop, and into the nearest scan chain
-   of its own clock domain.
-7. Repair slew, setup and hold on the changed nets with buffers only, route
-   the changed nets (global route incrementally, then detailed route), and
-   write the GDS and the views.
+   unit, with at most 3 new sinks on any leaf net, to the scan enable net of
+   the nearest chain flop of its own clock domain, and into that chain ahead
+   of that flop. The stage stops if any chain would hold flops of both
+   domains.
+7. Repair slew, setup and hold on the start's own parasitics, with the
+   placement estimate for every new or changed net, route the changed nets
+   (global route incrementally, then detailed route with the reserved-track
+   blockages of the start in place), and write the GDS and the views.
 
 The stage writes the names of every start cell that it removes or resizes
 (swept gates, filler and decap cells under new cells, and any resized cell)
-to ``eco/eco1_changed_cells.txt``. That list is committed with the stage, and
-the ECO's sign-off configuration names it under ``except`` of its
-``[frozen]`` table, with the reason.
+to ``build/eco1/eco1_changed_cells.txt``, and make stops when that list
+differs from the committed ``eco/eco1_changed_cells.txt``. The ECO's sign-off
+configuration names the committed list, and the new flops as added sinks of
+the clock tree, under ``except`` of its ``[frozen]`` table, through
+``signoff/plumbago_eq_eco1_except.toml``, which ``eco/write_except.py``
+writes from the list. An unintended removal therefore fails the frozen check.
 
 Frozen table
 ------------
@@ -112,8 +123,17 @@ are as planned. Of the registers that existed, 41 change their next state:
 the status request, its state and its data fields in ``eq_core_cfg`` (9), and
 the read data, response, ready, bus state and write strobe of ``eq_ahb_regs``
 (32), whose input cones hold the address decode and the read multiplexer. The
-cones of those 127 registers need 1,338 cells from the patched netlist after
-345 nets of the database are reused, and they read 524 nets of the database.
+cones of those 127 registers need 1,316 cells from the patched netlist after
+327 nets of the database are reused, and they read 506 nets of the database.
+
+The two syntheses merge one pair of equal sequencer registers differently:
+the frozen netlist keeps the short flag of the first record stage and the
+patched one keeps ``pass_short``. Both take ``short_start`` at a pass start and
+hold it otherwise, so they are equal from the first pass start on.
+``eco/eco1_aliases.txt`` names the pair, the comparison reads one as the
+other, and the sign-off's equivalence and RTL checks judge the result
+sequentially. Without the alias, 41 sequencer registers that read the flag
+would have been taken as changed.
 
 .. list-table::
    :header-rows: 1
@@ -122,10 +142,10 @@ cones of those 127 registers need 1,338 cells from the patched netlist after
      - estimate
      - goal in the ECO's configuration
    * - cells added
-     - 1,424 (1,338 cone cells and 86 flops), plus repair buffers
+     - 1,402 (1,316 cone cells and 86 flops), plus repair buffers and refill
      - at most 1,800
    * - nets whose pins change
-     - about 2,900 (new nets, the 869 nets that the cones read or reuse, and
+     - about 2,900 (new nets, the 833 nets that the cones read or reuse, and
        the inputs of swept gates)
      - at most 3,600
 

@@ -550,7 +550,11 @@ and the count never goes back. A core reset that overlaps a fabric reset
 clears the holding register, as it clears the bank and the epoch. A fabric
 reset alone clears ``VARIANCE``. A report in flight at a fabric reset is
 withdrawn, and after the release the core sends a new report, copied from the
-holding register, which reloads the most recent reading with its count.
+holding register, which reloads the most recent reading with its count. The
+core sees a fabric reset only through its own clock, so ``core_clk`` must run
+for at least 3 cycles while ``fabric_rst_n`` is asserted. A fabric reset that
+the core never sees is not answered, and ``STATUS`` and ``VARIANCE`` then keep
+their reset values until the core's status next changes.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -67,7 +67,8 @@
       "+test=framing",
       "+test=resetEdge",
       "+test=coreReset",
-      "+test=fabricReset"
+      "+test=fabricReset",
+      "+test=variance"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,7 +38,7 @@ eco1-synth: libs eco1-src
 	@grep -A3 "Chip area" $(ECO1)/synth_stat.txt | head -2
 
 # the functional ECO on release 1.0.1's final database
-ECO1_SCRIPTS := eco/eco1.sh eco/eco1_plan.py eco/eco1_apply.py eco/eco1_place.tcl eco/eco1_fill.tcl flow/eco_route.tcl \
+ECO1_SCRIPTS := eco/eco1.sh eco/eco1_aliases.txt eco/eco1_plan.py eco/eco1_apply.py eco/eco1_place.tcl eco/eco1_fill.tcl flow/eco_route.tcl \
   flow/timing_session.tcl flow/merge_spef.py $(FUNC_SDC) $(SETUP)
 
 eco1: views eco1-synth
@@ -57,3 +57,46 @@ eco1-views: eco1
 	@mkdir -p $(ECO1)/views
 	cp $(ECO1)/final.gds $(ECO1)/plumbago_eq.lef $(ECO1)/final.v $(ECO1)/plumbago_eq_*.lib \
 	  $(ECO1)/plumbago_eq_*.spef $(ECO1)/views.sdc $(BUILD)/power_pads.csv $(ECO1)/views/
+
+# the project's own checks on the ECO's database, each beside its kept bad input
+ECO1_CHECKS := build/checks/eco1
+ECO1_REPLACED := $(addprefix --replace $(ECO1_SRC)/rtl/,eq_sequencer.sv eq_core_cfg.sv eq_ahb_regs.sv plumbago_eq.sv)
+
+.PHONY: eco1-project-checks eco1-check-reset-x eco1-check-scan eco1-check-scan-bad eco1-check-rules eco1-check-rules-bad \
+  eco1-check-clock eco1-check-vt eco1-check-util eco1-check-idle-power eco1-check-views
+
+eco1-project-checks: eco1-check-reset-x eco1-check-scan eco1-check-scan-bad eco1-check-rules eco1-check-rules-bad \
+  eco1-check-clock eco1-check-vt eco1-check-util eco1-check-idle-power eco1-check-views
+
+eco1-check-reset-x: eco1-src
+	python3 scripts/check_reset_x.py $(ECO1_REPLACED) --out $(ECO1_CHECKS)/reset_x
+
+eco1-check-scan:
+	python3 scripts/check_scan.py $(ECO1)/final.odb --out $(ECO1_CHECKS)/scan
+
+eco1-check-scan-bad:
+	$(call expect_failure,eco1-check-scan-bad,python3 scripts/check_scan.py $(ECO1)/final.odb \
+	  --fault tests/faults/scan/skip_flop.tcl --out $(ECO1_CHECKS)/scan_bad,do not shift as recorded)
+
+eco1-check-rules:
+	$(PYTHON_EXE) scripts/check_rules.py $(ECO1)/final.odb --out $(ECO1)/views/plumbago_eq_rules.txt
+
+eco1-check-rules-bad:
+	$(call expect_failure,eco1-check-rules-bad,python3 scripts/check_rules.py $(ECO1)/final.odb \
+	  --fault tests/faults/rules/four_breaks.py,4 of 4 rules broken)
+
+eco1-check-clock:
+	python3 scripts/check_clock.py $(ECO1)/final.odb --spef $(ECO1)/plumbago_eq_SS.spef --lib-dir $(LIB_DIR) \
+	  --out $(ECO1_CHECKS)/clock
+
+eco1-check-vt:
+	python3 scripts/check_vt.py $(ECO1)/final.odb
+
+eco1-check-util:
+	python3 scripts/check_util.py $(ECO1)/final.odb
+
+eco1-check-idle-power:
+	python3 scripts/check_idle_power.py $(ECO1)/final.odb --spef $(ECO1)/plumbago_eq_SS.spef --out $(ECO1_CHECKS)/idle_power
+
+eco1-check-views:
+	$(MAKE) check-views VIEWS_DIR=$(ECO1)/views VIEWS_DB=$(ECO1)/final.odb CHECKS=$(ECO1_CHECKS)

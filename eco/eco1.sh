@@ -5,7 +5,7 @@ build=$2
 export STAGE_DIR=$build
 
 # changed and new registers, their cones and the edit of the start database
-python3 eco/eco1_plan.py "$start/synth.v" "$build/synth.v" --lib "$start/lib" --out "$build/plan.json" \
+python3 eco/eco1_plan.py "$start/synth.v" "$build/synth.v" --lib "$start/lib" --aliases eco/eco1_aliases.txt --out "$build/plan.json" \
   > "$build/plan.log"
 cat "$build/plan.log"
 openroad -python -exit -no_init -threads 1 eco/eco1_apply.py "$start/final.odb" "$build/plan.json" \

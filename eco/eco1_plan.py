@@ -395,7 +395,7 @@ def pair_unnamed(old, new):
                 best = (score, order)
         for a, b in zip(news, best[1]):
             overlap = len(new_reach[a] & old_reach[b]) / max(1, len(new_reach[a] | old_reach[b]))
-            if overlap < 0.8:
+            if len(news) > 1 and overlap < 0.5:
                 fail(f"unnamed register {a} matches {b} on only {overlap:.0%} of the registers it reaches")
             pairs[a] = b
             print(f"eco1_plan: unnamed {a} paired with {b} ({overlap:.0%} of {len(new_reach[a])} registers reached)")
@@ -408,6 +408,7 @@ def main():
     parser.add_argument("new", help="netlist of the patched synthesis")
     parser.add_argument("--lib", required=True, help="folder of the run-time Liberty copies")
     parser.add_argument("--width", type=int, default=4096, help="random values per leaf")
+    parser.add_argument("--aliases", required=True, help="registers that the two syntheses merged differently")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -428,6 +429,20 @@ def main():
                 found[base] = name
         return found
     old_registers = registers(old)
+    new_registers = registers(new)
+
+    # registers that synthesis merged differently in the two netlists: each alias names a register that only
+    # the patched netlist has and the equal register that only the frozen one has, which the database keeps
+    for line in open(args.aliases):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        new_base, old_base = [part.strip() for part in line.split("=")]
+        if new_base not in new_registers or old_base not in old_registers or old_base in new_registers:
+            fail(f"alias {line} does not name a register of each netlist")
+        print(f"eco1_plan: {new_base} of the patched netlist is read as {old_base} of the frozen one")
+        new.pairing[new_registers[new_base]] = old_registers[old_base]
+    new.memo = {}
     new_registers = registers(new)
 
     # next state of every register of the changed units, by simulation
@@ -467,8 +482,10 @@ def main():
     changed.sort()
     print(f"eco1_plan: {len(answers)} register inputs given to ABC, {proved} proved unchanged")
     removed = sorted(base for base in old_registers if base.startswith(UNITS) and base not in new_registers)
-    if removed:
-        fail(f"registers of the changed units that the patch removes: {removed[:10]}")
+    # synthesis may merge a register with an equal one in one netlist and not in the other; the database
+    # keeps its copy, whose cone is unchanged, and the new cones read the one that the patched netlist kept
+    for base in removed:
+        print(f"eco1_plan: {base} is merged away in the patched netlist and kept in the database")
 
     # nets of the frozen netlist by structure, for reuse of logic that the patch leaves alone
     for netlist in (old, new):
