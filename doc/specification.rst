@@ -553,8 +553,9 @@ withdrawn, and after the release the core sends a new report, copied from the
 holding register, which reloads the most recent reading with its count. The
 core sees a fabric reset only through its own clock, so ``core_clk`` must run
 for at least 3 cycles while ``fabric_rst_n`` is asserted. A fabric reset that
-the core never sees is not answered, and ``STATUS`` and ``VARIANCE`` then keep
-their reset values until the core's status next changes.
+the core never sees leaves the fabric side waiting for the core's hold level,
+so ``STATUS`` and ``VARIANCE`` keep their reset values and every command ends
+with ERROR until the next core reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
