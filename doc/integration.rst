@@ -133,6 +133,62 @@ The block thus takes 2.00% of its 3% on VDD and 1.29% on VSS at the pad
 points, and the top keeps the rest of its budget for the path from the supply
 to the pads.
 
+The flow's own drop map of ``make pictures`` on R7 (``runs/r7_drop_default.png``)
+ranks the rails the other way, with 28.9 mV on VDD and 39.0 mV on VSS. Both
+analyses feed the grid at the same 432 points a net, and in both VSS is the
+weaker rail in the dense logic rows of the east and VDD the weaker one beside
+the west buffer macros at x 48.7 um, y 62.9 um. The flow's analysis takes
+STA's default activity, which puts 171 of its 231 mW into the cells and leaves
+each SRAM at its 4 or 6 mW, so its worst point lies in the east rows, while
+sign-off takes the activity of the ``workload`` test, with 31.4 mW in the
+cells and 102.6 mW in the SRAMs (power check on R7's final database), and
+finds its worst point beside the buffer macros.
+
+``runs/r7_drop.png`` is sign-off's own drop map of R7, from run I1
+(``signoff run signoff/plumbago_eq.toml --only power,ir`` on R7's final
+database, 12.6 mV on VDD and 8.15 mV on VSS, as in S11 and S13).
+``flow/picture_signoff_drop.py`` draws it from the
+voltage files that its IR check leaves in the run's output folder
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``), with the feed points of
+the configuration that the run used:
+
+::
+
+   signoff run signoff/plumbago_eq.toml --only power,ir --out build/signoff_ir
+   python3 flow/picture_signoff_drop.py build/signoff_ir signoff/plumbago_eq.toml build/drop_signoff.json
+   $PYTHON_EXE flow/picture_draw.py build/drop_signoff.json build/drop_signoff.png
+
+With every second column of pads left out, each net keeps 20 of its 40 pads,
+and the pads still alternate between VDD and VSS along every column.
+``signoff/pad_columns.py`` writes the two sign-off configurations from the
+pad table, ``plumbago_eq-pads_even`` and ``plumbago_eq-pads_odd``, which keep
+the feed points of the even or the odd columns only (counted from 0 in the
+west) and are otherwise those of the block. Sign-off's IR check on R7's final
+database (runs I2 and I3, ``--only power,ir``) gives these drops, which are estimates like every drop above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad columns kept
+     - buffer macro columns without pads
+     - VDD
+     - VSS
+   * - 0, 2, 4, 6, 8 (``plumbago_eq-pads_even``)
+     - second from the west (x 37.7 um), outermost east (x 255.5 um)
+     - 61.8 mV (9.81%)
+     - 64.4 mV (10.22%)
+   * - 1, 3, 5, 7, 9 (``plumbago_eq-pads_odd``)
+     - outermost west (x 10.5 um), second from the east (x 228.2 um)
+     - 60.8 mV (9.65%)
+     - 66.9 mV (10.62%)
+
+Either way the worst point is an SRAM of the outer buffer column that has no
+pads, and keeping the odd columns is the worse choice, by 2.5 mV on VSS. The
+SRAMs of the inner column without pads reach 47 to 50 mV. Neither choice
+meets the 18.9 mV, because the M9 straps over a buffer column without pads
+carry no feed point, and M8, which would bring the current across from the
+fed straps, is not drawn over the macros.
+
 Reserved tracks
 ---------------
 
@@ -351,6 +407,44 @@ chains   clock           ports                                  flops in R7
 The R7 chains hold 10,443 flops (``scripts/check_scan.py`` on the placed
 database, which shifts through every chain). The longest takes 799 shift
 cycles, 7.99 us at 100 MHz.
+
+``scan_en`` reaches the 10,443 scan enables and the 15 clock gates through a
+buffer tree that placement built for slew, whose longest branch is a chain of
+56 buffers. Neither sign-off mode times it, since both hold it constant.
+``scripts/scan_en_arrival.tcl`` times it as an input that changes at a shift
+clock edge, with the driving cell, derates and uncertainty of scan shift. The
+figures below come from that script on R7's final database with its SS and FF
+SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - latest arrival at a scan enable (``llr_if.part_low[20]``)
+     - 2,478 ps
+     - 1,397 ps
+   * - earliest arrival at a scan enable (``lane[1].unit.imag_pair[20]``)
+     - 52.9 ps
+     - 32.8 ps
+   * - latest arrival at a clock gate enable
+     - 1,870 ps
+     - 1,116 ps
+   * - change ahead of a capture edge, for setup at every enable
+     - 2,391 ps
+     - 1,358 ps
+   * - no change after a clock edge, for hold at every enable
+     - 235 ps
+     - 164 ps
+
+The tester must hold ``scan_en`` at its new value from 3 ns before each
+capture edge at the clock pins. That is the latest arrival at SS with the
+enable's 62 ps setup time and the 100 ps uncertainty of scan shift, 2.64 ns,
+without credit for the clock's insertion delay, and about 0.36 ns of margin.
+``scan_en`` must not change within 0.5 ns after a clock edge either, because
+a change at the edge reaches the nearest enables 235 ps too early for their
+hold at SS.
 
 Estimates
 ---------

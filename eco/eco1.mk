@@ -52,21 +52,30 @@ eco1: views eco1-synth
 eco1-views: eco1
 	$(call eco1_stage,gds,$(ECO1)/final.def flow/gds.py,\
 	  $(PYTHON_EXE) flow/gds.py $(ECO1)/final.def $(ECO1)/final.gds)
-	$(call eco1_stage,views,$(ECO1)/final.odb flow/views.tcl $(FUNC_SDC) $(SETUP),\
-	  for corner in SS TT FF; do STAGE_DIR=$(ECO1) CORNERS=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+	$(call eco1_stage,views,$(ECO1)/final.odb flow/views.tcl scripts/write_views_sdc.tcl scripts/check_views_sdc.tcl \
+	  $(FUNC_SDC) $(SETUP),\
+	  for corner in SS TT FF; do STAGE_DIR=$(ECO1) CORNERS=$$corner $(OPENROAD) flow/views.tcl && \
+	    STAGE_DIR=$(ECO1) CORNERS=$$corner $(OPENROAD) scripts/write_views_sdc.tcl && \
+	    STAGE_DIR=$(ECO1) CORNERS=$$corner sta -no_init -no_splash -exit scripts/check_views_sdc.tcl || exit 1; done)
 	@mkdir -p $(ECO1)/views
 	cp $(ECO1)/final.gds $(ECO1)/plumbago_eq.lef $(ECO1)/final.v $(ECO1)/plumbago_eq_*.lib \
-	  $(ECO1)/plumbago_eq_*.spef $(ECO1)/views.sdc $(BUILD)/power_pads.csv $(ECO1)/views/
+	  $(ECO1)/plumbago_eq_*.spef $(ECO1)/views_SS.sdc $(ECO1)/views_TT.sdc $(ECO1)/views_FF.sdc $(BUILD)/power_pads.csv \
+	  $(ECO1)/views/
+
+# the standalone constraints' check refuses a copy whose reference pins are gone
+eco1-check-views-sdc-bad:
+	$(call expect_failure,eco1-check-views-sdc-bad,env STAGE_DIR=$(ECO1) CORNERS=SS VIEWS_SDC=tests/cases/views_sdc_bad/views_SS.sdc \
+	  sta -no_init -no_splash -exit scripts/check_views_sdc.tcl,port slacks differ)
 
 # the project's own checks on the ECO's database, each beside its kept bad input
 ECO1_CHECKS := build/checks/eco1
 ECO1_REPLACED := $(addprefix --replace $(ECO1_SRC)/rtl/,eq_sequencer.sv eq_core_cfg.sv eq_ahb_regs.sv plumbago_eq.sv)
 
 .PHONY: eco1-project-checks eco1-check-reset-x eco1-check-scan eco1-check-scan-bad eco1-check-rules eco1-check-rules-bad \
-  eco1-check-clock eco1-check-vt eco1-check-util eco1-check-idle-power eco1-check-views
+  eco1-check-clock eco1-check-vt eco1-check-util eco1-check-idle-power eco1-check-views eco1-check-views-sdc-bad
 
 eco1-project-checks: eco1-check-reset-x eco1-check-scan eco1-check-scan-bad eco1-check-rules eco1-check-rules-bad \
-  eco1-check-clock eco1-check-vt eco1-check-util eco1-check-idle-power eco1-check-views
+  eco1-check-clock eco1-check-vt eco1-check-util eco1-check-idle-power eco1-check-views eco1-check-views-sdc-bad
 
 eco1-check-reset-x: eco1-src
 	python3 scripts/check_reset_x.py $(ECO1_REPLACED) --out $(ECO1_CHECKS)/reset_x
@@ -98,5 +107,7 @@ eco1-check-util:
 eco1-check-idle-power:
 	python3 scripts/check_idle_power.py $(ECO1)/final.odb --spef $(ECO1)/plumbago_eq_SS.spef --out $(ECO1_CHECKS)/idle_power
 
+# the Liberty check reads the build folder's constraints, which source the sign-off helper; the hand-off
+# folder holds only the standalone ones
 eco1-check-views:
-	$(MAKE) check-views VIEWS_DIR=$(ECO1)/views VIEWS_DB=$(ECO1)/final.odb CHECKS=$(ECO1_CHECKS)
+	$(MAKE) check-views VIEWS_DIR=$(ECO1) VIEWS_DB=$(ECO1)/final.odb CHECKS=$(ECO1_CHECKS)

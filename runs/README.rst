@@ -413,3 +413,46 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - S13
+     - R7 rebuilt from an empty build folder (flow of 08c3137)
+     - ``signoff run signoff/plumbago_eq.toml -j 4 --record``: SIGNOFF PASS,
+       28 checks, ``runs/signoff.csv`` unchanged
+     - +11.4
+     - 0
+     - +6.2
+     - 0
+     - none in the judged rules
+     - as R6
+   * - I1, I2, I3
+     - R7 layout
+     - ``--only power,ir`` with the pad-fed sources (I1) and with the even
+       (I2) and odd (I3) pad columns only; I2 and I3 fail the IR check
+       (record in the integration notes, Supply)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - T1, T2
+     - ECO 1 patch on R7's grt.odb and route.odb
+     - trials of the ECO stage (record T1); T2 stopped in its third routing
+       attempt
+     - +10.4 after repair (T2)
+     -
+     - +6.2 at FF (T2)
+     -
+     -
+     -
+   * - R8a
+     - ECO 1 patch on R7's final database
+     - ECO stage to detailed route (0 violations, first attempt); refused at
+       the fill's placement check, 5 overlaps of start cells that the repair
+       sized up in place (record R8)
+     - +6.5 (two-corner session, estimates on new nets)
+     -
+     - +6.2 at FF (same session)
+     - 0
+     - 0 router markers
+     -
+

@@ -9,21 +9,28 @@ eight complex multiplier lanes and an AHB-Lite register interface.
 
 ![routed block of build R7, cells coloured by unit](runs/r7_units.png)
 
-**Status: signed off on build R7, release 1.0.1** (`runs/release_1_0_1.rst`).
-The sign-off run of `make signoff`, started from an empty build folder (run
-S11, flow of commit 08c3137), ends in SIGNOFF PASS with 28 checks passing and 6 not applicable:
-setup +11.4 ps and hold +6.2 ps at the worst corner, every clock and
-electrical check, DRC on the judged rules, LVS, RTL comparison, equivalence,
-gate-level simulation, static IR drop and the mutant check. The release run
-(S12, `signoff run --release`) ends in SIGNOFF PASS with 29 checks, the
-record check among them. Every
-project check passes on R7 (run P11): the manufacturability rules report,
-four-state reset, scan shift through all 16 chains, clock and SRAM leads, Vt
-mix, utilization, idle power ratio and the hand-off view checks, and each
-check's bad input is refused. The rules check's bad input broke only 3 of
-its 4 rules in P11, so `make signoff` ended with exit status 2; with its
-trunk break moved onto the traced trunk (commit 8298306) it breaks all 4 and
-is refused, and `make signoff` was not run again after that. `signoff/pending` holds no row.
+**Status: release 1.0.1 (build R7) is signed off; release 1.1 (ECO 1, the
+`VARIANCE` register) is not yet built or signed off.** R7 was rebuilt from an
+empty build folder with the flow of commit 08c3137 and gave the same
+database figures (setup +11.4 ps, hold +6.2 ps after its timing ECO), and the
+full sign-off of it (run S13) ends in SIGNOFF PASS with 28 checks and figures
+equal to `runs/signoff.csv`. Run S11 before it was `make signoff` from an
+empty build folder, and the release run S12 ended in SIGNOFF PASS with 29
+checks. Every project check passed on R7 in run P11, and the project checks
+were not rerun on the rebuilt R7.
+
+Release 1.1 adds the read-only `VARIANCE` register (specification,
+Configuration and crossings) as an ECO on R7's final database: the RTL and
+bench changes are patches in `eco/`, and `eco/eco1.sh` synthesizes the patched
+RTL, proves which registers changed, brings their cones into the database,
+places and routes only the new logic and refills (`doc/eco1.rst`). Its own
+sign-off configuration is `signoff/plumbago_eq_eco1.toml`. On the patched copy
+the lock, design, bench, coverage and mutant checks pass. The first ECO build
+(R8a) routed with 0 violations but its fill was refused, because the repair
+had sized up start cells in place; R8b, with the repair held to each start
+cell's footprint, had not finished when this was written (`runs/r8_eco1.rst`).
+`signoff/pending` holds no row, since no sign-off run of the ECO's database
+has been made yet.
 
 Release 1.0 (build R6, `runs/release_1_0.rst`) had one piece of clock trunk
 wire below M6. Its cause was a reserved M7 track beside the `core_clk` pin:
@@ -75,7 +82,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make views` | clock tree, global routing (`grt`), detailed routing (`route`), the timing ECO (`eco`), fill (`final`), GDS and the hand-off views under `build/plumbago_eq/views/`: GDS, LEF abstract with the reserved tracks open, Liberty and SPEF at SS, TT and FF, netlist, constraints per mode, the bump pads |
 | `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, and the reserved tracks against the LEF |
 | `make pictures` | the routed block by unit, the clock tree, the global-route congestion and the static drop map |
-| `make signoff` | every stage to the views, then the full sign-off run and every project check (about five and a half hours from an empty build folder on 15 cores for build R7, outside CI) |
+| `make signoff` | every stage to the views of R7 and of ECO 1, then the full sign-off run of both configurations and every project check on both databases (hours, outside CI) |
+| `make eco1-src`, `make eco1`, `make eco1-views` | the patched copy of the RTL and bench, the ECO stage on R7's final database, and the ECO's hand-off views with standalone constraints per corner |
 | `make checks`, `make checks-bad` | the project's own checks (four-state reset, scan shift, Vt mix, utilization, idle power, clock tree) and the kept bad input of each |
 | `make check-rules`, `make check-clock-final` | the manufacturability rules report and the clock tree report on the routed block |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | reference model tests |
