@@ -113,19 +113,17 @@ report_slack placed
 
 # repair of the new logic
 # the start met every check on its own parasitics, so the repair finds work only on the new and changed
-# nets. A start cell may only change to a cell of its own footprint (another Vt), because a locked cell
-# sized up in place overlapped its neighbour in trial R8a; every one so changed is listed with the removed
-# ones. The routed-design check is
+# nets; any start cell that it resizes is listed with the removed ones. The routed-design check is
 # answered no for the repair, as in the timing ECO, so that the SPEF and the estimates stay in use.
 rename design_is_routed design_is_routed_in_db
 proc design_is_routed {args} { return 0 }
-repair_design -slew_margin 2 -cap_margin 2 -match_cell_footprint
+repair_design -slew_margin 2 -cap_margin 2
 read_merged
 report_slack "slew repaired"
 set setup_margin 15
 for {set round 1} {$round <= 3} {incr round} {
-  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint
-  repair_timing -hold -setup_margin $setup_margin -hold_margin 10 -match_cell_footprint
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -setup_margin $setup_margin -hold_margin 10
   read_merged
   set worst [report_slack "repair round $round"]
   set setup_worst [tcl::mathfunc::min {*}[lmap corner $timing_corners { dict get $worst $corner setup }]]

@@ -455,4 +455,14 @@ standard-cell area without fill and taps.
      - 0
      - 0 router markers
      -
+   * - R8b
+     - as R8a
+     - repair with ``-match_cell_footprint``, which the kit's Liberty does not
+       support; same figures as R8a, stopped in detailed routing (record R8)
+     - +6.5 (as R8a)
+     -
+     - +6.2 at FF
+     -
+     -
+     -
 

@@ -43,13 +43,22 @@ refill now keeps one site clear on each side of every new cell.
 R8b
 ---
 
-The repair now lets a start cell change only to a cell of its own footprint
-(another Vt), which keeps every start cell's outline, and runs again from the
-edited database of R8a. R8b was still running when this record was written,
-so its fill, views, the sign-off run of ``plumbago_eq-eco1`` and the project
-checks on its database are not part of it, and ``eco/eco1_changed_cells.txt``
-and the ``except`` list of ``signoff/plumbago_eq_eco1_except.toml`` (which
-still names a placeholder) are not yet written.
+R8b ran the repair again from R8a's edited database with
+``-match_cell_footprint`` on ``repair_design`` and ``repair_timing``, to hold
+each start cell to its own outline. The kit's Liberty files give no
+``cell_footprint`` to their cells, so the option restricted nothing: R8b
+repeated R8a's figures exactly (131 start cells resized, ``_102197_`` again
+from AND2x2 to AND2x4, ``place12526`` from BUFx6f to BUFx12f) and was stopped
+in detailed routing. The option has been taken out again.
+
+The next build must keep start cells at their widths. A start cell that the
+repair sizes up has to go back to a master of its start width (another Vt of
+the same drive is allowed), with a further repair round that may only add
+buffers on the new nets. Until then ``eco/eco1_changed_cells.txt`` and the
+``except`` list of ``signoff/plumbago_eq_eco1_except.toml`` (which still
+names a placeholder) are not written, and the fill, the views, the sign-off
+run of ``plumbago_eq-eco1`` and the project checks on the ECO's database have
+not been run.
 
 Metal-only alternative
 ----------------------

@@ -27,8 +27,9 @@ places and routes only the new logic and refills (`doc/eco1.rst`). Its own
 sign-off configuration is `signoff/plumbago_eq_eco1.toml`. On the patched copy
 the lock, design, bench, coverage and mutant checks pass. The first ECO build
 (R8a) routed with 0 violations but its fill was refused, because the repair
-had sized up start cells in place; R8b, with the repair held to each start
-cell's footprint, had not finished when this was written (`runs/r8_eco1.rst`).
+had sized up start cells in place, and R8b, which asked the repair to keep
+footprints, repeated it because the kit's Liberty defines none
+(`runs/r8_eco1.rst`).
 `signoff/pending` holds no row, since no sign-off run of the ECO's database
 has been made yet.
 
