@@ -17,7 +17,7 @@
    } prior_t;
  
    typedef struct {
-@@ -206,6 +209,25 @@
+@@ -206,6 +209,28 @@
    bit     reset_on_busy = 1'b0;
    bit     busy_hit = 1'b0;
  
@@ -39,11 +39,14 @@
 +  int           burst_done = 0;
 +  int           burst_updates = 0;
 +  int           straddles = 0;
++  bit           wrap_watch = 1'b0;
++  bit           count_255_read = 1'b0;
++  bit           count_0_read = 1'b0;
 +
    // bus master
    typedef struct {
      bit          write;
-@@ -226,6 +248,8 @@
+@@ -226,6 +251,8 @@
    logic [31:0] ahb_result_data [int];
    bit          ahb_result_error [int];
    int          ahb_result_waits [int];
@@ -52,7 +55,7 @@
    bit          irq_now = 1'b0;
    logic [31:0] stage_shadow [0:7];
    int          current_config = -1;
-@@ -406,6 +430,7 @@
+@@ -406,6 +433,7 @@
      job.enters = enters;
      sample_jobs.push_back(job);
      job_block[jobs_pushed] = block;
@@ -60,7 +63,7 @@
      return jobs_pushed++;
    endfunction
  
-@@ -445,19 +470,21 @@
+@@ -445,19 +473,21 @@
    endtask
  
    // prior port
@@ -84,7 +87,7 @@
    endfunction
  
    function automatic void push_garbage(int tag, int count);
-@@ -470,6 +497,8 @@
+@@ -470,6 +500,8 @@
      if (pri_valid && pri_ready) begin
        item = prior_queue.pop_front();
        priors_sent++;
@@ -93,7 +96,7 @@
        if (item.closes && fill_armed) begin
          fill_start = cycle;
          fill_waiting = 1'b1;
-@@ -652,6 +681,8 @@
+@@ -652,6 +684,8 @@
      due_queue.delete();
      ext_hold_check = 1'b0;
      fill_waiting = 1'b0;
@@ -102,7 +105,7 @@
      if (fe_pos > 0 && sample_jobs.size() > 0)
        sample_jobs[0].enters = 1'b0;
    endtask
-@@ -683,6 +714,7 @@
+@@ -683,6 +717,7 @@
    // bus master, pipelined as AHB-Lite allows
    always @(posedge fabric_clk) begin
      irq_now = ahb_irq === 1'b1;
@@ -110,7 +113,7 @@
      if (ahb_hreadyout === 1'b1) begin
        if (ahb_data_valid) begin
          if (ahb_hresp === 1'b1 && !ahb_error_first)
-@@ -692,6 +724,7 @@
+@@ -692,6 +727,7 @@
          ahb_result_data[ahb_completed] = ahb_hrdata;
          ahb_result_error[ahb_completed] = ahb_hresp === 1'b1;
          ahb_result_waits[ahb_completed] = ahb_data_waits;
@@ -118,7 +121,7 @@
          ahb_completed++;
        end
        ahb_data_valid = ahb_address_valid;
-@@ -864,6 +897,8 @@
+@@ -864,6 +900,8 @@
        ids.push_back(ahb_push(1'b1, ADDR_THRESH0 + 12'(4 * i),
                               {19'd0, edge_thresholds ? thresholds[levels][i] : meta_mem[block][13 * i +: 13]}));
      ids.push_back(ahb_push(1'b1, ADDR_CTRL, {29'd0, meta_mem[block][93:92], enable}));
@@ -127,7 +130,7 @@
      foreach (ids[i]) begin
        ahb_wait(ids[i]);
        if (ahb_result_error[ids[i]])
-@@ -1065,7 +1100,7 @@
+@@ -1065,7 +1103,7 @@
      logic [31:0] status;
      logic [31:0] stage_pattern [0:7];
      logic [12:0] thresh_pattern [0:6];
@@ -136,7 +139,7 @@
      int ids[$];
      bit error;
      int waits;
-@@ -1840,6 +1875,547 @@
+@@ -1840,6 +1878,578 @@
      check_idle_end(5);
    endtask
  
@@ -207,6 +210,14 @@
 +    shown_word = value;
 +    reload_pending = 1'b0;
 +    readings_seen++;
++    if (wrap_watch) begin
++      if (value[31:24] == 8'd255)
++        count_255_read = 1'b1;
++      else if (value[31:24] == 8'd0 && count_255_read)
++        count_0_read = 1'b1;
++      if (value[31:24] >= 8'd253 || (count_255_read && value[31:24] <= 8'd3))
++        $display("VARIANCE near the wrap at %t: %s", $realtime, reading_text(value));
++    end
 +  endfunction
 +
 +  task automatic read_variance(output logic [31:0] value, input string what);
@@ -659,10 +670,31 @@
 +      fail($sformatf("count %0d after the two turbo passes that followed a power-on reset, expected 2", shown_word[31:24]));
 +  endtask
 +
++  // blocks 0 to 7 in turn until the count has wrapped and reached 4
++  task automatic variance_wrap();
++    int first = blocks_done;
++    int blocks = (260 - (capture_word.size() - 1) + 1) / 2;
++    int order[] = new[blocks];
++    foreach (order[i])
++      order[i] = i % 8;
++    wrap_watch = 1'b1;
++    count_255_read = 1'b0;
++    count_0_read = 1'b0;
++    burst_on = 1'b1;
++    run_blocks(order);
++    wait_blocks(first + blocks);
++    check_idle_end(first + blocks);
++    expect_reading("after the count wrapped");
++    wrap_watch = 1'b0;
++    if (!count_255_read || !count_0_read)
++      fail($sformatf("no read of count 255 followed by one of count 0 in %0d blocks (255 read %0b, 0 read %0b)",
++                     blocks, count_255_read, count_0_read));
++  endtask
++
 +  // the sign-off runs every part in one power-up, since the bench is limited to twelve runs
 +  task automatic test_variance();
 +    bit all = test == "variance";
-+    watchdog_ns = all ? 200000.0 : 80000.0;
++    watchdog_ns = all ? 1300000.0 : test == "varWrap" ? 1200000.0 : 80000.0;
 +    variance_start();
 +    if (all || test == "varFields")
 +      variance_fields();
@@ -676,6 +708,8 @@
 +      variance_fabric_reset();
 +    if (all || test == "varCoreReset")
 +      variance_core_reset();
++    if (all || test == "varWrap")
++      variance_wrap();
 +    if (test == "varFabricUnseen")
 +      variance_fabric_unseen();
 +    variance_end();
@@ -684,12 +718,12 @@
    initial begin
      $timeformat(-9, 1, " ns", 0);
      void'($value$plusargs("test=%s", test));
-@@ -1879,6 +2455,9 @@
+@@ -1879,6 +2489,9 @@
        "resetEdge": test_reset_edge();
        "coreReset": test_core_reset();
        "fabricReset": test_fabric_reset();
 +      "variance", "varFields", "varRepeat", "varStatus", "varSwap", "varFabricReset", "varCoreReset",
-+      "varFabricUnseen":
++      "varWrap", "varFabricUnseen":
 +        test_variance();
        default: fail($sformatf("unknown test %s", test));
      endcase
