@@ -43,12 +43,9 @@ endef
 all: place
 
 # run-time copies of the Liberty files, unpacked for Yosys and ABC
+# the stage is keyed on its own script, so that an edit elsewhere in this file leaves the copies alone
 libs:
-	$(call stage,libs,Makefile,\
-	  rm -rf $(LIB_DIR) && mkdir -p $(LIB_DIR) && for lib in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_[SFT][SFT]_*.lib* \
-	    $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib; do \
-	    if echo $$lib | grep -q _250407; then continue; fi; \
-	    zcat -f $$lib > $(LIB_DIR)/$$(basename $$lib .gz); done)
+	$(call stage,libs,flow/libs.sh,flow/libs.sh $(PLATFORM) $(LIB_DIR))
 
 synth: libs
 	$(call stage,synth,$(RTL) flow/synth.tcl,\

@@ -86,7 +86,11 @@ runs these steps:
 7. Repair slew, setup and hold on the start's own parasitics, with the
    placement estimate for every new or changed net, route the changed nets
    (global route incrementally, then detailed route with the reserved-track
-   blockages of the start in place), and write the GDS and the views.
+   blockages of the start in place), and write the GDS and the views. A start
+   cell stays where it was, so one that the repair sizes up can run into its
+   row neighbour, a tap cell or a pin-dense neighbour's padding. Such a cell
+   goes back to a master of its start width (the flavour that the repair chose
+   where the kit has it) and is held, and the timing repair runs again.
 
 The stage writes the names of every start cell that it removes or resizes
 (swept gates, filler and decap cells under new cells, and any resized cell)

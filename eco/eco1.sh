@@ -5,6 +5,15 @@ build=$2
 export STAGE_DIR=$build
 
 # changed and new registers, their cones and the edit of the start database
+# this part runs again only when the hash of its inputs differs from the one stored with apply.odb
+apply_hash=$(cat "$start/synth.v" "$start/final.odb" "$start/place.chains" "$build/synth.v" eco/eco1_plan.py \
+  eco/eco1_apply.py eco/eco1_aliases.txt | sha256sum | cut -d' ' -f1)
+if [ -f "$build/apply.odb" ] && [ "$apply_hash" = "$(cat "$build/apply.stamp" 2>/dev/null)" ]; then
+  echo "eco1: plan and edit unchanged"
+  cat "$build/plan.log"
+  grep "gates swept" "$build/apply.log"
+else
+rm -f "$build/apply.stamp"
 python3 eco/eco1_plan.py "$start/synth.v" "$build/synth.v" --lib "$start/lib" --aliases eco/eco1_aliases.txt --out "$build/plan.json" \
   > "$build/plan.log"
 cat "$build/plan.log"
@@ -13,6 +22,8 @@ openroad -python -exit -no_init -threads 1 eco/eco1_apply.py "$start/final.odb" 
   --removed "$build/eco1_swept.txt" --new-cells "$build/new_cells.txt" --start-record "$build/start" \
   --changed-nets "$build/apply_changed_nets.txt" > "$build/apply.log" 2>&1 || { tail -20 "$build/apply.log"; exit 1; }
 grep "gates swept" "$build/apply.log"
+echo "$apply_hash" > "$build/apply.stamp"
+fi
 
 # placement, repair and global route
 START_SPEF=$start/plumbago_eq_SS.spef openroad -exit -no_init -threads 4 eco/eco1_place.tcl > "$build/place.log" 2>&1 \

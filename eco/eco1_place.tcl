@@ -131,6 +131,90 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$setup_worst >= 5.0 && $hold_worst >= 5.0} break
   incr setup_margin 15
 }
+
+# start footprints
+# the repair sizes start cells in place, and a wider master then runs into its row neighbour or into a
+# neighbour's padding, which no later step may move (R8a: 5 overlaps and 6 padding misses at the refill).
+# Every resized start cell whose new width meets a neighbour, its padding or a row end goes back to a master
+# of its start width, in the flavour that the repair chose where the kit has one, and is kept out of
+# further repair; the timing repair then runs again with buffers and new cells only for those paths.
+set padded {}
+foreach name $padded_masters { dict set padded $name 1 }
+set site [[lindex [$block getRows] 0] getSpacing]
+proc pad_of {inst} {
+  expr {[dict exists $::padded [[$inst getMaster] getName]] ? $::site : 0}
+}
+proc footprint_misses {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] && ![string match ENDCAP* [[$inst getMaster] getType]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [pad_of $inst] $inst]
+  }
+  set row_spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set misses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} continue
+    set start_master [[ord::get_db] findMaster [lindex [dict get $::start_cells $name] 0]]
+    set master [$inst getMaster]
+    if {$master eq $start_master || [$master getWidth] == [$start_master getWidth]} continue
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set pad [pad_of $inst]
+    set in_row 0
+    foreach span [dict get $row_spans [$box yMin]] {
+      if {[lindex $span 0] <= $x0 && $x1 <= [lindex $span 1]} { set in_row 1 }
+    }
+    set hit [expr {!$in_row}]
+    foreach cell [dict get $rows [$box yMin]] {
+      lassign $cell o0 o1 other_pad other
+      if {$other eq $inst} continue
+      if {($x0 - $pad < $o1 && $o0 < $x1 + $pad) || ($o0 - $other_pad < $x1 && $x0 < $o1 + $other_pad)} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} { lappend misses $inst }
+  }
+  return $misses
+}
+proc start_width_master {inst} {
+  set start_name [lindex [dict get $::start_cells [$inst getName]] 0]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavour
+  regsub {_ASAP7_75t_[A-Z]+$} $start_name "_ASAP7_75t_$flavour" name
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { set name $start_name }
+  return $name
+}
+set kept_back {}
+for {set round 1} {$round <= 4} {incr round} {
+  detailed_placement
+  set misses [footprint_misses]
+  puts $summary "footprint round $round: [llength $misses] resized start cells meet a neighbour"
+  if {[llength $misses] == 0} break
+  if {$round == 4} { error "start cells still meet a neighbour: [lmap inst $misses { $inst getName }]" }
+  foreach inst $misses {
+    set name [start_width_master $inst]
+    puts $summary "  [$inst getName] [[$inst getMaster] getName] -> $name"
+    # the database's swap reaches the timing graph through its callbacks; names with escapes never pass a parser
+    if {![$inst swapMaster [[ord::get_db] findMaster $name]]} { error "[$inst getName] does not take $name" }
+    $inst setDoNotTouch 1
+    lappend kept_back [$inst getName]
+  }
+  read_merged
+  report_slack "footprints $round"
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -setup_margin $setup_margin -hold_margin 10
+  read_merged
+  report_slack "repair after $round"
+}
+foreach name $kept_back { [$block findInst $name] setDoNotTouch 0 }
 rename design_is_routed {}
 rename design_is_routed_in_db design_is_routed
 
