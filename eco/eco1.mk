@@ -45,7 +45,9 @@ eco1: views eco1-synth
 	$(call eco1_stage,eco,$(BUILD)/final.odb $(BUILD)/synth.v $(BUILD)/place.chains $(BUILD)/plumbago_eq_SS.spef \
 	  $(ECO1)/synth.v $(ECO1_SCRIPTS),eco/eco1.sh $(BUILD) $(ECO1))
 	@cat $(ECO1)/eco.log | grep -E "eco1_plan: [0-9]|gates swept|cells added|nets rerouted|fillers kept|removed or resized"
-	@if ! cmp -s $(ECO1)/eco1_changed_cells.txt eco/eco1_changed_cells.txt; then \
+	@{ sed 's/$$/ swept/' $(ECO1)/eco1_swept.txt; sed 's/$$/ filler/' $(ECO1)/eco1_removed_fillers.txt; \
+	  sed 's/$$/ resized/' $(ECO1)/eco1_resized.txt; } | LC_ALL=C sort > $(ECO1)/eco1_start_changes.txt
+	@if ! cmp -s $(ECO1)/eco1_start_changes.txt eco/eco1_changed_cells.txt; then \
 	  echo "eco1: the start cells that the ECO removed or resized differ from eco/eco1_changed_cells.txt"; exit 1; fi
 
 # hand-off views of the ECO's database

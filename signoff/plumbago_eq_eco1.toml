@@ -13,7 +13,7 @@ gds = "build/eco1/final.gds"
 start = "build/plumbago_eq/final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "the ECO removes the gates of the replaced cones and the filler and decap cells under the new cells, and the new flops are added sinks of the clock tree; eco/eco1.sh lists them"
+reason = "the ECO removes the gates of the replaced cones, and its new flops are added sinks of the clock tree; eco/eco1.sh lists them with the fillers and resized cells, which the check does not count as changes"
 
 # the ECO's own bounds, from the estimate of its plan (ECO 1, Estimates and goals)
 [[goal]]
