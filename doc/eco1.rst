@@ -92,14 +92,25 @@ runs these steps:
    goes back to a master of its start width (the flavour that the repair chose
    where the kit has it) and is held, and the timing repair runs again.
 
+A closing round (``eco/eco1_close.sh``) then works on the routed and filled
+result in a folder of its own. It extracts the layout in a session of its own,
+repairs slew, setup and hold on those parasitics with every start cell locked
+and no buffer removed, keeps the footprint rule above, routes the changed nets
+and refills from the start's filler list. In that round ``SDFHx1`` is free in
+every flavour, so that a flop at either end of a path can change its
+threshold voltage in the same footprint. The flow otherwise keeps scan flops
+out of repair, so that none is added.
+
 The stage writes the names of every start cell that it removes or resizes
-(swept gates, filler and decap cells under new cells, and any resized cell)
-to ``build/eco1/eco1_changed_cells.txt``, and make stops when that list
-differs from the committed ``eco/eco1_changed_cells.txt``. The ECO's sign-off
-configuration names the committed list, and the new flops as added sinks of
-the clock tree, under ``except`` of its ``[frozen]`` table, through
-``signoff/plumbago_eq_eco1_except.toml``, which ``eco/write_except.py``
-writes from the list. An unintended removal therefore fails the frozen check.
+(swept gates, filler and decap cells under or beside new cells, and every
+resized cell), each with its kind, and make stops when that list differs from
+the committed ``eco/eco1_changed_cells.txt``. The ECO's sign-off
+configuration names the swept gates of the committed list, and the new flops
+as added sinks of the clock tree, under ``except`` of its ``[frozen]`` table,
+through ``signoff/plumbago_eq_eco1_except.toml``, which ``eco/write_except.py``
+writes from the list. The frozen check counts neither fillers nor resized
+cells as changes and refuses a name that matches no change, so those two kinds
+are not named. An unintended removal therefore fails the frozen check.
 
 Frozen table
 ------------

@@ -465,4 +465,38 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - P12
+     - R7 layout rebuilt from an empty build folder (S13), checks of 98f375f
+     - ``make -k project-checks``: every check passes and every bad input is
+       refused (the rules check's with 4 of 4 rules broken)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R8c
+     - as R8a
+     - start cells that meet a neighbour after the repair go back to their
+       start width (6 cells) and the repair runs again; routed in the first
+       attempt with 0 violations, refill passes its placement check (record R8)
+     - +3.7 (two-corner session, estimates on new nets)
+     -
+     - +6.2 at FF (same session)
+     - 0
+     - 0 router markers
+     - 12,657
+   * - S14
+     - R8c layout
+     - ``signoff run signoff/plumbago_eq_eco1.toml -j 8``: SIGNOFF FAIL, 27
+       checks pass (frozen, goals, equiv, gatesim, ir, drc, lvs and mutants
+       among them); slack (3 setup endpoints at SS, 2 hold endpoints at FF),
+       electrical (22 pins over the slew limit at SS) and record (no row yet)
+       fail
+     - -15.0
+     - -0.031
+     - -1.5 at FF
+     - 0
+     - none in the judged rules
+     - 12,657
 

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/eco1/synth.v"
-odb = "build/eco1/final.odb"
-gds = "build/eco1/final.gds"
+odb = "build/eco1/close/final.odb"
+gds = "build/eco1/close/final.gds"
 
 # the ECO starts from release 1.0.1's final database, which the modem top has placed
 [frozen]
