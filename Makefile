@@ -206,7 +206,8 @@ sizing: libs
 	done
 
 clean:
-	rm -rf $(BUILD) $(SCRATCH) build/signoff_ci build/signoff_early build/signoff_early_quick build/signoff_full
+	rm -rf $(BUILD) $(SCRATCH) build/signoff_ci build/signoff_early build/signoff_early_quick build/signoff_full \
+	  build/eco1 build/signoff_eco1 build/signoff_ci_eco1 build/checks
 
 include scripts/checks.mk
 include scripts/views.mk

@@ -51,6 +51,8 @@ eco1: views eco1-synth
 	@cat $(ECO1)/eco.log | grep -E "eco1_plan: [0-9]|gates swept|cells added|nets rerouted|fillers kept|removed or resized"
 	$(call eco1_stage,close,$(ECO1)/final.odb $(ECO1_CLOSE_SCRIPTS),eco/eco1_close.sh $(ECO1) $(ECO1_OUT))
 	@grep -E "^(routed|repair round|footprint round|cells added|nets rerouted)|fillers kept" $(ECO1)/close.log
+	@# the closing round changes no chain, so the edit's chain record goes beside the closed database
+	@cp $(ECO1)/final.chains $(ECO1_OUT)/final.chains
 	@{ sed 's/$$/ swept/' $(ECO1)/eco1_swept.txt; sed 's/$$/ filler/' $(ECO1_OUT)/eco1_removed_fillers.txt; \
 	  sed 's/$$/ resized/' $(ECO1_OUT)/eco1_resized.txt; } | LC_ALL=C sort > $(ECO1_OUT)/eco1_start_changes.txt
 	@if ! cmp -s $(ECO1_OUT)/eco1_start_changes.txt eco/eco1_changed_cells.txt; then \
