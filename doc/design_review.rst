@@ -355,7 +355,9 @@ and the results are in the run records and the testbench's run list.
      - minor
      - the goal takes the refill into account, and the record gives logic
        cells and refill apart
-     - ``goals`` of ``plumbago_eq-eco1``, ECO record
+     - ``goals`` of ``plumbago_eq-eco1`` (runs S14 and S15, ECO record): the
+       sign-off counted 1,524 cells added on R8d and none of its 2,752 new
+       fillers, so the refill does not reach the goal
    * - DR-45
      - software that lowers a threshold sees readings of the old threshold
        for up to three block times

@@ -12,7 +12,50 @@ input.
 The figures here come from build R7 on the frozen outline (a core of 261.36 um
 by 174.96 um), release 1.0.1, and its sign-off run S11, except where a row
 names an older run. Sign-off passes on R7, and so do the manufacturability
-rules report and the project's other checks.
+rules report and the project's other checks. Release 1.1 is an ECO on R7's
+database, and the next section gives what it changes for the top.
+
+Release 1.1
+-----------
+
+Release 1.1 (build R8d, ``runs/release_1_1.rst``) adds one read-only register
+and changes nothing else that the top sees at the block's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - fields
+   * - 0x02C
+     - ``VARIANCE``
+     - read only
+     - ``[12:0]`` normalized mean variance ``v``, ``[18:16]`` filter set,
+       ``[21:20]`` pass (1 or 2, 0 before the first reading), ``[31:24]``
+       reading count
+
+Every other register, its address and its reset value are those of release
+1.0.1 (interface manual, Registers). Outline, pins and pin order and the M8
+and M9 grid with the bump pad landing are unchanged, no cell of R7 has moved,
+and R7's clock tree keeps its cells, places and sinks, with the new flops as
+added sinks. The sign-off's frozen check confirms each against R7's final
+database, and the LEF abstract written from R8d is identical to R7's. The ECO
+adds 1,524 cells, removes 454 gates of R7, resizes 140 cells in their
+own footprint, and changes the base layers under the new cells, so the top
+must take the new GDS whole, with the new Liberty, SPEF and netlist.
+
+The hand-off files of release 1.1 are those of the Views section below, from
+``make eco1-views`` in ``build/eco1/close/views/``. Their constraints stand
+alone: ``views_SS.sdc``, ``views_TT.sdc`` and ``views_FF.sdc`` give the port
+budgets with each clock reference written out for that corner, and need no
+helper script. ``scripts/check_views_sdc.tcl`` reads each back against the
+routed block and refuses a copy whose reference pins are missing.
+
+The 86 new flops join the scan chains of their own clock domain, so the chain
+lengths change (Scan and test mode) and the test patterns must be generated
+again from the release 1.1 netlist. The new flops take ``scan_en`` from the
+nearest chain flop's enable net.
 
 Views
 -----
@@ -397,16 +440,18 @@ must hold ``scan_en`` and ``scan_mode`` at 0. The chains are stitched by
 location after global placement, and their order is written to
 ``build/plumbago_eq/place.chains``.
 
-=======  ==============  =====================================  ==================================
-chains   clock           ports                                  flops in R7
-=======  ==============  =====================================  ==================================
-0 to 14  ``core_clk``    ``scan_in[14:0]``, ``scan_out[14:0]``  643 each, 645 on 7 and 640 on 14
-15       ``fabric_clk``  ``scan_in[15]``, ``scan_out[15]``      799
-=======  ==============  =====================================  ==================================
+=======  ==============  =====================================  ================================  ================================
+chains   clock           ports                                  flops in R7 (1.0.1)               flops in R8d (1.1)
+=======  ==============  =====================================  ================================  ================================
+0 to 14  ``core_clk``    ``scan_in[14:0]``, ``scan_out[14:0]``  643 each, 645 on 7 and 640 on 14  as R7, but 661 on 8, 674 on 9
+                                                                                                  and 654 on 10
+15       ``fabric_clk``  ``scan_in[15]``, ``scan_out[15]``      799                               825
+=======  ==============  =====================================  ================================  ================================
 
 The R7 chains hold 10,443 flops (``scripts/check_scan.py`` on the placed
-database, which shifts through every chain). The longest takes 799 shift
-cycles, 7.99 us at 100 MHz.
+database, which shifts through every chain) and those of R8d 10,529 (the same
+script on R8d's final database, run P13). The longest takes 799 shift cycles
+in R7 and 825 in R8d, 8.25 us at 100 MHz.
 
 ``scan_en`` reaches the 10,443 scan enables and the 15 clock gates through a
 buffer tree that placement built for slew, whose longest branch is a chain of

@@ -499,4 +499,39 @@ standard-cell area without fill and taps.
      - 0
      - none in the judged rules
      - 12,657
+   * - R8d
+     - R8c layout
+     - closing round: extraction, repair on the ECO's own parasitics with
+       SDFHx1 free in every flavour (3 flops swapped to a faster flavour, 4
+       slew buffers, 1 hold buffer), 69 nets rerouted in the first attempt
+       with 0 violations, refill (record R8)
+     - +9.4 (two-corner session, extracted, estimates on changed nets)
+     -
+     - +6.7 at FF (same session)
+     - 0
+     - 0 router markers
+     - 12,658
+   * - S15
+     - R8d layout, commit 92271d2
+     - ``signoff run signoff/plumbago_eq_eco1.toml -j 8 --record``: SIGNOFF
+       PASS, 29 checks; frozen 10 of 10, goals 5 of 5 (1,524 cells added,
+       3,582 nets rerouted); the ECO's row of ``runs/signoff.csv``
+     - +12.6
+     - 0
+     - +6.7
+     - 0
+     - none in the judged rules
+     - 12,658
+   * - P13
+     - R8d layout
+     - the project checks of ``make eco1-project-checks``: every check passes
+       and every bad input is refused; the scan check first failed for want of
+       the chain record beside the closed database, which make now copies
+       there, and passed when run again
+     -
+     -
+     -
+     -
+     -
+     -
 

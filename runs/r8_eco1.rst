@@ -192,10 +192,63 @@ round of repair then met both:
    cells added 9, changed 18, start cells resized 140
    nets rerouted 69
 
+Detailed routing of the 69 nets ended in its first attempt with 0 violations
+and no antenna violation. The refill kept 140,217 start fillers under their
+own names and placed 2,752 new ones, and the placement check passed. The
+stage's list now holds 454 swept gates, 2,002 fillers and 140 resized cells.
+
+Sign-off of R8d (S15)
+---------------------
+
+``signoff run signoff/plumbago_eq_eco1.toml -j 8 --record`` on R8d ended in
+SIGNOFF PASS with 29 checks:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 661 s
+   PASS  electrical   13 of 13 items passed, 674 s
+   PASS  slack        45 of 45 items passed, 688 s
+   PASS  ir           2 of 2 items passed, 1830 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... setup_slack_ns=0.012598 hold_slack_ns=0.006723 ...
+   SIGNOFF PASS plumbago_eq-eco1: 29 passed; not applicable: antenna,
+         rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R8c (S14)
+     - R8d (S15)
+   * - setup at SS
+     - -15.0 ps, 3 endpoints
+     - +12.6 ps
+   * - hold
+     - -1.5 ps at FF, 2 endpoints
+     - +6.7 ps
+   * - pins over the slew limit at SS
+     - 22
+     - 0
+   * - cells added (goal at most 1,800)
+     - 1,515
+     - 1,524
+   * - nets rerouted (goal at most 3,600)
+     - 3,553
+     - 3,582
+   * - start cells removed, resized, moved
+     - 454, 137, 0
+     - 454, 140, 0
+
+The sign-off counts no filler among the cells added, so the refill does not
+reach the goal. Its count of rerouted nets is higher than the stage's own
+(2,719 and 69), because it counts every net whose wires changed, and the
+router moves some wires of nets beside the changed ones. The goal was met by
+18 nets.
+
 Metal-only alternative
 ----------------------
 
-R7 has no spare cells, so R8 changes every layer under the 1,507 added cells
+R7 has no spare cells, so R8 changes every layer under the 1,524 added cells of R8d
 and the fillers around them. A metal-only version would have needed 86 spare
 scan flops and about 1,300 spare gates of the kinds that the cones use
 (mostly NAND2, OA211, AO21, AND2, INV and buffers) placed in R7 before routing,

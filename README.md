@@ -9,29 +9,35 @@ eight complex multiplier lanes and an AHB-Lite register interface.
 
 ![routed block of build R7, cells coloured by unit](runs/r7_units.png)
 
-**Status: release 1.0.1 (build R7) is signed off; release 1.1 (ECO 1, the
-`VARIANCE` register) is not yet built or signed off.** R7 was rebuilt from an
-empty build folder with the flow of commit 08c3137 and gave the same
-database figures (setup +11.4 ps, hold +6.2 ps after its timing ECO), and the
-full sign-off of it (run S13) ends in SIGNOFF PASS with 28 checks and figures
-equal to `runs/signoff.csv`. Run S11 before it was `make signoff` from an
-empty build folder, and the release run S12 ended in SIGNOFF PASS with 29
-checks. Every project check passed on R7 in run P11, and the project checks
-were not rerun on the rebuilt R7.
+![cells of ECO 1 (build R8d) against R7: added, resized and swept](runs/r8_eco1.png)
 
-Release 1.1 adds the read-only `VARIANCE` register (specification,
-Configuration and crossings) as an ECO on R7's final database: the RTL and
-bench changes are patches in `eco/`, and `eco/eco1.sh` synthesizes the patched
-RTL, proves which registers changed, brings their cones into the database,
-places and routes only the new logic and refills (`doc/eco1.rst`). Its own
-sign-off configuration is `signoff/plumbago_eq_eco1.toml`. On the patched copy
-the lock, design, bench, coverage and mutant checks pass. The first ECO build
-(R8a) routed with 0 violations but its fill was refused, because the repair
-had sized up start cells in place, and R8b, which asked the repair to keep
-footprints, repeated it because the kit's Liberty defines none
-(`runs/r8_eco1.rst`).
-`signoff/pending` holds no row, since no sign-off run of the ECO's database
-has been made yet.
+**Status: release 1.1 (build R8d, ECO 1 with the `VARIANCE` register) and
+release 1.0.1 (build R7) are both signed off.** Release 1.1 is an ECO on R7's
+final database (`doc/eco1.rst`, `runs/r8_eco1.rst`, `runs/release_1_1.rst`).
+Its sign-off configuration `signoff/plumbago_eq_eco1.toml` ended in SIGNOFF
+PASS with 29 checks in run S15 (setup +12.6 ps, hold +6.7 ps), with the
+frozen check passing against R7 (outline, pins, pin order, M8, M9 and their
+vias, no start cell moved, R7's clock tree kept) and both goals of the ECO met
+(1,524 cells added of at most 1,800, 3,582 nets rerouted of at most 3,600).
+Every project check passes on R8d in run P13, and on R7, rebuilt from an
+empty build folder, in run P12, with R7's sign-off S13 (SIGNOFF PASS, 28
+checks).
+
+The ECO's RTL and bench changes are patches in `eco/`. `eco/eco1.sh`
+synthesizes the patched RTL, proves which registers changed, brings their
+cones into R7's database, places and routes only the new logic and refills,
+and the closing round `eco/eco1_close.sh` repairs timing on the routed
+result's own parasitics and routes and refills again. Builds R8a and R8b were
+refused at the refill, because the repair had sized start cells into their
+neighbours. R8c keeps every start cell in its footprint, and S14 on it failed
+setup by 15.0 ps, which R8d closed.
+
+Not run in this session: `make signoff` as one command from a clean
+checkout. Its parts ran in one build folder, every stage keyed on the content
+of its inputs: R7 from an empty folder (S13, P12), the ECO stage (R8c), the
+closing round (R8d), the ECO's views, S15 and the project checks (P13). The
+release run of the ECO's configuration with `--release` is run S16
+(`runs/release_1_1.rst`). `signoff/pending` holds no row.
 
 Release 1.0 (build R6, `runs/release_1_0.rst`) had one piece of clock trunk
 wire below M6. Its cause was a reserved M7 track beside the `core_clk` pin:
@@ -41,31 +47,37 @@ around it down to M3. The power grid stage now keeps reserved tracks 40 nm
 from every pin (record R7). The RTL is frozen at commit 2aea968 with one
 later change (`runs/freeze.rst`).
 
-The table gives each target of the specification against the latest
-measured figure, with the run and the commit it comes from (records in
-`runs/`).
+The table gives each target of the specification against the measured
+figure of each release, with the run it comes from (records in `runs/`).
+Release 1.0.1 is R7 (runs S11 and P11 at commit 08c3137, the same figures in
+S13 and P12 on R7 rebuilt), and release 1.1 is R8d (run S15 at commit 92271d2, and
+P13 with the scan check's chain record placed as commit 207e725 places it).
 
-| target (specification) | limit | measured | run, commit |
+| target (specification) | limit | release 1.0.1, R7 | release 1.1, R8d |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | WNS 0 at 909 ps | +11.4 ps routed and extracted (R3: -39.5 ps) | S11 on R7, 08c3137 |
-| fabric clock at SS | WNS 0 at 3,333 ps | met | S11 on R7, 08c3137 |
-| hold at SS, TT and FF | 0 | +6.2 ps at the worst corner (R3: -2.8 ps at FF) | S11 on R7, 08c3137 |
-| throughput | 25 M vectors/s | 36.5 M vectors/s (30.1 cycles a vector) | S11 bench `workload`, 08c3137 |
-| pipeline fill | 40 cycles | 40 cycles | S11 bench `workload`, 08c3137 |
-| SLVT share | 28% of cells | 10.9% (9,890 of 90,659 cells) | `scripts/check_vt.py` on R7 (P11) |
-| clock skew | 80 ps | 66.8 ps over the core flops | `scripts/check_clock.py` on R7 with SPEF (P11) |
-| clock insertion | 350 ps | 284.9 ps mean | `scripts/check_clock.py` on R7 with SPEF (P11) |
-| port register skew | 45.5 ps | met at SS, TT and FF | S11 on R7, 08c3137 |
-| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 72.8 ps on all 14 | `scripts/check_clock.py` on R7 with SPEF (P11) |
-| idle power | 15% of load | 13.8% (4.88 against 35.29 mW of cell power at SS; SRAMs 37.3 and 43.3 mW, estimates, kept out) | `scripts/check_idle_power.py` on R7 with SPEF (P11) |
-| power at SS | | 134.0 mW on `workload` (SRAMs estimated, see the integration notes) | S11 on R7, 08c3137 |
-| utilization | 53% +/- 3 points | 52.6% | `scripts/check_util.py` on R7 (P11) |
-| outline | 47,700 um2 | 47,631 um2 (265.68 um by 179.28 um) | S11 on R7 |
-| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV), fed at the 80 bump pads | S11 on R7, 08c3137 |
-| DRC and LVS | no marker beyond a stock block's | DRC passes on the judged rules (98 windows), LVS passes | S11 on R7, 08c3137 |
-| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | all four hold: no trunk wire below M6, 0 of 22,760 pin-dense cells unpadded, 0 signal shapes on reserved tracks, 25.03% of M6 and 25.01% of M7 reserved (R6: 1 piece of trunk wire below M6, 2.674 um) | `scripts/check_rules.py` on R7 (P11) |
-| hand-off views | Liberty within a few ps of the block, reserved tracks open in the LEF | every Liberty arc within 2 ps at SS, TT and FF; 1,739 reserved tracks open in the LEF | `make check-views` on R7 (P11) |
-| size | about 50,000 cells | 89,799 cells after synthesis | S11 |
+| core clock at SS, 0.63 V, 100 C, OCV | WNS 0 at 909 ps | +11.4 ps routed and extracted (S11) | +12.6 ps (S15) |
+| fabric clock at SS | WNS 0 at 3,333 ps | met (S11) | met (S15) |
+| hold at SS, TT and FF | 0 | +6.2 ps at the worst corner (S11) | +6.7 ps (S15) |
+| throughput | 25 M vectors/s | 36.5 M vectors/s, 30.1 cycles a vector (S11 bench `workload`) | the same (S15) |
+| pipeline fill | 40 cycles | 40 cycles (S11) | 40 cycles (S15) |
+| SLVT share | 28% of cells | 10.9%, 9,890 of 90,659 cells (`scripts/check_vt.py`, P11) | 11.5%, 10,526 of 91,729 (P13) |
+| clock skew | 80 ps | 66.8 ps over the core flops (`scripts/check_clock.py` with SPEF, P11) | 65.3 ps (P13) |
+| clock insertion | 350 ps | 284.9 ps mean (P11) | 285.8 ps (P13) |
+| port register skew | 45.5 ps | met at SS, TT and FF (S11) | met (S15) |
+| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 72.8 ps on all 14 (P11) | 40.8 to 73.0 ps (P13) |
+| idle power | 15% of load | 13.8%, 4.88 against 35.29 mW of cell power at SS, SRAMs (estimates) kept out (`scripts/check_idle_power.py`, P11) | 14.4%, 5.10 against 35.49 mW (P13) |
+| power at SS | | 134.0 mW on `workload`, SRAMs estimated (S11) | 134.2 mW (S15) |
+| utilization | 53% +/- 3 points | 52.6% (`scripts/check_util.py`, P11) | 52.9% (P13) |
+| outline | 47,700 um2 | 47,631 um2, 265.68 um by 179.28 um (S11) | unchanged (S15, frozen) |
+| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV), fed at the 80 bump pads (S11) | the same (S15) |
+| DRC and LVS | no marker beyond a stock block's | DRC passes on the judged rules (98 windows), LVS passes (S11) | the same (S15) |
+| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | all four hold: no trunk wire below M6, 0 of 22,760 pin-dense cells unpadded, 0 signal shapes on reserved tracks, 25.03% of M6 and 25.01% of M7 reserved (`scripts/check_rules.py`, P11) | all four hold, 0 of 23,063 pin-dense cells unpadded (P13) |
+| hand-off views | Liberty within a few ps of the block, reserved tracks open in the LEF | every Liberty arc within 2 ps at SS, TT and FF, 1,739 reserved tracks open in the LEF (`make check-views`, P11) | the same, and standalone constraints per corner read back (P13) |
+| size | about 50,000 cells | 89,799 cells after synthesis (S11) | 91,187 (S15) |
+
+The ECO's own goals, from its plan's estimate (`doc/eco1.rst`, Estimates and
+goals), are in its configuration: 1,524 cells added against at most 1,800,
+and 3,582 nets rerouted against at most 3,600 (S15).
 
 ## Tools
 
@@ -84,7 +96,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, and the reserved tracks against the LEF |
 | `make pictures` | the routed block by unit, the clock tree, the global-route congestion and the static drop map |
 | `make signoff` | every stage to the views of R7 and of ECO 1, then the full sign-off run of both configurations and every project check on both databases (hours, outside CI) |
-| `make eco1-src`, `make eco1`, `make eco1-views` | the patched copy of the RTL and bench, the ECO stage on R7's final database, and the ECO's hand-off views with standalone constraints per corner |
+| `make eco1-src`, `make eco1`, `make eco1-views`, `make eco1-picture` | the patched copy of the RTL and bench, the ECO stage and its closing round on R7's final database (`build/eco1/close/`), the ECO's hand-off views with standalone constraints per corner, and the picture of its cells against R7 |
+| `make eco1-project-checks` | the project's checks on the ECO's database, each beside its bad input |
 | `make checks`, `make checks-bad` | the project's own checks (four-state reset, scan shift, Vt mix, utilization, idle power, clock tree) and the kept bad input of each |
 | `make check-rules`, `make check-clock-final` | the manufacturability rules report and the clock tree report on the routed block |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | reference model tests |
@@ -101,4 +114,6 @@ a link.
 - `doc/design_review.rst`: the review findings and the test or run for each
 - `doc/integration.rst`: what the top level receives and must keep: supply
   and bump pads, reserved tracks, pins, clock latency, budgets, resets, scan
-- `runs/`: the run table and a record of each run that decided something
+- `doc/eco1.rst`: ECO 1 (release 1.1), its stage, frozen table and goals
+- `runs/`: the run table and a record of each run that decided something,
+  with `runs/release_1_1.rst` and `runs/release_1_0_1.rst` for the releases
