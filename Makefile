@@ -186,14 +186,23 @@ project-checks: check-rules check-rules-bad check-floorplan check-clock-final ch
   check-liberty-bad check-lef-bad
 
 # the whole build, release 1.0.1 and its ECO, the sign-off command on both and the project's own checks
-# every part runs even when an earlier one fails, and the target fails if any did
-signoff: views eco1-views
+# R7 is built alone; then its sign-off run and the ECO's stages with the ECO's sign-off run go side by side
+# (each run's figures are written to runs/signoff.csv at its end, and the ECO's run starts after R7's has
+# ended); every part runs even when an earlier one fails, and the target fails if any did
+.PHONY: signoff signoff-run signoff-run-eco1
+signoff:
 	@status=0; \
-	signoff run signoff/plumbago_eq.toml -j 8 --record --out build/signoff_full || status=1; \
-	signoff run signoff/plumbago_eq_eco1.toml -j 8 --record --out build/signoff_eco1 || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) -k -j 2 signoff-run signoff-run-eco1 || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	$(MAKE) -k eco1-project-checks || status=1; \
 	exit $$status
+
+signoff-run: views
+	signoff run signoff/plumbago_eq.toml -j 8 --record --out build/signoff_full
+
+signoff-run-eco1: eco1-views
+	signoff run signoff/plumbago_eq_eco1.toml -j 8 --record --out build/signoff_eco1
 
 # trial synthesis at 7 and 10 lanes, from a copy of the package
 sizing: libs
