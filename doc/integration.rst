@@ -20,6 +20,10 @@ Release 1.1
 
 Release 1.1 (build R8d, ``runs/release_1_1.rst``) adds one read-only register
 and changes nothing else that the top sees at the block's edge.
+Its figures come from one ``make signoff`` from a clean checkout of commit
+4c4e79a (run M1, with sign-off S18 and project checks P15 on R8d, and S17 and
+P14 on R7 rebuilt), which gave every figure of the earlier separate runs S15
+and P13 (R8d) and S11 and P11 (R7) again.
 
 .. list-table::
    :header-rows: 1
@@ -453,43 +457,58 @@ database, which shifts through every chain) and those of R8d 10,529 (the same
 script on R8d's final database, run P13). The longest takes 799 shift cycles
 in R7 and 825 in R8d, 8.25 us at 100 MHz.
 
-``scan_en`` reaches the 10,443 scan enables and the 15 clock gates through a
-buffer tree that placement built for slew, whose longest branch is a chain of
-56 buffers. Neither sign-off mode times it, since both hold it constant.
+``scan_en`` reaches the 10,443 scan enables of R7 and the 15 clock gates
+through a buffer tree that placement built for slew, whose longest branch is
+a chain of 56 buffers. The 86 flops that release 1.1 adds take the enable net
+of the nearest chain flop, so R8d has 10,529 scan enables on the same tree.
+Neither sign-off mode times the enable, since both hold it constant.
 ``scripts/scan_en_arrival.tcl`` times it as an input that changes at a shift
 clock edge, with the driving cell, derates and uncertainty of scan shift. The
 figures below come from that script on R7's final database with its SS and FF
-SPEF.
+SPEF, and on R8d's final database with its own SS and FF SPEF (R8d as rebuilt
+by ``make signoff`` at commit 4c4e79a, run M1 of the run table).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - SS
-     - FF
+     - R7, SS
+     - R7, FF
+     - R8d, SS
+     - R8d, FF
    * - latest arrival at a scan enable (``llr_if.part_low[20]``)
      - 2,478 ps
      - 1,397 ps
+     - 2,491 ps
+     - 1,407 ps
    * - earliest arrival at a scan enable (``lane[1].unit.imag_pair[20]``)
      - 52.9 ps
      - 32.8 ps
+     - 52.9 ps
+     - 32.7 ps
    * - latest arrival at a clock gate enable
+     - 1,870 ps
+     - 1,116 ps
      - 1,870 ps
      - 1,116 ps
    * - change ahead of a capture edge, for setup at every enable
      - 2,391 ps
      - 1,358 ps
+     - 2,403 ps
+     - 1,366 ps
    * - no change after a clock edge, for hold at every enable
+     - 235 ps
+     - 164 ps
      - 235 ps
      - 164 ps
 
 The tester must hold ``scan_en`` at its new value from 3 ns before each
 capture edge at the clock pins. That is the latest arrival at SS with the
-enable's 62 ps setup time and the 100 ps uncertainty of scan shift, 2.64 ns,
-without credit for the clock's insertion delay, and about 0.36 ns of margin.
-``scan_en`` must not change within 0.5 ns after a clock edge either, because
-a change at the edge reaches the nearest enables 235 ps too early for their
-hold at SS.
+enable's 62 ps setup time and the 100 ps uncertainty of scan shift, 2.64 ns
+for R7 and 2.65 ns for R8d, without credit for the clock's insertion delay,
+and about 0.35 ns of margin on both. ``scan_en`` must not change within
+0.5 ns after a clock edge either, because a change at the edge reaches the
+nearest enables 235 ps too early for their hold at SS.
 
 Estimates
 ---------

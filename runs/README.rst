@@ -534,4 +534,83 @@ standard-cell area without fill and taps.
      -
      -
      -
-
+   * - S16
+     - R8d layout, commit 207e725
+     - ``signoff run signoff/plumbago_eq_eco1.toml --release -j 8``: cut off
+       with its machine after 22 passed checks; no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+   * - M1
+     - R7 and R8d rebuilt, commit 4c4e79a
+     - ``make signoff`` from a clean checkout with an empty build folder on 15
+       cores: every stage of R7 and of the ECO with the figures of the earlier
+       builds (record R8, M1), runs S17, S18, P14 and P15 within it;
+       4 h 34 min, exit status 0
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S17
+     - R7 layout (M1)
+     - ``signoff run signoff/plumbago_eq.toml -j 8 --record``: SIGNOFF PASS,
+       27 checks (lock not applicable outside the workspace); every figure as
+       in S11, ``runs/signoff.csv`` unchanged
+     - +11.4
+     - 0
+     - +6.2
+     - 0
+     - none in the judged rules
+     - 12,528
+   * - S18
+     - R8d layout (M1)
+     - ``signoff run signoff/plumbago_eq_eco1.toml -j 8 --record``: SIGNOFF
+       PASS, 28 checks (lock not applicable outside the workspace); frozen 10
+       of 10, goals 5 of 5; every figure as in S15, ``runs/signoff.csv``
+       unchanged
+     - +12.6
+     - 0
+     - +6.7
+     - 0
+     - none in the judged rules
+     - 12,658
+   * - P14
+     - R7 layout (M1)
+     - ``make -k project-checks`` within M1: every check passes and every bad
+       input is refused (the rules check's with 4 of 4 rules broken);
+       every figure as in P11 (skew 66.8 ps, SLVT 10.9%, utilization
+       52.6%, idle 13.8%, 10,443 scan flops)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - P15
+     - R8d layout (M1)
+     - ``make -k eco1-project-checks`` within M1: every check passes and every
+       bad input is refused; every figure as in P13 (skew 65.3 ps, SLVT
+       11.5%, utilization 52.9%, idle 14.4%, 10,529 scan flops in 16
+       chains)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S19
+     - R8d layout (copy of M1's build), commit 4c4e79a
+     - ``signoff run signoff/plumbago_eq_eco1.toml --release -j 8``: SIGNOFF
+       PASS, 30 checks, lock and record (22 of 22 figures) among them; the
+       release run of release 1.1
+     - +12.6
+     - 0
+     - +6.7
+     - 0
+     - none in the judged rules
+     - 12,658

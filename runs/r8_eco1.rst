@@ -245,6 +245,24 @@ reach the goal. Its count of rerouted nets is higher than the stage's own
 router moves some wires of nets beside the changed ones. The goal was met by
 18 nets.
 
+R7 and R8d rebuilt by make signoff (M1)
+---------------------------------------
+
+``make signoff`` from a clean checkout of commit 4c4e79a with an empty build
+folder rebuilt R7 and then ran the ECO stage and the closing round on it.
+Every stage repeated its earlier figures: R7's timing ECO routed again at
++11.4 ps of setup (SS) and +6.2 ps of hold (FF) in its own session; the ECO
+stage added 86 flops and 1,316 cone cells, swept 454 gates, resized 137 start
+cells, rerouted 2,719 nets and kept 140,223 start fillers (R8c); the closing
+round added 9 cells, left 140 start cells resized, rerouted 69 nets and kept
+140,217 start fillers (R8d). Its list of removed and resized start cells
+equals the committed one, which make checks. Stage times in seconds: ECO
+synthesis 242, ECO stage 1,853, ECO GDS 9, ECO views 749.
+
+Sign-off S18 on this R8d (``--record``) ended in SIGNOFF PASS with 28 checks
+and left ``runs/signoff.csv`` unchanged; the release run S19, on a copy of
+the same build folder, passed 30 (``runs/release_1_1.rst``).
+
 Metal-only alternative
 ----------------------
 

@@ -7,55 +7,86 @@ database (build R7). It adds the read-only ``VARIANCE`` register at 0x02C
 and a reading count of the latest turbo pass whose set is fixed. The ECO
 plan is ``doc/eco1.rst`` and the build record is ``runs/r8_eco1.rst``.
 
-Sign-off passes on R8d in the recording run S15 and in the release run S16,
-and every project check passes on it in run P13. Release 1.0.1 stays signed
-off on R7, rebuilt in the same build folder from an empty one (S13, P12).
-``signoff/pending`` holds no row.
+Release 1.1 was built and signed off by one ``make signoff`` from a clean
+checkout of commit 4c4e79a with an empty build folder (run M1): it rebuilt R7
+and the ECO, ran the sign-off command on both configurations and then every
+project check on both databases. Sign-off ended in SIGNOFF PASS for
+``plumbago_eq`` (R7, run S17) and for ``plumbago_eq-eco1`` (R8d, run S18)
+with the frozen check passing, and every project check passed on both (runs
+P14 and P15). The release run S19 of the ECO's configuration also ended in
+SIGNOFF PASS. Each build stage repeated the figures of the earlier, separate
+runs exactly (S13 and P12 on R7, S15 and P13 on R8d), and neither recording
+run changed ``runs/signoff.csv``. ``signoff/pending`` holds no row.
 
 Build
 -----
 
-* R7 from an empty build folder with the flow of commit 08c3137, which
-  ``make`` still runs unchanged (record R8). Sign-off S13 on it ended in
-  SIGNOFF PASS with 28 checks and the figures of ``runs/signoff.csv``, and
-  its project checks passed in P12 at commit 98f375f.
-* The ECO stage (``make eco1``, ``eco/eco1.sh``) on R7's final database gave
-  R8c at commit 98f375f. Its plan and edit are those of R8a, whose inputs
-  had not changed.
-* The closing round (``eco/eco1_close.sh``) on R8c gave R8d at commit
-  4fc07c5, and ``make eco1-views`` wrote its GDS and views.
-* S15: ``signoff run signoff/plumbago_eq_eco1.toml -j 8 --record --out
-  build/signoff_eco1`` at commit 92271d2, which wrote the ECO's row of
-  ``runs/signoff.csv`` (committed in 207e725).
-* S16: ``signoff run signoff/plumbago_eq_eco1.toml --release -j 8 --out
-  build/signoff_eco1_release`` at commit 207e725 with the documents of this
-  release uncommitted.
-* P13: the checks of ``make eco1-project-checks``, run by target in the same
-  folder while S15 ran. The scan check first failed because the chain record
-  was not beside the closed database; make now copies it there, and the
-  check passed when run again.
-
-``make signoff`` was not run as one command from a clean checkout for this
-release. Each of its parts ran as above in one build folder, every stage keyed
-on the content of its inputs.
+* M1: ``git clone`` of commit 4c4e79a into a folder outside the workspace,
+  with no ``build/``, then ``make signoff`` on a 15-core machine, from
+  02:27:56 to 07:02:00 UTC (4 h 34 min, exit status 0). ``make signoff``
+  builds R7 alone, then runs R7's sign-off beside the ECO's stages, then the
+  ECO's sign-off, then both sets of project checks.
+* R7, stage by stage (seconds, from make's output): synthesis 174, floorplan
+  8, power grid 238, scan 7, placement 914, clock tree 272, global route 319,
+  detailed route 1,704, timing ECO 2,821, fill 15, GDS 8, views 327; 1 h 53
+  min in all. The timing ECO's repair ended at setup +10.4 ps (SS) and, routed
+  again, read +11.4 ps (SS) and hold +6.2 ps (FF) in its own session, as in
+  R7's record.
+* The ECO: synthesis of the patched RTL 242 s, the ECO stage 1,853 s (86
+  flops and 1,316 cone cells added, 454 gates swept, 1,515 cells added and
+  137 start cells resized, 2,719 nets rerouted, 140,223 start fillers kept:
+  R8c's figures), the closing round (9 cells added, 140 start cells resized,
+  69 nets rerouted, 140,217 start fillers kept: R8d's figures), GDS 9 s and
+  views 749 s. The closing round's list of removed and resized start cells
+  equals the committed ``eco/eco1_changed_cells.txt`` (make compares them).
+* S17: ``signoff run signoff/plumbago_eq.toml -j 8 --record --out
+  build/signoff_full``, within M1, beside the ECO's stages.
+* S18: ``signoff run signoff/plumbago_eq_eco1.toml -j 8 --record --out
+  build/signoff_eco1``, within M1, from 05:33 UTC.
+* P14 and P15: ``make -k project-checks`` and ``make -k
+  eco1-project-checks``, within M1.
+* S19, the release run: ``signoff run signoff/plumbago_eq_eco1.toml
+  --release -j 8 --out build/signoff_eco1_release`` from 05:34:58 UTC, side
+  by side with S18, in a second checkout of 4c4e79a inside the workspace
+  (where the sign-off's lock check finds the locked limits to compare),
+  whose build folder held a copy of M1's R7 and ECO folders taken when the
+  ECO's views were written.
+* S16, the release run started before M1 in an earlier build folder of
+  R8d, was cut off with its machine after 22 passed checks and has no
+  verdict.
 
 Verdict
 -------
 
-Run S15, the recording run (its last check, the mutants, reported at
-2,887 s)::
+Run S19, the release run (its last check, the mutants, reported at
+1,768 s; 1,781 s in all)::
 
-   PASS  lock, placement, size, structure, grid, design, equiv, bench,
-         macros, crossings, frozen, parasitics, electrical, coverage, slack,
-         corners, lvs, power, exceptions, clocks, constrained, sdc, ir,
-         routing, rtl, gatesim, drc, mutants, goals
-   N/A   antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS plumbago_eq-eco1: 29 passed; not applicable: antenna,
+   PASS  lock, size, placement, design, structure, grid, crossings, bench,
+         macros, equiv, coverage, frozen, electrical, parasitics, corners,
+         slack, lvs, power, constrained, clocks, exceptions, sdc, ir,
+         routing, rtl, gatesim, drc, mutants, goals, record (22 of 22 items)
+   N/A   rebuilt, antenna, levels, faults
+   SIGNOFF PASS plumbago_eq-eco1: 30 passed; not applicable: antenna,
+         rebuilt, levels, faults
+
+Run S18 (``--record``, its last check at 1,735 s)::
+
+   SIGNOFF PASS plumbago_eq-eco1: 28 passed; not applicable: lock, antenna,
          rebuilt, levels, faults, record
 
-Run S16, the release run, is given under Release run below.
+Run S17 (``--record``, its last check at 1,346 s)::
 
-Frozen check and goals (S15)::
+   SIGNOFF PASS plumbago_eq: 27 passed; not applicable: lock, frozen,
+         antenna, rebuilt, levels, faults, record
+
+In S17 and S18 the lock check had nothing to compare, since a checkout
+outside the workspace has no locked limits beside it, and the record check
+does not apply to a recording run; ``signoff lock`` in the workspace at
+4c4e79a passed (1 of 1 locked files unchanged), and so did S19's lock
+check. S15, the earlier recording run of the ECO's configuration, passed 29
+checks with its lock check among them.
+
+Frozen check and goals (S18 and S19, as in S15)::
 
    pins, pin_order, outline, placement, clock_tree: 0 changes
    layer/M8, layer/M9, layer/V7, layer/V8: 0 changes
@@ -66,8 +97,10 @@ Frozen check and goals (S15)::
 Figures
 -------
 
-From ``runs/signoff.csv`` (run S15) and the project checks of run P13, with
-release 1.0.1's figure for comparison.
+From sign-off runs S18 and S17 and project checks P15 and P14, all within
+M1, with release 1.0.1's figure for comparison. Every figure equals that of
+the earlier runs: S15 and P13 on R8d, S11 and P11 on R7 (``runs/signoff.csv``
+holds S11's and S15's, which the recording runs left unchanged).
 
 .. list-table::
    :header-rows: 1
@@ -79,51 +112,51 @@ release 1.0.1's figure for comparison.
    * - setup WNS at 909 ps, worst corner and mode
      - +12.6 ps
      - +11.4 ps
-     - S15, S11
+     - S18, S17
    * - hold WNS
      - +6.7 ps
      - +6.2 ps
-     - S15, S11
+     - S18, S17
    * - throughput, pipeline fill
      - 36.5 M vectors/s, 40 cycles
      - the same
-     - S15, S11 bench ``workload``
+     - S18, S17 bench ``workload``
    * - power at SS, ``workload`` (SRAMs estimated)
      - 134.2 mW
      - 134.0 mW
-     - S15, S11
+     - S18, S17
    * - static IR drop at the 80 bump pads
      - 12.6 mV (2.00%) VDD, 8.15 mV (1.29%) VSS
      - the same
-     - S15, S11
+     - S18, S17
    * - cells after synthesis, cell area
      - 91,187, 12,658 um2
      - 89,799, 12,528.5 um2
-     - S15, S11
+     - S18, S17
    * - cells on the database, SLVT share
      - 91,729, 11.5%
      - 90,659, 10.9%
-     - ``scripts/check_vt.py`` (P13, P11)
+     - ``scripts/check_vt.py`` (P15, P14)
    * - utilization
      - 52.9%
      - 52.6%
-     - ``scripts/check_util.py`` (P13, P11)
+     - ``scripts/check_util.py`` (P15, P14)
    * - ``core_clk`` skew, mean insertion
      - 65.3 ps, 285.8 ps
      - 66.8 ps, 284.9 ps
-     - ``scripts/check_clock.py`` (P13, P11)
+     - ``scripts/check_clock.py`` (P15, P14)
    * - SRAM clock lead on the register mean
      - 40.8 to 73.0 ps on all 14
      - 40.8 to 72.8 ps
-     - ``scripts/check_clock.py`` (P13, P11)
+     - ``scripts/check_clock.py`` (P15, P14)
    * - idle to full load, cell power at SS
      - 14.4% (5.099 against 35.489 mW), limit 15%
      - 13.8%
-     - ``scripts/check_idle_power.py`` (P13, P11)
+     - ``scripts/check_idle_power.py`` (P15, P14)
    * - scan chains
      - 16 chains, 10,529 flops, longest 825 (``fabric_clk``)
      - 10,443 flops, longest 799
-     - ``scripts/check_scan.py`` (P13, P11)
+     - ``scripts/check_scan.py`` (P15, P14)
 
 Project checks
 --------------
@@ -132,7 +165,7 @@ Project checks
    :header-rows: 1
 
    * - check
-     - result (P13)
+     - result (P15)
    * - rules report (``scripts/check_rules.py``)
      - PASS: clock trunk layers, padding (0 of 23,063 pin-dense cells without
        a free site on each side), reserved tracks free (0 of 20,637 signal
@@ -167,9 +200,21 @@ must take again.
 Release run
 -----------
 
+S19 (Verdict above) is the release run of release 1.1: every check that
+applies passed, nothing was pending, and its record check found all 22
+recorded figures of ``runs/signoff.csv`` equal. It read a copy of M1's R7
+and ECO folders, taken after the ECO's views were written and before S18
+ended, in a second checkout of the same commit. S16, an earlier release run
+on the R8d of the separate runs, was cut off with its machine and has no
+verdict.
+
 Open
 ----
 
+* S19, the release run, read a copy of M1's build folder in a second
+  checkout of the same commit, not M1's own folder, because the lock check
+  finds the locked limits only inside the workspace. S17 and S18, within M1,
+  had no lock check to pass.
 * The goal of at most 3,600 rerouted nets was met by 18 nets. The sign-off
   counts nets whose wires changed, which includes nets that the router moved
   beside the changed ones.

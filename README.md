@@ -14,14 +14,20 @@ eight complex multiplier lanes and an AHB-Lite register interface.
 **Status: release 1.1 (build R8d, ECO 1 with the `VARIANCE` register) and
 release 1.0.1 (build R7) are both signed off.** Release 1.1 is an ECO on R7's
 final database (`doc/eco1.rst`, `runs/r8_eco1.rst`, `runs/release_1_1.rst`).
-Its sign-off configuration `signoff/plumbago_eq_eco1.toml` ended in SIGNOFF
-PASS with 29 checks in run S15 (setup +12.6 ps, hold +6.7 ps), with the
-frozen check passing against R7 (outline, pins, pin order, M8, M9 and their
-vias, no start cell moved, R7's clock tree kept) and both goals of the ECO met
-(1,524 cells added of at most 1,800, 3,582 nets rerouted of at most 3,600).
-Every project check passes on R8d in run P13, and on R7, rebuilt from an
-empty build folder, in run P12, with R7's sign-off S13 (SIGNOFF PASS, 28
-checks).
+One `make signoff` from a clean checkout of commit 4c4e79a, with an empty
+build folder on a 15-core machine (run M1, 4 h 34 min, exit status 0),
+rebuilt R7 and the ECO and ended in SIGNOFF PASS for `plumbago_eq` (run S17,
+27 checks) and for `plumbago_eq-eco1` (run S18, 28 checks; setup +12.6 ps,
+hold +6.7 ps), with the frozen check passing against R7 (outline, pins, pin
+order, M8, M9 and their vias, no start cell moved, R7's clock tree kept) and
+both goals of the ECO met (1,524 cells added of at most 1,800, 3,582 nets
+rerouted of at most 3,600). Every project check passed on both databases in
+the same command (runs P14 and P15), and every kept bad input was refused.
+The lock check of S17 and S18 had nothing to compare outside the workspace;
+the release run S19 of the ECO's configuration, on a copy of M1's build in
+the workspace, passed 30 checks with lock and record among them. Neither
+recording run changed `runs/signoff.csv`: each figure equals that of the
+earlier runs S11 (R7) and S15 (R8d).
 
 The ECO's RTL and bench changes are patches in `eco/`. `eco/eco1.sh`
 synthesizes the patched RTL, proves which registers changed, brings their
@@ -32,12 +38,11 @@ refused at the refill, because the repair had sized start cells into their
 neighbours. R8c keeps every start cell in its footprint, and S14 on it failed
 setup by 15.0 ps, which R8d closed.
 
-Not run in this session: `make signoff` as one command from a clean
-checkout. Its parts ran in one build folder, every stage keyed on the content
-of its inputs: R7 from an empty folder (S13, P12), the ECO stage (R8c), the
-closing round (R8d), the ECO's views, S15 and the project checks (P13). The
-release run of the ECO's configuration with `--release` is run S16
-(`runs/release_1_1.rst`). `signoff/pending` holds no row.
+`make signoff` took 4 h 34 min in M1: R7's stages 1 h 53 min, then R7's
+sign-off beside the ECO's stages (1 h 12 min to the ECO's views), the ECO's
+sign-off (29 min) and the project checks of both databases (59 min). The
+last clean-checkout run before it, of commit 53ff3ac, built R7 alone and took
+2 h 35 min. `signoff/pending` holds no row.
 
 Release 1.0 (build R6, `runs/release_1_0.rst`) had one piece of clock trunk
 wire below M6. Its cause was a reserved M7 track beside the `core_clk` pin:
@@ -52,6 +57,8 @@ figure of each release, with the run it comes from (records in `runs/`).
 Release 1.0.1 is R7 (runs S11 and P11 at commit 08c3137, the same figures in
 S13 and P12 on R7 rebuilt), and release 1.1 is R8d (run S15 at commit 92271d2, and
 P13 with the scan check's chain record placed as commit 207e725 places it).
+Run M1, one `make signoff` from a clean checkout of commit 4c4e79a, gave
+every figure of both columns again (S17 and P14 on R7, S18 and P15 on R8d).
 
 | target (specification) | limit | release 1.0.1, R7 | release 1.1, R8d |
 |---|---|---|---|
@@ -95,7 +102,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make views` | clock tree, global routing (`grt`), detailed routing (`route`), the timing ECO (`eco`), fill (`final`), GDS and the hand-off views under `build/plumbago_eq/views/`: GDS, LEF abstract with the reserved tracks open, Liberty and SPEF at SS, TT and FF, netlist, constraints per mode, the bump pads |
 | `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, and the reserved tracks against the LEF |
 | `make pictures` | the routed block by unit, the clock tree, the global-route congestion and the static drop map |
-| `make signoff` | every stage to the views of R7 and of ECO 1, then the full sign-off run of both configurations and every project check on both databases (hours, outside CI) |
+| `make signoff` | every stage to the views of R7, then R7's full sign-off run beside the ECO's stages and views and the ECO's full sign-off run, then every project check on both databases (4 h 34 min on 15 cores in run M1, outside CI) |
 | `make eco1-src`, `make eco1`, `make eco1-views`, `make eco1-picture` | the patched copy of the RTL and bench, the ECO stage and its closing round on R7's final database (`build/eco1/close/`), the ECO's hand-off views with standalone constraints per corner, and the picture of its cells against R7 |
 | `make eco1-project-checks` | the project's checks on the ECO's database, each beside its bad input |
 | `make checks`, `make checks-bad` | the project's own checks (four-state reset, scan shift, Vt mix, utilization, idle power, clock tree) and the kept bad input of each |
