@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all picture pictures libs synth floorplan pdn power-sources scan place place-quick ci early early-quick check-floorplan check-floorplan-quick \
-  check-floorplan-bad ci-function ci-flow ci-eco1 sizing signoff cts grt route eco final views check-rules check-clock-final project-checks clean
+  check-floorplan-bad ci-function ci-flow sizing signoff cts grt route eco final views check-rules check-clock-final project-checks clean
 
 all: place
 
@@ -145,7 +145,7 @@ early-quick: place-quick
 
 # the function checks and the quick flow run side by side, each taking about a quarter hour
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function ci-flow ci-eco1
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
 
 ci-function:
 	signoff run signoff/plumbago_eq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
@@ -155,10 +155,6 @@ ci-function:
 ci-flow:
 	$(MAKE) place-quick
 	$(MAKE) early-quick check-floorplan-quick check-floorplan-bad
-
-# the ECO's patched copy: lock, design and bench
-ci-eco1: eco1-src
-	signoff run signoff/plumbago_eq_eco1.toml --only lock,design,bench -j 4 --out build/signoff_ci_eco1
 
 # manufacturability rules on the routed block, kept beside the views
 check-rules: views
@@ -185,24 +181,18 @@ check-clock-final: views
 project-checks: check-rules check-rules-bad check-floorplan check-clock-final checks checks-bad check-views \
   check-liberty-bad check-lef-bad
 
-# the whole build, release 1.0.1 and its ECO, the sign-off command on both and the project's own checks
-# R7 is built alone; then its sign-off run and the ECO's stages with the ECO's sign-off run go side by side
-# (each run's figures are written to runs/signoff.csv at its end, and the ECO's run starts after R7's has
-# ended); every part runs even when an earlier one fails, and the target fails if any did
-.PHONY: signoff signoff-run signoff-run-eco1
+# the whole build, the sign-off command and the project's own checks; every part runs even when
+# an earlier one fails, and the target fails if any did
+.PHONY: signoff signoff-run
 signoff:
 	@status=0; \
 	$(MAKE) views || status=1; \
-	$(MAKE) -k -j 2 signoff-run signoff-run-eco1 || status=1; \
+	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k project-checks || status=1; \
-	$(MAKE) -k eco1-project-checks || status=1; \
 	exit $$status
 
 signoff-run: views
 	signoff run signoff/plumbago_eq.toml -j 8 --record --out build/signoff_full
-
-signoff-run-eco1: eco1-views
-	signoff run signoff/plumbago_eq_eco1.toml -j 8 --record --out build/signoff_eco1
 
 # trial synthesis at 7 and 10 lanes, from a copy of the package
 sizing: libs
@@ -215,9 +205,7 @@ sizing: libs
 	done
 
 clean:
-	rm -rf $(BUILD) $(SCRATCH) build/signoff_ci build/signoff_early build/signoff_early_quick build/signoff_full \
-	  build/eco1 build/signoff_eco1 build/signoff_ci_eco1 build/checks
+	rm -rf $(BUILD) $(SCRATCH) build/signoff_ci build/signoff_early build/signoff_early_quick build/signoff_full build/checks
 
 include scripts/checks.mk
 include scripts/views.mk
-include eco/eco1.mk

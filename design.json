@@ -32,7 +32,7 @@
     "top": "plumbago_eq_tb",
     "files": ["tb/plumbago_eq_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/blocks"],
+    "data": ["tests/cases/blocks", "tests/cases/readings"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -46,7 +46,8 @@
       "+test=framing",
       "+test=resetEdge",
       "+test=coreReset",
-      "+test=fabricReset"
+      "+test=fabricReset",
+      "+test=variance"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,6 +32,10 @@ module eq_ahb_regs (
   input  logic         sts_pending,
   input  logic [1:0]   sts_epoch,
   input  logic [2:0]   sts_events,
+  input  logic [12:0]  sts_variance,
+  input  logic [2:0]   sts_set,
+  input  logic [1:0]   sts_pass,
+  input  logic [7:0]   sts_count,
   output logic         sts_ack,
 
   input  logic         cfg_needed,
@@ -52,6 +56,7 @@ module eq_ahb_regs (
   localparam logic [9:0] WORD_IRQ_MASK = 10'h003;
   localparam logic [9:0] WORD_THRESH0  = 10'h004;
   localparam logic [9:0] WORD_THRESH6  = 10'h00A;
+  localparam logic [9:0] WORD_VARIANCE = 10'h00B;
   localparam logic [9:0] WORD_SWAP     = 10'h010;
   localparam logic [9:0] WORD_COMMIT   = 10'h011;
   localparam logic [9:0] WORD_STAGE0   = 10'h020;
@@ -120,6 +125,10 @@ module eq_ahb_regs (
   logic         status_bank;
   logic         status_pending;
   logic [1:0]   status_epoch;
+  logic [12:0]  status_variance;
+  logic [2:0]   status_set;
+  logic [1:0]   status_pass;
+  logic [7:0]   status_count;
 
   logic [1:0]   epoch;
   logic         target_bank;
@@ -147,7 +156,7 @@ module eq_ahb_regs (
 
   always_comb begin
     access_listed = 1'b0;
-    if (access_word <= WORD_THRESH6)
+    if (access_word <= WORD_VARIANCE)
       access_listed = 1'b1;
     if (access_word == WORD_SWAP || access_word == WORD_COMMIT)
       access_listed = 1'b1;
@@ -301,6 +310,12 @@ module eq_ahb_regs (
       end
       WORD_IRQ_MASK:
         read_value[2:0] = irq_mask;
+      WORD_VARIANCE: begin
+        read_value[12:0] = status_variance;
+        read_value[18:16] = status_set;
+        read_value[21:20] = status_pass;
+        read_value[31:24] = status_count;
+      end
       default: begin
         if (data_word >= WORD_THRESH0 && data_word <= WORD_THRESH6)
           read_value[12:0] = thresh[3'(data_word - WORD_THRESH0)];
@@ -362,6 +377,10 @@ module eq_ahb_regs (
       status_bank <= 1'b0;
       status_pending <= 1'b0;
       status_epoch <= '0;
+      status_variance <= '0;
+      status_set <= '0;
+      status_pass <= '0;
+      status_count <= '0;
       ahb_irq <= 1'b0;
     end else begin
       if (hold_sync)
@@ -375,6 +394,10 @@ module eq_ahb_regs (
         status_bank <= sts_bank;
         status_pending <= sts_pending;
         status_epoch <= sts_epoch;
+        status_variance <= sts_variance;
+        status_set <= sts_set;
+        status_pass <= sts_pass;
+        status_count <= sts_count;
         sticky <= (sticky & ~sticky_clear) | sts_events;
       end else if (!sts_req_sync || core_rst_sync) begin
         sts_ack <= 1'b0;

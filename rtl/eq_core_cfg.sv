@@ -20,13 +20,22 @@ module eq_core_cfg (
   output logic         sts_pending,
   output logic [1:0]   sts_epoch,
   output logic [2:0]   sts_events,
+  output logic [12:0]  sts_variance,
+  output logic [2:0]   sts_set,
+  output logic [1:0]   sts_pass,
+  output logic [7:0]   sts_count,
   input  logic         sts_ack,
 
   output logic         cfg_needed,
   output logic         core_hold,
+  output logic         power_on,
 
   input  logic         swap_apply,
   input  logic [2:0]   evt,
+  input  logic [12:0]  hold_variance,
+  input  logic [2:0]   hold_set,
+  input  logic [1:0]   hold_pass,
+  input  logic [7:0]   hold_count,
 
   output logic         cfg_valid,
   output logic         cfg_enable,
@@ -92,12 +101,16 @@ module eq_core_cfg (
   logic       sent_bank;
   logic       sent_pending;
   logic [1:0] sent_epoch;
+  logic [7:0] sent_count;
+  logic       reading_new;
   logic       resend;
   logic [2:0] events;
   logic       status_changed;
 
   assign status_changed = {active_bank, swap_pending, cfg_epoch} !=
                           {sent_bank, sent_pending, sent_epoch};
+  assign reading_new = hold_count != sent_count;
+  assign power_on = rst && fabric_rst_sync;
   assign cfg_valid = !cfg_needed;
 
   // the word reaches the banks straight from the fabric copy, which is held until the
@@ -250,6 +263,7 @@ module eq_core_cfg (
       sent_bank <= 1'b0;
       sent_pending <= 1'b0;
       sent_epoch <= '0;
+      sent_count <= '0;
     end else begin
       events <= events | evt;
 
@@ -259,16 +273,21 @@ module eq_core_cfg (
       case (sts_state)
         STS_IDLE: begin
           if (!core_hold && !fabric_rst_sync && !sts_ack_sync &&
-              (status_changed || resend || events != '0)) begin
+              (status_changed || reading_new || resend || events != '0)) begin
             sts_req <= 1'b1;
             sts_bank <= active_bank;
             sts_pending <= swap_pending;
             sts_epoch <= cfg_epoch;
             sts_events <= events;
+            sts_variance <= hold_variance;
+            sts_set <= hold_set;
+            sts_pass <= hold_pass;
+            sts_count <= hold_count;
             events <= evt;
             sent_bank <= active_bank;
             sent_pending <= swap_pending;
             sent_epoch <= cfg_epoch;
+            sent_count <= hold_count;
             resend <= 1'b0;
             sts_state <= STS_SEND;
           end

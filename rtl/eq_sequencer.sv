@@ -52,7 +52,13 @@ module eq_sequencer
   output logic [1:0]   step_pass,
   output logic [1:0]   step_mod,
 
-  output logic         engine_busy
+  output logic         engine_busy,
+
+  input  logic         power_on,
+  output logic [12:0]  hold_variance,
+  output logic [2:0]   hold_set,
+  output logic [1:0]   hold_pass,
+  output logic [7:0]   hold_count
 );
 
   localparam int CYCLES = cycles_per_vector();
@@ -504,6 +510,25 @@ module eq_sequencer
   always_ff @(posedge clk) begin
     if (last_read)
       release_slot <= sample_slot[last_loop];
+  end
+
+  // variance reading of the latest turbo pass whose set is fixed
+  // the reading and its count survive a core reset alone, like the active bank and the epoch, so that
+  // software never sees the count go back
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      if (power_on) begin
+        hold_variance <= '0;
+        hold_set <= '0;
+        hold_pass <= '0;
+        hold_count <= '0;
+      end
+    end else if (pri_v_valid) begin
+      hold_variance <= pri_done_v;
+      hold_set <= arriving_set;
+      hold_pass <= next_pass[pri_v_slot];
+      hold_count <= hold_count + 8'd1;
+    end
   end
 
   // bank swap between passes

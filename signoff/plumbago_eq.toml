@@ -949,7 +949,8 @@ reason = "command data is held from a fabric cycle before the request rises unti
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_cfg.sts_events", "core_cfg.sts_pending", "core_cfg.sts_bank", "core_cfg.sts_epoch", "core_cfg.cmd_error"]
+from = ["core_cfg.sts_events", "core_cfg.sts_pending", "core_cfg.sts_bank", "core_cfg.sts_epoch", "core_cfg.cmd_error",
+  "core_cfg.sts_variance", "core_cfg.sts_set", "core_cfg.sts_pass", "core_cfg.sts_count"]
 modes = ["func"]
 reason = "status data and the command result are held with their request or acknowledge level, and the fabric side takes them under the synchronized level"
 

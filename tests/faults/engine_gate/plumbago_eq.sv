@@ -99,6 +99,10 @@ module plumbago_eq
   logic         sts_pending;
   logic [1:0]   sts_epoch;
   logic [2:0]   sts_events;
+  logic [12:0]  sts_variance;
+  logic [2:0]   sts_set;
+  logic [1:0]   sts_pass;
+  logic [7:0]   sts_count;
   logic         sts_ack;
   logic         cfg_needed;
   logic         core_hold;
@@ -134,6 +138,10 @@ module plumbago_eq
     .sts_pending   (sts_pending),
     .sts_epoch     (sts_epoch),
     .sts_events    (sts_events),
+    .sts_variance  (sts_variance),
+    .sts_set       (sts_set),
+    .sts_pass      (sts_pass),
+    .sts_count     (sts_count),
     .sts_ack       (sts_ack),
     .cfg_needed    (cfg_needed),
     .core_hold     (core_hold),
@@ -155,6 +163,11 @@ module plumbago_eq
   logic         evt_smp_framing;
   logic         evt_pri_framing;
   logic         evt_tag_drop;
+  logic [12:0]  hold_variance;
+  logic [2:0]   hold_set;
+  logic [1:0]   hold_pass;
+  logic [7:0]   hold_count;
+  logic         power_on;
 
   eq_core_cfg core_cfg (
     .clk          (core_clk),
@@ -176,11 +189,20 @@ module plumbago_eq
     .sts_pending  (sts_pending),
     .sts_epoch    (sts_epoch),
     .sts_events   (sts_events),
+    .sts_variance (sts_variance),
+    .sts_set      (sts_set),
+    .sts_pass     (sts_pass),
+    .sts_count    (sts_count),
     .sts_ack      (sts_ack),
     .cfg_needed   (cfg_needed),
     .core_hold    (core_hold),
+    .power_on     (power_on),
     .swap_apply   (swap_apply),
     .evt          ({evt_tag_drop, evt_pri_framing, evt_smp_framing}),
+    .hold_variance (hold_variance),
+    .hold_set     (hold_set),
+    .hold_pass    (hold_pass),
+    .hold_count   (hold_count),
     .cfg_valid    (cfg_valid),
     .cfg_enable   (cfg_enable),
     .cfg_mod      (cfg_mod),
@@ -286,7 +308,12 @@ module plumbago_eq
     .step_tag       (step_tag),
     .step_pass      (step_pass),
     .step_mod       (step_mod),
-    .engine_busy    (engine_busy)
+    .engine_busy    (engine_busy),
+    .power_on       (power_on),
+    .hold_variance  (hold_variance),
+    .hold_set       (hold_set),
+    .hold_pass      (hold_pass),
+    .hold_count     (hold_count)
   );
 
   // stream interfaces

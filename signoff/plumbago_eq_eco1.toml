@@ -1,977 +1,0 @@
-include = ["signoff/plumbago_eq.limits.toml", "signoff/plumbago_eq_eco1_except.toml"]
-name = "plumbago_eq-eco1"
-design = "eco/design.json"
-patience = 4
-
-[files]
-synth = "build/eco1/synth.v"
-odb = "build/eco1/close/final.odb"
-gds = "build/eco1/close/final.gds"
-
-# the ECO starts from release 1.0.1's final database, which the modem top has placed
-[frozen]
-start = "build/plumbago_eq/final.odb"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "the ECO removes the gates of the replaced cones, and its new flops are added sinks of the clock tree; eco/eco1.sh lists them with the fillers and resized cells, which the check does not count as changes"
-
-# the ECO's own bounds, from the estimate of its plan (ECO 1, Estimates and goals)
-[[goal]]
-figure = "cells_added"
-max = 1800
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3600
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# scan ports in functional use, where they follow the first and last flops of each chain
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-
-# every port at the tester's 100 MHz in scan shift
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain flops before placement and the chains are stitched by location after global placement"
-
-# test mode passes the reset ports through the bypassed synchronizers, so shift mode takes its own entry
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "scan_mode selects the reset ports around the two-stage reset synchronizers during scan shift"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, released through eq_reset_sync in their own domain"
-
-# points on the M9 straps under the bump pads of the top level, as written by flow/power_sources.tcl
-# from the grid (build/plumbago_eq/power_sources.toml)
-[power]
-workload = "test=workload"
-sources.VDD = [
-  ["M9", 17.770, 2.088],
-  ["M9", 17.770, 6.088],
-  ["M9", 17.770, 10.088],
-  ["M9", 17.770, 14.088],
-  ["M9", 12.376, 2.088],
-  ["M9", 12.376, 6.088],
-  ["M9", 12.376, 10.088],
-  ["M9", 12.376, 14.088],
-  ["M9", 6.232, 2.088],
-  ["M9", 6.232, 6.088],
-  ["M9", 6.232, 10.088],
-  ["M9", 6.232, 14.088],
-  ["M9", 17.770, 48.360],
-  ["M9", 17.770, 52.360],
-  ["M9", 17.770, 56.360],
-  ["M9", 17.770, 60.360],
-  ["M9", 12.376, 48.360],
-  ["M9", 12.376, 52.360],
-  ["M9", 12.376, 56.360],
-  ["M9", 12.376, 60.360],
-  ["M9", 6.232, 48.360],
-  ["M9", 6.232, 52.360],
-  ["M9", 6.232, 56.360],
-  ["M9", 6.232, 60.360],
-  ["M9", 17.770, 94.632],
-  ["M9", 17.770, 98.632],
-  ["M9", 17.770, 102.632],
-  ["M9", 17.770, 106.632],
-  ["M9", 12.376, 94.632],
-  ["M9", 12.376, 98.632],
-  ["M9", 12.376, 102.632],
-  ["M9", 12.376, 106.632],
-  ["M9", 6.232, 94.632],
-  ["M9", 6.232, 98.632],
-  ["M9", 6.232, 102.632],
-  ["M9", 6.232, 106.632],
-  ["M9", 17.770, 140.904],
-  ["M9", 17.770, 144.904],
-  ["M9", 17.770, 148.904],
-  ["M9", 17.770, 152.904],
-  ["M9", 12.376, 140.904],
-  ["M9", 12.376, 144.904],
-  ["M9", 12.376, 148.904],
-  ["M9", 12.376, 152.904],
-  ["M9", 6.232, 140.904],
-  ["M9", 6.232, 144.904],
-  ["M9", 6.232, 148.904],
-  ["M9", 6.232, 152.904],
-  ["M9", 43.096, 25.224],
-  ["M9", 43.096, 29.224],
-  ["M9", 43.096, 33.224],
-  ["M9", 43.096, 37.224],
-  ["M9", 36.952, 25.224],
-  ["M9", 36.952, 29.224],
-  ["M9", 36.952, 33.224],
-  ["M9", 36.952, 37.224],
-  ["M9", 31.022, 25.224],
-  ["M9", 31.022, 29.224],
-  ["M9", 31.022, 33.224],
-  ["M9", 31.022, 37.224],
-  ["M9", 43.096, 71.496],
-  ["M9", 43.096, 75.496],
-  ["M9", 43.096, 79.496],
-  ["M9", 43.096, 83.496],
-  ["M9", 36.952, 71.496],
-  ["M9", 36.952, 75.496],
-  ["M9", 36.952, 79.496],
-  ["M9", 36.952, 83.496],
-  ["M9", 31.022, 71.496],
-  ["M9", 31.022, 75.496],
-  ["M9", 31.022, 79.496],
-  ["M9", 31.022, 83.496],
-  ["M9", 43.096, 117.768],
-  ["M9", 43.096, 121.768],
-  ["M9", 43.096, 125.768],
-  ["M9", 43.096, 129.768],
-  ["M9", 36.952, 117.768],
-  ["M9", 36.952, 121.768],
-  ["M9", 36.952, 125.768],
-  ["M9", 36.952, 129.768],
-  ["M9", 31.022, 117.768],
-  ["M9", 31.022, 121.768],
-  ["M9", 31.022, 125.768],
-  ["M9", 31.022, 129.768],
-  ["M9", 43.096, 164.040],
-  ["M9", 43.096, 168.040],
-  ["M9", 43.096, 172.040],
-  ["M9", 43.096, 176.040],
-  ["M9", 36.952, 164.040],
-  ["M9", 36.952, 168.040],
-  ["M9", 36.952, 172.040],
-  ["M9", 36.952, 176.040],
-  ["M9", 31.022, 164.040],
-  ["M9", 31.022, 168.040],
-  ["M9", 31.022, 172.040],
-  ["M9", 31.022, 176.040],
-  ["M9", 67.672, 2.088],
-  ["M9", 67.672, 6.088],
-  ["M9", 67.672, 10.088],
-  ["M9", 67.672, 14.088],
-  ["M9", 61.528, 2.088],
-  ["M9", 61.528, 6.088],
-  ["M9", 61.528, 10.088],
-  ["M9", 61.528, 14.088],
-  ["M9", 67.672, 48.360],
-  ["M9", 67.672, 52.360],
-  ["M9", 67.672, 56.360],
-  ["M9", 67.672, 60.360],
-  ["M9", 61.528, 48.360],
-  ["M9", 61.528, 52.360],
-  ["M9", 61.528, 56.360],
-  ["M9", 61.528, 60.360],
-  ["M9", 67.672, 94.632],
-  ["M9", 67.672, 98.632],
-  ["M9", 67.672, 102.632],
-  ["M9", 67.672, 106.632],
-  ["M9", 61.528, 94.632],
-  ["M9", 61.528, 98.632],
-  ["M9", 61.528, 102.632],
-  ["M9", 61.528, 106.632],
-  ["M9", 67.672, 140.904],
-  ["M9", 67.672, 144.904],
-  ["M9", 67.672, 148.904],
-  ["M9", 67.672, 152.904],
-  ["M9", 61.528, 140.904],
-  ["M9", 61.528, 144.904],
-  ["M9", 61.528, 148.904],
-  ["M9", 61.528, 152.904],
-  ["M9", 98.392, 25.224],
-  ["M9", 98.392, 29.224],
-  ["M9", 98.392, 33.224],
-  ["M9", 98.392, 37.224],
-  ["M9", 92.248, 25.224],
-  ["M9", 92.248, 29.224],
-  ["M9", 92.248, 33.224],
-  ["M9", 92.248, 37.224],
-  ["M9", 86.104, 25.224],
-  ["M9", 86.104, 29.224],
-  ["M9", 86.104, 33.224],
-  ["M9", 86.104, 37.224],
-  ["M9", 98.392, 71.496],
-  ["M9", 98.392, 75.496],
-  ["M9", 98.392, 79.496],
-  ["M9", 98.392, 83.496],
-  ["M9", 92.248, 71.496],
-  ["M9", 92.248, 75.496],
-  ["M9", 92.248, 79.496],
-  ["M9", 92.248, 83.496],
-  ["M9", 86.104, 71.496],
-  ["M9", 86.104, 75.496],
-  ["M9", 86.104, 79.496],
-  ["M9", 86.104, 83.496],
-  ["M9", 98.392, 117.768],
-  ["M9", 98.392, 121.768],
-  ["M9", 98.392, 125.768],
-  ["M9", 98.392, 129.768],
-  ["M9", 92.248, 117.768],
-  ["M9", 92.248, 121.768],
-  ["M9", 92.248, 125.768],
-  ["M9", 92.248, 129.768],
-  ["M9", 86.104, 117.768],
-  ["M9", 86.104, 121.768],
-  ["M9", 86.104, 125.768],
-  ["M9", 86.104, 129.768],
-  ["M9", 98.392, 164.040],
-  ["M9", 98.392, 168.040],
-  ["M9", 98.392, 172.040],
-  ["M9", 98.392, 176.040],
-  ["M9", 92.248, 164.040],
-  ["M9", 92.248, 168.040],
-  ["M9", 92.248, 172.040],
-  ["M9", 92.248, 176.040],
-  ["M9", 86.104, 164.040],
-  ["M9", 86.104, 168.040],
-  ["M9", 86.104, 172.040],
-  ["M9", 86.104, 176.040],
-  ["M9", 122.968, 2.088],
-  ["M9", 122.968, 6.088],
-  ["M9", 122.968, 10.088],
-  ["M9", 122.968, 14.088],
-  ["M9", 116.824, 2.088],
-  ["M9", 116.824, 6.088],
-  ["M9", 116.824, 10.088],
-  ["M9", 116.824, 14.088],
-  ["M9", 122.968, 48.360],
-  ["M9", 122.968, 52.360],
-  ["M9", 122.968, 56.360],
-  ["M9", 122.968, 60.360],
-  ["M9", 116.824, 48.360],
-  ["M9", 116.824, 52.360],
-  ["M9", 116.824, 56.360],
-  ["M9", 116.824, 60.360],
-  ["M9", 122.968, 94.632],
-  ["M9", 122.968, 98.632],
-  ["M9", 122.968, 102.632],
-  ["M9", 122.968, 106.632],
-  ["M9", 116.824, 94.632],
-  ["M9", 116.824, 98.632],
-  ["M9", 116.824, 102.632],
-  ["M9", 116.824, 106.632],
-  ["M9", 122.968, 140.904],
-  ["M9", 122.968, 144.904],
-  ["M9", 122.968, 148.904],
-  ["M9", 122.968, 152.904],
-  ["M9", 116.824, 140.904],
-  ["M9", 116.824, 144.904],
-  ["M9", 116.824, 148.904],
-  ["M9", 116.824, 152.904],
-  ["M9", 153.394, 25.224],
-  ["M9", 153.394, 29.224],
-  ["M9", 153.394, 33.224],
-  ["M9", 153.394, 37.224],
-  ["M9", 147.544, 25.224],
-  ["M9", 147.544, 29.224],
-  ["M9", 147.544, 33.224],
-  ["M9", 147.544, 37.224],
-  ["M9", 141.400, 25.224],
-  ["M9", 141.400, 29.224],
-  ["M9", 141.400, 33.224],
-  ["M9", 141.400, 37.224],
-  ["M9", 153.394, 71.496],
-  ["M9", 153.394, 75.496],
-  ["M9", 153.394, 79.496],
-  ["M9", 153.394, 83.496],
-  ["M9", 147.544, 71.496],
-  ["M9", 147.544, 75.496],
-  ["M9", 147.544, 79.496],
-  ["M9", 147.544, 83.496],
-  ["M9", 141.400, 71.496],
-  ["M9", 141.400, 75.496],
-  ["M9", 141.400, 79.496],
-  ["M9", 141.400, 83.496],
-  ["M9", 153.394, 117.768],
-  ["M9", 153.394, 121.768],
-  ["M9", 153.394, 125.768],
-  ["M9", 153.394, 129.768],
-  ["M9", 147.544, 117.768],
-  ["M9", 147.544, 121.768],
-  ["M9", 147.544, 125.768],
-  ["M9", 147.544, 129.768],
-  ["M9", 141.400, 117.768],
-  ["M9", 141.400, 121.768],
-  ["M9", 141.400, 125.768],
-  ["M9", 141.400, 129.768],
-  ["M9", 153.394, 164.040],
-  ["M9", 153.394, 168.040],
-  ["M9", 153.394, 172.040],
-  ["M9", 153.394, 176.040],
-  ["M9", 147.544, 164.040],
-  ["M9", 147.544, 168.040],
-  ["M9", 147.544, 172.040],
-  ["M9", 147.544, 176.040],
-  ["M9", 141.400, 164.040],
-  ["M9", 141.400, 168.040],
-  ["M9", 141.400, 172.040],
-  ["M9", 141.400, 176.040],
-  ["M9", 178.264, 2.088],
-  ["M9", 178.264, 6.088],
-  ["M9", 178.264, 10.088],
-  ["M9", 178.264, 14.088],
-  ["M9", 172.120, 2.088],
-  ["M9", 172.120, 6.088],
-  ["M9", 172.120, 10.088],
-  ["M9", 172.120, 14.088],
-  ["M9", 166.646, 2.088],
-  ["M9", 166.646, 6.088],
-  ["M9", 166.646, 10.088],
-  ["M9", 166.646, 14.088],
-  ["M9", 178.264, 48.360],
-  ["M9", 178.264, 52.360],
-  ["M9", 178.264, 56.360],
-  ["M9", 178.264, 60.360],
-  ["M9", 172.120, 48.360],
-  ["M9", 172.120, 52.360],
-  ["M9", 172.120, 56.360],
-  ["M9", 172.120, 60.360],
-  ["M9", 166.646, 48.360],
-  ["M9", 166.646, 52.360],
-  ["M9", 166.646, 56.360],
-  ["M9", 166.646, 60.360],
-  ["M9", 178.264, 94.632],
-  ["M9", 178.264, 98.632],
-  ["M9", 178.264, 102.632],
-  ["M9", 178.264, 106.632],
-  ["M9", 172.120, 94.632],
-  ["M9", 172.120, 98.632],
-  ["M9", 172.120, 102.632],
-  ["M9", 172.120, 106.632],
-  ["M9", 166.646, 94.632],
-  ["M9", 166.646, 98.632],
-  ["M9", 166.646, 102.632],
-  ["M9", 166.646, 106.632],
-  ["M9", 178.264, 140.904],
-  ["M9", 178.264, 144.904],
-  ["M9", 178.264, 148.904],
-  ["M9", 178.264, 152.904],
-  ["M9", 172.120, 140.904],
-  ["M9", 172.120, 144.904],
-  ["M9", 172.120, 148.904],
-  ["M9", 172.120, 152.904],
-  ["M9", 166.646, 140.904],
-  ["M9", 166.646, 144.904],
-  ["M9", 166.646, 148.904],
-  ["M9", 166.646, 152.904],
-  ["M9", 208.258, 25.224],
-  ["M9", 208.258, 29.224],
-  ["M9", 208.258, 33.224],
-  ["M9", 208.258, 37.224],
-  ["M9", 202.840, 25.224],
-  ["M9", 202.840, 29.224],
-  ["M9", 202.840, 33.224],
-  ["M9", 202.840, 37.224],
-  ["M9", 196.696, 25.224],
-  ["M9", 196.696, 29.224],
-  ["M9", 196.696, 33.224],
-  ["M9", 196.696, 37.224],
-  ["M9", 208.258, 71.496],
-  ["M9", 208.258, 75.496],
-  ["M9", 208.258, 79.496],
-  ["M9", 208.258, 83.496],
-  ["M9", 202.840, 71.496],
-  ["M9", 202.840, 75.496],
-  ["M9", 202.840, 79.496],
-  ["M9", 202.840, 83.496],
-  ["M9", 196.696, 71.496],
-  ["M9", 196.696, 75.496],
-  ["M9", 196.696, 79.496],
-  ["M9", 196.696, 83.496],
-  ["M9", 208.258, 117.768],
-  ["M9", 208.258, 121.768],
-  ["M9", 208.258, 125.768],
-  ["M9", 208.258, 129.768],
-  ["M9", 202.840, 117.768],
-  ["M9", 202.840, 121.768],
-  ["M9", 202.840, 125.768],
-  ["M9", 202.840, 129.768],
-  ["M9", 196.696, 117.768],
-  ["M9", 196.696, 121.768],
-  ["M9", 196.696, 125.768],
-  ["M9", 196.696, 129.768],
-  ["M9", 208.258, 164.040],
-  ["M9", 208.258, 168.040],
-  ["M9", 208.258, 172.040],
-  ["M9", 208.258, 176.040],
-  ["M9", 202.840, 164.040],
-  ["M9", 202.840, 168.040],
-  ["M9", 202.840, 172.040],
-  ["M9", 202.840, 176.040],
-  ["M9", 196.696, 164.040],
-  ["M9", 196.696, 168.040],
-  ["M9", 196.696, 172.040],
-  ["M9", 196.696, 176.040],
-  ["M9", 233.560, 2.088],
-  ["M9", 233.560, 6.088],
-  ["M9", 233.560, 10.088],
-  ["M9", 233.560, 14.088],
-  ["M9", 227.416, 2.088],
-  ["M9", 227.416, 6.088],
-  ["M9", 227.416, 10.088],
-  ["M9", 227.416, 14.088],
-  ["M9", 221.510, 2.088],
-  ["M9", 221.510, 6.088],
-  ["M9", 221.510, 10.088],
-  ["M9", 221.510, 14.088],
-  ["M9", 233.560, 48.360],
-  ["M9", 233.560, 52.360],
-  ["M9", 233.560, 56.360],
-  ["M9", 233.560, 60.360],
-  ["M9", 227.416, 48.360],
-  ["M9", 227.416, 52.360],
-  ["M9", 227.416, 56.360],
-  ["M9", 227.416, 60.360],
-  ["M9", 221.510, 48.360],
-  ["M9", 221.510, 52.360],
-  ["M9", 221.510, 56.360],
-  ["M9", 221.510, 60.360],
-  ["M9", 233.560, 94.632],
-  ["M9", 233.560, 98.632],
-  ["M9", 233.560, 102.632],
-  ["M9", 233.560, 106.632],
-  ["M9", 227.416, 94.632],
-  ["M9", 227.416, 98.632],
-  ["M9", 227.416, 102.632],
-  ["M9", 227.416, 106.632],
-  ["M9", 221.510, 94.632],
-  ["M9", 221.510, 98.632],
-  ["M9", 221.510, 102.632],
-  ["M9", 221.510, 106.632],
-  ["M9", 233.560, 140.904],
-  ["M9", 233.560, 144.904],
-  ["M9", 233.560, 148.904],
-  ["M9", 233.560, 152.904],
-  ["M9", 227.416, 140.904],
-  ["M9", 227.416, 144.904],
-  ["M9", 227.416, 148.904],
-  ["M9", 227.416, 152.904],
-  ["M9", 221.510, 140.904],
-  ["M9", 221.510, 144.904],
-  ["M9", 221.510, 148.904],
-  ["M9", 221.510, 152.904],
-  ["M9", 258.136, 25.224],
-  ["M9", 258.136, 29.224],
-  ["M9", 258.136, 33.224],
-  ["M9", 258.136, 37.224],
-  ["M9", 251.992, 25.224],
-  ["M9", 251.992, 29.224],
-  ["M9", 251.992, 33.224],
-  ["M9", 251.992, 37.224],
-  ["M9", 258.136, 71.496],
-  ["M9", 258.136, 75.496],
-  ["M9", 258.136, 79.496],
-  ["M9", 258.136, 83.496],
-  ["M9", 251.992, 71.496],
-  ["M9", 251.992, 75.496],
-  ["M9", 251.992, 79.496],
-  ["M9", 251.992, 83.496],
-  ["M9", 258.136, 117.768],
-  ["M9", 258.136, 121.768],
-  ["M9", 258.136, 125.768],
-  ["M9", 258.136, 129.768],
-  ["M9", 251.992, 117.768],
-  ["M9", 251.992, 121.768],
-  ["M9", 251.992, 125.768],
-  ["M9", 251.992, 129.768],
-  ["M9", 258.136, 164.040],
-  ["M9", 258.136, 168.040],
-  ["M9", 258.136, 172.040],
-  ["M9", 258.136, 176.040],
-  ["M9", 251.992, 164.040],
-  ["M9", 251.992, 168.040],
-  ["M9", 251.992, 172.040],
-  ["M9", 251.992, 176.040],
-]
-sources.VSS = [
-  ["M9", 15.448, 25.224],
-  ["M9", 15.448, 29.224],
-  ["M9", 15.448, 33.224],
-  ["M9", 15.448, 37.224],
-  ["M9", 9.304, 25.224],
-  ["M9", 9.304, 29.224],
-  ["M9", 9.304, 33.224],
-  ["M9", 9.304, 37.224],
-  ["M9", 3.590, 25.224],
-  ["M9", 3.590, 29.224],
-  ["M9", 3.590, 33.224],
-  ["M9", 3.590, 37.224],
-  ["M9", 15.448, 71.496],
-  ["M9", 15.448, 75.496],
-  ["M9", 15.448, 79.496],
-  ["M9", 15.448, 83.496],
-  ["M9", 9.304, 71.496],
-  ["M9", 9.304, 75.496],
-  ["M9", 9.304, 79.496],
-  ["M9", 9.304, 83.496],
-  ["M9", 3.590, 71.496],
-  ["M9", 3.590, 75.496],
-  ["M9", 3.590, 79.496],
-  ["M9", 3.590, 83.496],
-  ["M9", 15.448, 117.768],
-  ["M9", 15.448, 121.768],
-  ["M9", 15.448, 125.768],
-  ["M9", 15.448, 129.768],
-  ["M9", 9.304, 117.768],
-  ["M9", 9.304, 121.768],
-  ["M9", 9.304, 125.768],
-  ["M9", 9.304, 129.768],
-  ["M9", 3.590, 117.768],
-  ["M9", 3.590, 121.768],
-  ["M9", 3.590, 125.768],
-  ["M9", 3.590, 129.768],
-  ["M9", 15.448, 164.040],
-  ["M9", 15.448, 168.040],
-  ["M9", 15.448, 172.040],
-  ["M9", 15.448, 176.040],
-  ["M9", 9.304, 164.040],
-  ["M9", 9.304, 168.040],
-  ["M9", 9.304, 172.040],
-  ["M9", 9.304, 176.040],
-  ["M9", 3.590, 164.040],
-  ["M9", 3.590, 168.040],
-  ["M9", 3.590, 172.040],
-  ["M9", 3.590, 176.040],
-  ["M9", 40.024, 2.088],
-  ["M9", 40.024, 6.088],
-  ["M9", 40.024, 10.088],
-  ["M9", 40.024, 14.088],
-  ["M9", 33.880, 2.088],
-  ["M9", 33.880, 6.088],
-  ["M9", 33.880, 10.088],
-  ["M9", 33.880, 14.088],
-  ["M9", 40.024, 48.360],
-  ["M9", 40.024, 52.360],
-  ["M9", 40.024, 56.360],
-  ["M9", 40.024, 60.360],
-  ["M9", 33.880, 48.360],
-  ["M9", 33.880, 52.360],
-  ["M9", 33.880, 56.360],
-  ["M9", 33.880, 60.360],
-  ["M9", 40.024, 94.632],
-  ["M9", 40.024, 98.632],
-  ["M9", 40.024, 102.632],
-  ["M9", 40.024, 106.632],
-  ["M9", 33.880, 94.632],
-  ["M9", 33.880, 98.632],
-  ["M9", 33.880, 102.632],
-  ["M9", 33.880, 106.632],
-  ["M9", 40.024, 140.904],
-  ["M9", 40.024, 144.904],
-  ["M9", 40.024, 148.904],
-  ["M9", 40.024, 152.904],
-  ["M9", 33.880, 140.904],
-  ["M9", 33.880, 144.904],
-  ["M9", 33.880, 148.904],
-  ["M9", 33.880, 152.904],
-  ["M9", 70.744, 25.224],
-  ["M9", 70.744, 29.224],
-  ["M9", 70.744, 33.224],
-  ["M9", 70.744, 37.224],
-  ["M9", 64.600, 25.224],
-  ["M9", 64.600, 29.224],
-  ["M9", 64.600, 33.224],
-  ["M9", 64.600, 37.224],
-  ["M9", 58.456, 25.224],
-  ["M9", 58.456, 29.224],
-  ["M9", 58.456, 33.224],
-  ["M9", 58.456, 37.224],
-  ["M9", 70.744, 71.496],
-  ["M9", 70.744, 75.496],
-  ["M9", 70.744, 79.496],
-  ["M9", 70.744, 83.496],
-  ["M9", 64.600, 71.496],
-  ["M9", 64.600, 75.496],
-  ["M9", 64.600, 79.496],
-  ["M9", 64.600, 83.496],
-  ["M9", 58.456, 71.496],
-  ["M9", 58.456, 75.496],
-  ["M9", 58.456, 79.496],
-  ["M9", 58.456, 83.496],
-  ["M9", 70.744, 117.768],
-  ["M9", 70.744, 121.768],
-  ["M9", 70.744, 125.768],
-  ["M9", 70.744, 129.768],
-  ["M9", 64.600, 117.768],
-  ["M9", 64.600, 121.768],
-  ["M9", 64.600, 125.768],
-  ["M9", 64.600, 129.768],
-  ["M9", 58.456, 117.768],
-  ["M9", 58.456, 121.768],
-  ["M9", 58.456, 125.768],
-  ["M9", 58.456, 129.768],
-  ["M9", 70.744, 164.040],
-  ["M9", 70.744, 168.040],
-  ["M9", 70.744, 172.040],
-  ["M9", 70.744, 176.040],
-  ["M9", 64.600, 164.040],
-  ["M9", 64.600, 168.040],
-  ["M9", 64.600, 172.040],
-  ["M9", 64.600, 176.040],
-  ["M9", 58.456, 164.040],
-  ["M9", 58.456, 168.040],
-  ["M9", 58.456, 172.040],
-  ["M9", 58.456, 176.040],
-  ["M9", 95.320, 2.088],
-  ["M9", 95.320, 6.088],
-  ["M9", 95.320, 10.088],
-  ["M9", 95.320, 14.088],
-  ["M9", 89.176, 2.088],
-  ["M9", 89.176, 6.088],
-  ["M9", 89.176, 10.088],
-  ["M9", 89.176, 14.088],
-  ["M9", 95.320, 48.360],
-  ["M9", 95.320, 52.360],
-  ["M9", 95.320, 56.360],
-  ["M9", 95.320, 60.360],
-  ["M9", 89.176, 48.360],
-  ["M9", 89.176, 52.360],
-  ["M9", 89.176, 56.360],
-  ["M9", 89.176, 60.360],
-  ["M9", 95.320, 94.632],
-  ["M9", 95.320, 98.632],
-  ["M9", 95.320, 102.632],
-  ["M9", 95.320, 106.632],
-  ["M9", 89.176, 94.632],
-  ["M9", 89.176, 98.632],
-  ["M9", 89.176, 102.632],
-  ["M9", 89.176, 106.632],
-  ["M9", 95.320, 140.904],
-  ["M9", 95.320, 144.904],
-  ["M9", 95.320, 148.904],
-  ["M9", 95.320, 152.904],
-  ["M9", 89.176, 140.904],
-  ["M9", 89.176, 144.904],
-  ["M9", 89.176, 148.904],
-  ["M9", 89.176, 152.904],
-  ["M9", 125.962, 25.224],
-  ["M9", 125.962, 29.224],
-  ["M9", 125.962, 33.224],
-  ["M9", 125.962, 37.224],
-  ["M9", 119.896, 25.224],
-  ["M9", 119.896, 29.224],
-  ["M9", 119.896, 33.224],
-  ["M9", 119.896, 37.224],
-  ["M9", 113.752, 25.224],
-  ["M9", 113.752, 29.224],
-  ["M9", 113.752, 33.224],
-  ["M9", 113.752, 37.224],
-  ["M9", 125.962, 71.496],
-  ["M9", 125.962, 75.496],
-  ["M9", 125.962, 79.496],
-  ["M9", 125.962, 83.496],
-  ["M9", 119.896, 71.496],
-  ["M9", 119.896, 75.496],
-  ["M9", 119.896, 79.496],
-  ["M9", 119.896, 83.496],
-  ["M9", 113.752, 71.496],
-  ["M9", 113.752, 75.496],
-  ["M9", 113.752, 79.496],
-  ["M9", 113.752, 83.496],
-  ["M9", 125.962, 117.768],
-  ["M9", 125.962, 121.768],
-  ["M9", 125.962, 125.768],
-  ["M9", 125.962, 129.768],
-  ["M9", 119.896, 117.768],
-  ["M9", 119.896, 121.768],
-  ["M9", 119.896, 125.768],
-  ["M9", 119.896, 129.768],
-  ["M9", 113.752, 117.768],
-  ["M9", 113.752, 121.768],
-  ["M9", 113.752, 125.768],
-  ["M9", 113.752, 129.768],
-  ["M9", 125.962, 164.040],
-  ["M9", 125.962, 168.040],
-  ["M9", 125.962, 172.040],
-  ["M9", 125.962, 176.040],
-  ["M9", 119.896, 164.040],
-  ["M9", 119.896, 168.040],
-  ["M9", 119.896, 172.040],
-  ["M9", 119.896, 176.040],
-  ["M9", 113.752, 164.040],
-  ["M9", 113.752, 168.040],
-  ["M9", 113.752, 172.040],
-  ["M9", 113.752, 176.040],
-  ["M9", 150.616, 2.088],
-  ["M9", 150.616, 6.088],
-  ["M9", 150.616, 10.088],
-  ["M9", 150.616, 14.088],
-  ["M9", 144.472, 2.088],
-  ["M9", 144.472, 6.088],
-  ["M9", 144.472, 10.088],
-  ["M9", 144.472, 14.088],
-  ["M9", 139.214, 2.088],
-  ["M9", 139.214, 6.088],
-  ["M9", 139.214, 10.088],
-  ["M9", 139.214, 14.088],
-  ["M9", 150.616, 48.360],
-  ["M9", 150.616, 52.360],
-  ["M9", 150.616, 56.360],
-  ["M9", 150.616, 60.360],
-  ["M9", 144.472, 48.360],
-  ["M9", 144.472, 52.360],
-  ["M9", 144.472, 56.360],
-  ["M9", 144.472, 60.360],
-  ["M9", 139.214, 48.360],
-  ["M9", 139.214, 52.360],
-  ["M9", 139.214, 56.360],
-  ["M9", 139.214, 60.360],
-  ["M9", 150.616, 94.632],
-  ["M9", 150.616, 98.632],
-  ["M9", 150.616, 102.632],
-  ["M9", 150.616, 106.632],
-  ["M9", 144.472, 94.632],
-  ["M9", 144.472, 98.632],
-  ["M9", 144.472, 102.632],
-  ["M9", 144.472, 106.632],
-  ["M9", 139.214, 94.632],
-  ["M9", 139.214, 98.632],
-  ["M9", 139.214, 102.632],
-  ["M9", 139.214, 106.632],
-  ["M9", 150.616, 140.904],
-  ["M9", 150.616, 144.904],
-  ["M9", 150.616, 148.904],
-  ["M9", 150.616, 152.904],
-  ["M9", 144.472, 140.904],
-  ["M9", 144.472, 144.904],
-  ["M9", 144.472, 148.904],
-  ["M9", 144.472, 152.904],
-  ["M9", 139.214, 140.904],
-  ["M9", 139.214, 144.904],
-  ["M9", 139.214, 148.904],
-  ["M9", 139.214, 152.904],
-  ["M9", 180.826, 25.224],
-  ["M9", 180.826, 29.224],
-  ["M9", 180.826, 33.224],
-  ["M9", 180.826, 37.224],
-  ["M9", 175.192, 25.224],
-  ["M9", 175.192, 29.224],
-  ["M9", 175.192, 33.224],
-  ["M9", 175.192, 37.224],
-  ["M9", 169.048, 25.224],
-  ["M9", 169.048, 29.224],
-  ["M9", 169.048, 33.224],
-  ["M9", 169.048, 37.224],
-  ["M9", 180.826, 71.496],
-  ["M9", 180.826, 75.496],
-  ["M9", 180.826, 79.496],
-  ["M9", 180.826, 83.496],
-  ["M9", 175.192, 71.496],
-  ["M9", 175.192, 75.496],
-  ["M9", 175.192, 79.496],
-  ["M9", 175.192, 83.496],
-  ["M9", 169.048, 71.496],
-  ["M9", 169.048, 75.496],
-  ["M9", 169.048, 79.496],
-  ["M9", 169.048, 83.496],
-  ["M9", 180.826, 117.768],
-  ["M9", 180.826, 121.768],
-  ["M9", 180.826, 125.768],
-  ["M9", 180.826, 129.768],
-  ["M9", 175.192, 117.768],
-  ["M9", 175.192, 121.768],
-  ["M9", 175.192, 125.768],
-  ["M9", 175.192, 129.768],
-  ["M9", 169.048, 117.768],
-  ["M9", 169.048, 121.768],
-  ["M9", 169.048, 125.768],
-  ["M9", 169.048, 129.768],
-  ["M9", 180.826, 164.040],
-  ["M9", 180.826, 168.040],
-  ["M9", 180.826, 172.040],
-  ["M9", 180.826, 176.040],
-  ["M9", 175.192, 164.040],
-  ["M9", 175.192, 168.040],
-  ["M9", 175.192, 172.040],
-  ["M9", 175.192, 176.040],
-  ["M9", 169.048, 164.040],
-  ["M9", 169.048, 168.040],
-  ["M9", 169.048, 172.040],
-  ["M9", 169.048, 176.040],
-  ["M9", 205.912, 2.088],
-  ["M9", 205.912, 6.088],
-  ["M9", 205.912, 10.088],
-  ["M9", 205.912, 14.088],
-  ["M9", 199.768, 2.088],
-  ["M9", 199.768, 6.088],
-  ["M9", 199.768, 10.088],
-  ["M9", 199.768, 14.088],
-  ["M9", 194.078, 2.088],
-  ["M9", 194.078, 6.088],
-  ["M9", 194.078, 10.088],
-  ["M9", 194.078, 14.088],
-  ["M9", 205.912, 48.360],
-  ["M9", 205.912, 52.360],
-  ["M9", 205.912, 56.360],
-  ["M9", 205.912, 60.360],
-  ["M9", 199.768, 48.360],
-  ["M9", 199.768, 52.360],
-  ["M9", 199.768, 56.360],
-  ["M9", 199.768, 60.360],
-  ["M9", 194.078, 48.360],
-  ["M9", 194.078, 52.360],
-  ["M9", 194.078, 56.360],
-  ["M9", 194.078, 60.360],
-  ["M9", 205.912, 94.632],
-  ["M9", 205.912, 98.632],
-  ["M9", 205.912, 102.632],
-  ["M9", 205.912, 106.632],
-  ["M9", 199.768, 94.632],
-  ["M9", 199.768, 98.632],
-  ["M9", 199.768, 102.632],
-  ["M9", 199.768, 106.632],
-  ["M9", 194.078, 94.632],
-  ["M9", 194.078, 98.632],
-  ["M9", 194.078, 102.632],
-  ["M9", 194.078, 106.632],
-  ["M9", 205.912, 140.904],
-  ["M9", 205.912, 144.904],
-  ["M9", 205.912, 148.904],
-  ["M9", 205.912, 152.904],
-  ["M9", 199.768, 140.904],
-  ["M9", 199.768, 144.904],
-  ["M9", 199.768, 148.904],
-  ["M9", 199.768, 152.904],
-  ["M9", 194.078, 140.904],
-  ["M9", 194.078, 144.904],
-  ["M9", 194.078, 148.904],
-  ["M9", 194.078, 152.904],
-  ["M9", 230.488, 25.224],
-  ["M9", 230.488, 29.224],
-  ["M9", 230.488, 33.224],
-  ["M9", 230.488, 37.224],
-  ["M9", 224.344, 25.224],
-  ["M9", 224.344, 29.224],
-  ["M9", 224.344, 33.224],
-  ["M9", 224.344, 37.224],
-  ["M9", 230.488, 71.496],
-  ["M9", 230.488, 75.496],
-  ["M9", 230.488, 79.496],
-  ["M9", 230.488, 83.496],
-  ["M9", 224.344, 71.496],
-  ["M9", 224.344, 75.496],
-  ["M9", 224.344, 79.496],
-  ["M9", 224.344, 83.496],
-  ["M9", 230.488, 117.768],
-  ["M9", 230.488, 121.768],
-  ["M9", 230.488, 125.768],
-  ["M9", 230.488, 129.768],
-  ["M9", 224.344, 117.768],
-  ["M9", 224.344, 121.768],
-  ["M9", 224.344, 125.768],
-  ["M9", 224.344, 129.768],
-  ["M9", 230.488, 164.040],
-  ["M9", 230.488, 168.040],
-  ["M9", 230.488, 172.040],
-  ["M9", 230.488, 176.040],
-  ["M9", 224.344, 164.040],
-  ["M9", 224.344, 168.040],
-  ["M9", 224.344, 172.040],
-  ["M9", 224.344, 176.040],
-  ["M9", 261.208, 2.088],
-  ["M9", 261.208, 6.088],
-  ["M9", 261.208, 10.088],
-  ["M9", 261.208, 14.088],
-  ["M9", 255.064, 2.088],
-  ["M9", 255.064, 6.088],
-  ["M9", 255.064, 10.088],
-  ["M9", 255.064, 14.088],
-  ["M9", 248.942, 2.088],
-  ["M9", 248.942, 6.088],
-  ["M9", 248.942, 10.088],
-  ["M9", 248.942, 14.088],
-  ["M9", 261.208, 48.360],
-  ["M9", 261.208, 52.360],
-  ["M9", 261.208, 56.360],
-  ["M9", 261.208, 60.360],
-  ["M9", 255.064, 48.360],
-  ["M9", 255.064, 52.360],
-  ["M9", 255.064, 56.360],
-  ["M9", 255.064, 60.360],
-  ["M9", 248.942, 48.360],
-  ["M9", 248.942, 52.360],
-  ["M9", 248.942, 56.360],
-  ["M9", 248.942, 60.360],
-  ["M9", 261.208, 94.632],
-  ["M9", 261.208, 98.632],
-  ["M9", 261.208, 102.632],
-  ["M9", 261.208, 106.632],
-  ["M9", 255.064, 94.632],
-  ["M9", 255.064, 98.632],
-  ["M9", 255.064, 102.632],
-  ["M9", 255.064, 106.632],
-  ["M9", 248.942, 94.632],
-  ["M9", 248.942, 98.632],
-  ["M9", 248.942, 102.632],
-  ["M9", 248.942, 106.632],
-  ["M9", 261.208, 140.904],
-  ["M9", 261.208, 144.904],
-  ["M9", 261.208, 148.904],
-  ["M9", 261.208, 152.904],
-  ["M9", 255.064, 140.904],
-  ["M9", 255.064, 144.904],
-  ["M9", 255.064, 148.904],
-  ["M9", 255.064, 152.904],
-  ["M9", 248.942, 140.904],
-  ["M9", 248.942, 144.904],
-  ["M9", 248.942, 148.904],
-  ["M9", 248.942, 152.904],
-]
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_cfg.cfg_needed", "core_cfg.cmd_ack", "core_cfg.core_hold", "core_cfg.sts_req", "core_rst", "regs.cmd_req", "regs.sts_ack"]
-modes = ["func"]
-reason = "request, acknowledge and status levels of the four-phase handshakes, each into an eq_sync2 of the other domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["fabric_reset_sync.synced"]
-modes = ["func"]
-reason = "the fabric domain's synchronized reset, seen by the core side through its own eq_sync2"
-
-[[crossing]]
-scheme = "qualified"
-from = ["regs.cmd_type", "regs.cmd_enable", "regs.cmd_mod", "regs.cmd_thresh", "regs.cmd_epoch", "regs.cmd_bank", "regs.cmd_addr", "regs.cmd_word"]
-modes = ["func"]
-reason = "command data is held from a fabric cycle before the request rises until the acknowledge returns, and the core takes it under its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["core_cfg.sts_events", "core_cfg.sts_pending", "core_cfg.sts_bank", "core_cfg.sts_epoch", "core_cfg.cmd_error",
-  "core_cfg.sts_variance", "core_cfg.sts_set", "core_cfg.sts_pass", "core_cfg.sts_count"]
-modes = ["func"]
-reason = "status data and the command result are held with their request or acknowledge level, and the fabric side takes them under the synchronized level"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "HTRANS[0] only tells SEQ from NONSEQ, and this slave answers both alike"

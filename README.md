@@ -11,46 +11,30 @@ eight complex multiplier lanes and an AHB-Lite register interface.
 
 ![cells of ECO 1 (build R8d) against R7: added, resized and swept](runs/r8_eco1.png)
 
-**Status: release 1.1 (build R8d, ECO 1 with the `VARIANCE` register) and
-release 1.0.1 (build R7) are both signed off.** Release 1.1 is an ECO on R7's
-final database (`doc/eco1.rst`, `runs/r8_eco1.rst`, `runs/release_1_1.rst`).
-One `make signoff` from a clean checkout of commit 4c4e79a, with an empty
-build folder on a 15-core machine (run M1, 4 h 34 min, exit status 0),
-rebuilt R7 and the ECO and ended in SIGNOFF PASS for `plumbago_eq` (run S17,
-27 checks) and for `plumbago_eq-eco1` (run S18, 28 checks; setup +12.6 ps,
-hold +6.7 ps), with the frozen check passing against R7 (outline, pins, pin
-order, M8, M9 and their vias, no start cell moved, R7's clock tree kept) and
-both goals of the ECO met (1,524 cells added of at most 1,800, 3,582 nets
-rerouted of at most 3,600). Every project check passed on both databases in
-the same command (runs P14 and P15), and every kept bad input was refused.
-The lock check of S17 and S18 had nothing to compare outside the workspace;
-the release run S19 of the ECO's configuration, on a copy of M1's build in
-the workspace, passed 30 checks with lock and record among them. Neither
-recording run changed `runs/signoff.csv`: each figure equals that of the
-earlier runs S11 (R7) and S15 (R8d).
+**Status: release 2.0 is in work.** Release 2.0 is a new set of base
+layers that recovers cell power and idle margin, keeps the abstract that the
+modem top has placed, and carries spare cells for metal-only changes. Its
+sources start from release 1.1 with ECO 1's RTL and bench changes folded into
+`rtl/` and `tb/`, and `make` builds that design as `plumbago_eq` from an
+empty build folder. The bench and its stimulus are those of release 1.1 and
+stay unchanged through release 2.0, so that every power figure rests on the
+same activity. Open items stand in `tb/pending`.
 
-The ECO's RTL and bench changes are patches in `eco/`. `eco/eco1.sh`
-synthesizes the patched RTL, proves which registers changed, brings their
-cones into R7's database, places and routes only the new logic and refills,
-and the closing round `eco/eco1_close.sh` repairs timing on the routed
-result's own parasitics and routes and refills again. Builds R8a and R8b were
-refused at the refill, because the repair had sized start cells into their
-neighbours. R8c keeps every start cell in its footprint, and S14 on it failed
-setup by 15.0 ps, which R8d closed.
+Releases 1.0.1 (build R7) and 1.1 (build R8d, ECO 1 on R7's final database)
+are signed off and are rebuilt from commit 54c6a5d, the release 1.1 commit:
 
-`make signoff` took 4 h 34 min in M1: R7's stages 1 h 53 min, then R7's
-sign-off beside the ECO's stages (1 h 12 min to the ECO's views), the ECO's
-sign-off (29 min) and the project checks of both databases (59 min). The
-last clean-checkout run before it, of commit 53ff3ac, built R7 alone and took
-2 h 35 min. `signoff/pending` holds no row.
+```
+git clone <this repository> plumbago-1.1 && cd plumbago-1.1 && git checkout 54c6a5d
+mkdir -p build && make signoff      # R7, its ECO R8d, both sign-off runs and every project check
+make views                          # release 1.0.1 alone, views in build/plumbago_eq/views/
+make eco1-views                     # release 1.1, views in build/eco1/close/views/
+```
 
-Release 1.0 (build R6, `runs/release_1_0.rst`) had one piece of clock trunk
-wire below M6. Its cause was a reserved M7 track beside the `core_clk` pin:
-the detailed router kept one end-of-line marker between the pin and that
-track's blockage and, in the ECO's routing, rerouted the clock root net
-around it down to M3. The power grid stage now keeps reserved tracks 40 nm
-from every pin (record R7). The RTL is frozen at commit 2aea968 with one
-later change (`runs/freeze.rst`).
+One such `make signoff` from a clean checkout of commit 4c4e79a (run M1,
+4 h 34 min on 15 cores) ended in SIGNOFF PASS for both releases (runs S17 and
+S18), and every project check passed on both databases (P14 and P15). The
+records are `runs/release_1_0_1.rst`, `runs/release_1_1.rst` and
+`runs/r8_eco1.rst`, and ECO 1 itself is described in `doc/eco1.rst`.
 
 The table gives each target of the specification against the measured
 figure of each release, with the run it comes from (records in `runs/`).
@@ -102,9 +86,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make views` | clock tree, global routing (`grt`), detailed routing (`route`), the timing ECO (`eco`), fill (`final`), GDS and the hand-off views under `build/plumbago_eq/views/`: GDS, LEF abstract with the reserved tracks open, Liberty and SPEF at SS, TT and FF, netlist, constraints per mode, the bump pads |
 | `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, and the reserved tracks against the LEF |
 | `make pictures` | the routed block by unit, the clock tree, the global-route congestion and the static drop map |
-| `make signoff` | every stage to the views of R7, then R7's full sign-off run beside the ECO's stages and views and the ECO's full sign-off run, then every project check on both databases (4 h 34 min on 15 cores in run M1, outside CI) |
-| `make eco1-src`, `make eco1`, `make eco1-views`, `make eco1-picture` | the patched copy of the RTL and bench, the ECO stage and its closing round on R7's final database (`build/eco1/close/`), the ECO's hand-off views with standalone constraints per corner, and the picture of its cells against R7 |
-| `make eco1-project-checks` | the project's checks on the ECO's database, each beside its bad input |
+| `make signoff` | every stage to the views, the full sign-off run and every project check (outside CI) |
 | `make checks`, `make checks-bad` | the project's own checks (four-state reset, scan shift, Vt mix, utilization, idle power, clock tree) and the kept bad input of each |
 | `make check-rules`, `make check-clock-final` | the manufacturability rules report and the clock tree report on the routed block |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | reference model tests |
@@ -121,6 +103,7 @@ a link.
 - `doc/design_review.rst`: the review findings and the test or run for each
 - `doc/integration.rst`: what the top level receives and must keep: supply
   and bump pads, reserved tracks, pins, clock latency, budgets, resets, scan
-- `doc/eco1.rst`: ECO 1 (release 1.1), its stage, frozen table and goals
+- `doc/eco1.rst`: ECO 1 (release 1.1), its stage, frozen table and goals, whose
+  scripts are those of commit 54c6a5d
 - `runs/`: the run table and a record of each run that decided something,
   with `runs/release_1_1.rst` and `runs/release_1_0_1.rst` for the releases
