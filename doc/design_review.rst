@@ -8,7 +8,9 @@ DR-16 to DR-21. The bump-pad feed of the grid and the clock tree's branch level
 were reviewed in the same way before the runs that depend on them, which
 added DR-22 to DR-30. The plan of ECO 1, the variance reading of release 1.1,
 brought DR-31 to DR-35, and a review of the specification and the ECO plan
-before the RTL patch added DR-36 to DR-45. The last column names the test or run that covers the case,
+before the RTL patch added DR-36 to DR-45. The plan of release 2.0, which
+recovers power on new base layers and adds spare cells, brought DR-46 to
+DR-51. The last column names the test or run that covers the case,
 and the results are in the run records and the testbench's run list.
 
 .. list-table::
@@ -366,3 +368,64 @@ and the results are in the run records and the testbench's run list.
        thresholds that its block copied with its first sample
      - bench run ``variance``, part ``varFields`` (sets against each
        block's own thresholds)
+   * - DR-46
+     - operand isolation and SRAM enables change the next state of the lane
+       operand registers and the macro enables, so one proof of the whole
+       release 2.0 RTL against release 1.1 fails by design and its bad
+       input shows nothing
+     - serious
+     - three steps, each shown apart: register-level gating proved register
+       by register with gates taken as enables, then SRAM enables and
+       operand isolation, whose changed registers and pins are listed
+     - ``make prove-gating`` and its refused bad input (step 1); the bench
+       and sign-off ``equiv`` and ``rtl`` on the release 2.0 RTL (steps 2
+       and 3)
+   * - DR-47
+     - spare scan flops lie on no chain, so the scan and floorplan checks,
+       which compare every scan flop with the chained ones, fail once
+       spares are placed
+     - serious
+     - both checks read the committed spare list, leave the spares out of
+       the chained count and require each spare to be unchained with its
+       clock and data pins on tie cells
+     - ``check_scan.py`` and ``check_floorplan.py`` on the release 2.0
+       database, each with a bad input that has one spare chained or untied
+   * - DR-48
+     - group gates under the unit gates put the gated registers one gate
+       later than the port and free registers, which moves the mean
+       register arrival that the SRAM lead and the port window count from,
+       and takes the insertion budget to 345 ps
+     - serious
+     - a group gate replaces the unit gate for its registers, and every free
+       leaf hangs from a buffer with a gate's delay, so every register stays
+       one cell below the root
+     - ``check_clock.py`` (skew, insertion, SRAM leads) and sign-off
+       ``clocks`` on the release 2.0 database
+   * - DR-49
+     - a register-file flop behind a gate that opens only for its write
+       misses a fabric reset alone, and stays unknown at power-on until the
+       first write
+     - serious
+     - each gate whose registers have a reset ORs in its own domain's
+       synchronized reset (for the core, the internal reset that is held 8
+       cycles past the synchronizer)
+     - bench runs ``coreReset`` and ``fabricReset``, and ``check_reset_x.py``
+       with the new gates
+   * - DR-50
+     - sign-off averages cell power over the whole ``workload`` run while the
+       idle check divides by its own load window, so the same idle power
+       reads 14.4% by one and 16.3% by the other
+     - serious
+     - the 10% bound is on the idle check's own ratio, and the 25.0 mW goal
+       is sign-off's whole-run cell power (``power_mw`` minus
+       ``macro_power_mw``)
+     - ``check_idle_power.py`` against 10% and 15% with its bad input, and
+       the sign-off goal ``cell_power_mw``
+   * - DR-51
+     - the gate-activity check had no reference for the new gates, and a
+       frozen start without rows gives the outline item no core to compare
+     - minor
+     - the power breakdown of release 1.1 gives each group's load share,
+       and the start file holds die, rows, pins and the grid
+     - the gate-activity check with its stated tolerance, and sign-off
+       ``frozen`` on the release 2.0 database

@@ -12,6 +12,7 @@ from pathlib import Path
 from gate_netlist import MACRO_MODELS, CheckError, build_once, cell_models, clock_gate_models, run, write_netlist
 
 RATIO_LIMIT = 0.15
+RATIO_TARGET = 0.10
 MIN_ANNOTATED = 0.95
 WINDOW = "scripts/power_window.sv"
 BUILD_LIMIT_S = 5400
@@ -126,6 +127,8 @@ def main():
     parser.add_argument("--fault", help="Tcl applied to the database before the netlist is written")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--out", default="build/checks/idle_power")
+    # release 2.0 bounds the ratio at 10%, below the specification's 15%
+    parser.add_argument("--target", type=float, default=RATIO_TARGET)
     args = parser.parse_args()
 
     odb = Path(args.odb)
@@ -233,9 +236,12 @@ def main():
     if results["workload"][0] <= 0:
         fail("the workload run shows no standard-cell power")
     ratio = results["idle"][0] / results["workload"][0]
-    print(f"idle to full load {100 * ratio:.1f}%, limit {100 * RATIO_LIMIT:.0f}%")
+    print(f"idle to full load {100 * ratio:.1f}%, specification limit {100 * RATIO_LIMIT:.0f}%, "
+          f"release target {100 * args.target:.0f}%")
     if ratio > RATIO_LIMIT:
         fail("the idle power is over its share of full load")
+    if ratio > args.target:
+        fail("the idle power is over its share of full load by the release target")
     print("check_idle_power: PASS")
 
 

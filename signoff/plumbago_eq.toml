@@ -954,6 +954,12 @@ from = ["core_cfg.sts_events", "core_cfg.sts_pending", "core_cfg.sts_bank", "cor
 modes = ["func"]
 reason = "status data and the command result are held with their request or acknowledge level, and the fabric side takes them under the synchronized level"
 
+# release 2.0 bound on standard-cell power, averaged by sign-off over the whole workload run at SS
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.0
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
