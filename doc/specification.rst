@@ -258,9 +258,9 @@ lanes ``P[k]`` is bits ``[24*LANES+31:24*LANES]`` of set word ``k``. With 10
 lanes bits ``[255:240]`` of set word ``2k`` hold ``P[k][15:0]`` and those of
 word ``2k+1`` hold ``P[k][31:16]``. Every other bit of a word is ignored.
 
-In each cycle of a pass one word of the active bank is read. It reaches every
-lane's coefficient register in the next cycle, through the bank select and
-nothing else.
+In each cycle of a pass one word of the pass's bank is read, except where its
+data would not be used (see Chip enables). It reaches every lane's coefficient
+register in the next cycle, through the bank select and nothing else.
 
 Block flow
 ----------
@@ -394,7 +394,7 @@ that starts on an idle engine needs no means and is decided 2 cycles ahead,
 so turbo passes set the longest fill. The read-side mapper takes two
 streams a cycle, so each prior vector is read twice, starting 7 cycles before
 its slot. Sample ``y(n+2)`` is read in cycle 3 of slot ``n``. In slots 254 and
-255 the coefficient reads still run, and ``r(256)`` and ``r(257)`` are written
+255 the filter words are still read, and ``r(256)`` and ``r(257)`` are written
 as zero.
 
 A pending swap is applied only when no pass is being decided or read, no pass
@@ -434,6 +434,52 @@ All are single-port. The address of a sample or prior macro is the vector
 number. Each is wrapped, ``eq_sram_256x64`` and ``eq_sram_64x256``, and its
 read data is used only in the cycle after a read with chip enable high.
 
+Chip enables
+~~~~~~~~~~~~
+
+A macro's chip enable is high only for a write or for a read whose data is
+used. Two kinds of read are left out. The channel words (the first
+``ceil(32/LANES)`` words of a vector) meet only zero means in pass 0, whose
+products are then zero whatever the coefficient, and in the slots of
+``r(256)`` and ``r(257)`` they feed rebuilds that are written as zero, so they
+are not read in those slots. With 10 lanes every word also carries filter
+slots and set parameters, and every word is read. The read-side mapper takes
+bits 95:0 of the first read of a prior vector and bits 191:96 of the second,
+so each read enables only the macros that hold its half. Pass 0 reads no
+priors, and every sample read is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin or register
+     - release 1.1
+     - from release 2.0
+   * - ``bank[b].ram`` ``ce``
+     - every cycle of a pass that reads bank ``b``, and every commit to it
+     - as release 1.1, less the channel words of pass 0 and of the slots of
+       ``r(256)`` and ``r(257)``
+   * - ``sequencer.coef_rd_en``
+     - high in every cycle of a pass
+     - low in the cycles of those channel words
+   * - ``prior[l].macro[0].ram`` ``ce``
+     - both reads of a vector, and every write
+     - the first read, and every write
+   * - ``prior[l].macro[2].ram`` ``ce``
+     - both reads of a vector, and every write
+     - the second read, and every write
+   * - ``lane[l].unit.coef_real``, ``coef_imag`` and the lane's product
+       stages
+     - the word read in the previous cycle
+     - in the cycle after a channel word that was not read, the macro's
+       output without a read, which is undefined
+
+The products that the undefined coefficients form are multiplied by zero
+means in pass 0, and in the last two slots they reach only rows that are
+written as zero. In those slots the combine unit's group sums, row registers
+and ``z_data``, and the first stages of the demapper, therefore hold other
+values than in release 1.1 while no row is valid. ``prior[l].macro[1]``, the
+sample macros and every other register behave as before.
+
 Software writes only the shadow bank, through a 256-bit staging buffer and a
 commit that names the word address. A swap request names the bank to make
 active. It is acknowledged as soon as the core has latched it, shows as pending
@@ -469,10 +515,10 @@ and ``ext_valid``, which clear the moment ``core_rst_n`` is asserted, so that
 no port accepts a transfer while the core is in reset, and the flop of
 ``ahb_hreadyout``, which clears the moment ``fabric_rst_n`` is asserted.
 
-Every core clock gate is held open while the synchronized core reset is
-asserted, and the core's internal reset is held for 8 cycles after the
-synchronizer releases it. Gated flops therefore see reset edges even when
-their unit was idle.
+Every unit gate, and every group gate of registers with a reset, is held
+open while the synchronized reset of its domain is asserted, and the core's
+internal reset is held for 8 cycles after the synchronizer releases it. Gated
+flops therefore see reset edges even when their unit was idle.
 
 .. list-table::
    :header-rows: 1
@@ -659,8 +705,11 @@ has one level of branch cells, all at the four quadrant centers:
    * - branch cell
      - clocks
    * - ``eq_clock_gate`` of each unit (SLVT ICGx2)
-     - the unit's registers, stopped when the sequencer's busy signal for the
-       unit is low
+     - the unit's registers that belong to no gated group, stopped when the
+       sequencer's busy signal for the unit is low
+   * - ``eq_clock_gate`` of each register group
+     - the registers of one group that loads under one enable, described
+       below
    * - ``clock_branch_<quadrant>`` (SLVT BUFx8)
      - the registers of that quadrant that no gate stops: the port
        registers, the sequencer and the configuration registers
@@ -682,8 +731,9 @@ target. At FF the leaf tree shrinks with the cells and the wire does not, so
 the lead falls to about 20 to 40 ps, and hold repair covers what the SRAM
 inputs' 50 ps hold needs beyond it. A gate that stops a unit stops its SRAMs
 too. With no
-block in flight only the trunk, the branch buffers, the gates, the stream
-interfaces, the sequencer and the register file are clocked.
+block in flight only the trunk, the branch buffers, the gates and the
+registers outside the groups of the stream interfaces, the sequencer and the
+register file are clocked.
 
 The insertion budget is 55 ps for the port buffer, 100 ps for the trunk, 35 ps
 for a branch cell and 120 ps for the leaves, 310 ps against the 350 ps limit.
@@ -691,6 +741,185 @@ Skew is held to 80 ps over the flops, and every port register arrives within
 45.5 ps (5% of the period) of the mean register arrival of its clock at every
 corner. ``fabric_clk`` has a small tree near the
 north edge.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Every group of 8 or more flops that holds its value under one enable is
+clocked through its own ``eq_clock_gate`` in place of a hold multiplexer. A
+group gate takes the root clock of its domain (``core_clk`` or
+``fabric_clk``), never the gated clock of its unit. Its enable is the group's
+load condition ANDed with the unit's enable (``engine_busy | core_rst`` for
+the combine unit, the read-side mapper and the demapper, ``mapper_busy`` for
+the write-side mapper, and 1 in a unit without a gate). When the group's
+registers have a reset, the enable is also ORed with the synchronized reset of
+their domain (``core_rst``, which includes the 8 cycles after the
+synchronizer's release, or ``fabric_rst``), so that every gated flop sees its
+reset edge. A group without a reset takes no reset term, because a gate opened
+by the reset would load registers that release 1.1 holds during the reset, and
+the gated design must equal release 1.1 register by register with every gate
+read as an enable. For the same reason a group whose release 1.1 load is
+blocked by the reset keeps ``~rst`` in its enable. ``scan_en`` opens every
+gate.
+
+Groups of fewer than 8 flops keep their multiplexer. A gate draws about as
+much clock power as a few flops, so a smaller group saves little even when it
+seldom loads and costs clock power when it loads often. Flops without an
+enable stay on their unit's gate, or on the root clock in a unit without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - bits
+     - opens when
+   * - ``regs``
+     - ``data_word_gate``
+     - 10
+     - an address phase is taken, outside the reset
+   * - ``regs``
+     - ``read_gate``
+     - 32
+     - a read is in its data phase, or reset
+   * - ``regs``
+     - ``status_gate``
+     - 31
+     - a status report is taken (``sts_take``), or reset
+   * - ``regs``
+     - ``threshold[i].thresh_gate``, 7 gates
+     - 13 each
+     - ``THRESHi`` is written, or reset
+   * - ``regs``
+     - ``staging[i].stage_gate``, 8 gates
+     - 32 each
+     - ``STAGEi`` is written, or reset
+   * - ``regs``
+     - ``command_config_gate``
+     - 94
+     - a configuration or replay command is loaded
+   * - ``regs``
+     - ``command_word_gate``
+     - 256
+     - a swap or commit command is loaded
+   * - ``core_cfg``
+     - ``config_gate``
+     - 94
+     - a replay, or a configuration without a pending replay, is taken, or
+       reset
+   * - ``core_cfg``
+     - ``report_gate``
+     - 33
+     - a status report starts, outside the reset
+   * - ``core_cfg``
+     - ``sent_gate``
+     - 12
+     - a status report starts, or reset
+   * - ``sequencer``
+     - ``index_gate``
+     - 9
+     - a slot is decided, or reset
+   * - ``sequencer``
+     - ``pass_gate``
+     - 16
+     - a pass starts
+   * - ``sequencer``
+     - ``read_gate``
+     - 11
+     - a prior read starts
+   * - ``sequencer``
+     - ``entry[l].entry_gate``, 2 gates
+     - 10 each
+     - a block enters loop slot ``l``, outside the reset
+   * - ``sequencer``
+     - ``reading_gate``
+     - 26
+     - a normalized variance arrives outside the reset, or ``power_on``
+   * - ``sample_if``
+     - ``input_gate``
+     - 97
+     - a sample vector is taken
+   * - ``sample_if``
+     - ``copy[s].copy_gate``, 3 gates
+     - 93 each
+     - the first vector of a block is written to slot ``s``, or reset
+   * - ``llr_if``
+     - ``input_gate``
+     - 201
+     - ``pri_ready`` is high
+   * - ``llr_if``
+     - ``counter[l].count_gate``, 2 gates
+     - 8 each
+     - a prior is written to slot ``l``, or reset, or the slot is not waiting
+       and its count is not 0
+   * - ``llr_if``
+     - ``accumulator[l].sum_gate``, 2 gates
+     - 26 each
+     - a symbol variance of slot ``l`` is added, or reset
+   * - ``llr_if``
+     - ``total_gate``
+     - 29
+     - the variance of a block's 256th vector is added
+   * - ``llr_if``
+     - ``variance_gate``
+     - 14
+     - a normalized variance is formed, or reset
+   * - ``llr_if``
+     - ``entry[e].entry_gate``, one per FIFO entry
+     - 203 each
+     - a vector is pushed into entry ``e``
+   * - ``llr_if.mapper``
+     - ``variance.halves.first_gate``
+     - 74
+     - the first half of a vector leaves the variance stage
+   * - ``read_mapper``
+     - ``mean_halves.half_gate``
+     - 56
+     - the first half of a vector leaves the mean stage
+   * - ``combine``
+     - ``mean_gate``
+     - 336
+     - step 0 of a vector
+   * - ``combine``
+     - ``restore_gate``
+     - 112
+     - step 0 of a vector, one stage later
+   * - ``combine``
+     - ``sample_gate``
+     - 96
+     - step 3 of a vector, one stage later
+   * - ``combine``
+     - ``stream[k].whole.parameter_gate``, 4 gates
+     - 32 each
+     - the parameter word of stream ``k`` passes (with 10 lanes, two gates
+       of 16 bits per stream, one for each word)
+   * - ``combine``
+     - ``residual_row[j].residual_gate``, 4 gates
+     - 28 each, 364 for stream 0
+     - the residual of stream ``j`` is written. The gate of stream 0 also
+       shifts the window.
+   * - ``combine``
+     - ``open_gate``
+     - 64
+     - a row continues into the next cycle or a second row opens
+   * - ``combine``
+     - ``gain_gate``
+     - 20
+     - a restore row opens
+   * - ``demapper``
+     - ``field[k].field_gate``, 4 gates
+     - 48 each
+     - the LLR field of stream ``k`` is formed
+
+Every enable in the table is also ANDed with the unit's enable. The unit gates
+that remain are ``combine.combine_gate``, ``read_mapper.mapper_gate`` and
+``demapper.demapper_gate`` on ``engine_busy | core_rst``,
+``llr_if.mapper.mapper_gate`` on ``mapper_busy``, the gate of each lane and
+the bank gate. Two groups depart from the plain reset term. The variance
+reading survives a core reset alone, so ``reading_gate`` opens for
+``power_on`` rather than for every core reset. A prior count is cleared in
+every cycle in which its slot is not waiting, and its gate opens for that
+clear only while the count is not 0, so that it stays closed on an idle block.
 
 Power grid
 ----------
