@@ -71,13 +71,13 @@ scan: pdn
 	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/scan.tcl)
 
 place: scan
-	$(call stage,place,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(SETUP),\
+	$(call stage,place,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl flow/scan_enable_tree.tcl $(FUNC_SDC) $(SETUP),\
 	  STAGE_DIR=$(BUILD) PLACE_NAME=place $(OPENROAD_WIDE) flow/place.tcl)
 	@cat $(BUILD)/place_summary.rpt
 
 # quick placement for continuous integration: no timing-driven passes and no repair
 place-quick: scan
-	$(call stage,place_quick,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(SETUP),\
+	$(call stage,place_quick,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl flow/scan_enable_tree.tcl $(FUNC_SDC) $(SETUP),\
 	  STAGE_DIR=$(BUILD) PLACE_NAME=place_quick $(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/place_quick_summary.rpt
 

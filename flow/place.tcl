@@ -51,6 +51,7 @@ source $::env(FLOW_DIR)/stitch.tcl
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
 if {!$quick} {
   repair_design
 
@@ -59,7 +60,8 @@ if {!$quick} {
   repair_timing -setup -setup_margin 10 -max_passes 10
   unset_case_analysis [get_ports {scan_en scan_mode}]
 
-  # timing repair takes out buffers on the scan enable while it is constant, so it is buffered again
+  # timing repair takes out buffers on nets that are constant in functional mode (scan_mode and the clock
+  # gates' enable branch), so they are buffered again
   repair_design
 }
 

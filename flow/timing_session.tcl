@@ -46,8 +46,14 @@ foreach corner $timing_corners {
 read_db $timing_db
 
 # parasitics
-# the kit has one set of extraction rules, so every corner reads the same SPEF
-if {![info exists timing_spef] || $timing_spef eq ""} {
+# the kit has one set of extraction rules, so every corner reads the same SPEF. A placed database has no
+# wires and no clock tree, so its nets are estimated from placement with the flow's wire settings and its
+# clocks stay ideal.
+set timing_placed [expr {[info exists timing_spef] && $timing_spef eq "placement"}]
+if {$timing_placed} {
+  source $::env(FLOW_DIR)/rules.tcl
+  proc read_parasitics {} { estimate_parasitics -placement }
+} elseif {![info exists timing_spef] || $timing_spef eq ""} {
   set timing_spef $::env(STAGE_DIR)/[file rootname [file tail $timing_db]].spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -61,9 +67,9 @@ read_parasitics
 # constraints
 # the port budgets take their reference register from the extracted clock arrivals, so the SDC is read
 # after the SPEF with the tree flag set
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$timing_placed}]
 read_sdc constraints/$timing_mode.sdc
-set_propagated_clock [all_clocks]
+if {!$timing_placed} { set_propagated_clock [all_clocks] }
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

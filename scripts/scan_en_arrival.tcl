@@ -14,6 +14,24 @@ set_input_delay 0 -clock fabric_clk -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
+# buffers between the port and the enable pins
+set levels 0
+set buffers 0
+set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      incr buffers
+      lappend next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {[llength $next]} { incr levels }
+  set nets $next
+}
+puts "scan_en_arrival: $buffers buffers on scan_en, $levels levels from the port to the deepest enable pin"
+
 # arrivals at the enable pins
 set rows {}
 foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
