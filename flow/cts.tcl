@@ -35,11 +35,9 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# clock gates toward the root
-# each unit's clock gate moves to the center of the quadrant that holds the centroid of its registers, which
-# stops an idle unit's clock near the root
-set quarter_x [expr {([$core xMax] - [$core xMin]) / 4}]
-set quarter_y [expr {([$core yMax] - [$core yMin]) / 4}]
+# clock gates at their registers
+# each gate, a unit gate or a register group's, stands at the centroid of the registers that it clocks,
+# so that its gated net stays short and an idle group stops its clock at the group
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set sum_x 0
@@ -54,11 +52,11 @@ foreach inst [$block getInsts] {
     incr count
   }
   if {$count == 0} continue
-  set quadrant [quadrant_of [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set x [expr {[string match *west $quadrant] ? $center_x - $quarter_x : $center_x + $quarter_x}]
-  set y [expr {[string match north* $quadrant] ? $center_y + $quarter_y : $center_y - $quarter_y}]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
+set quarter_x [expr {([$core xMax] - [$core xMin]) / 4}]
+set quarter_y [expr {([$core yMax] - [$core yMin]) / 4}]
+
 # branches for the free registers
 # the registers that no unit gate stops (port registers, sequencer and configuration) hang from a buffer
 # for each unit, placed like the unit gates at the center of the quadrant that holds their centroid, so
