@@ -419,17 +419,18 @@ write_json {result}
             continue
         for index, bit in enumerate(net["bits"]):
             names[bit].append((name, index))
-    proven = 0
+    points = collections.Counter()
     unproven = []
     for cell in module["cells"].values():
         if cell["type"] != "$equiv":
             continue
         if cell["connections"]["A"] == cell["connections"]["B"]:
-            proven += 1
+            points["proven"] += 1
         else:
+            points["unproven"] += 1
             bit = cell["connections"]["Y"][0]
             unproven += names.get(bit, [(f"net {bit}", 0)])
-    return proven, unproven
+    return points, unproven
 
 
 def main():
@@ -480,7 +481,7 @@ def main():
         for problem in problems:
             print(f"prove_gating: FAIL {problem}")
 
-        proven, unproven = prove(out, deadline)
+        points, unproven = prove(out, deadline)
     except ProofError as error:
         fail(f"{error} ({time.monotonic() - start:.0f} s)")
 
@@ -507,12 +508,12 @@ def main():
         print(f"prove_gating: {clock}: {len(members)} registers, {len(members) - bad} proven, "
               f"{bad} failed")
     elapsed = time.monotonic() - start
-    print(f"prove_gating: {proven} equivalence points proven, {len(unproven)} unproven, "
-          f"{elapsed:.0f} s")
+    print(f"prove_gating: {points['proven']} equivalence points proven, "
+          f"{points['unproven']} unproven, {elapsed:.0f} s")
 
     if problems or unproven:
         fail(f"the revised RTL is not proven equal to the reference ({elapsed:.0f} s)")
-    if proven == 0:
+    if points["proven"] == 0:
         fail("nothing was compared")
     print(f"prove_gating: PASS every register and output is equal with gates taken as "
           f"enables, scan_en and scan_mode at 0 ({elapsed:.0f} s)")
