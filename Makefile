@@ -178,7 +178,7 @@ check-clock-final: views
 	$(MAKE) check-clock CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/plumbago_eq_SS.spef
 
 # the project's own checks, each on the latest database
-project-checks: check-rules check-rules-bad check-floorplan check-clock-final checks checks-bad check-views \
+project-checks: prove-gating prove-gating-bad check-rules check-rules-bad check-floorplan check-clock-final checks checks-bad check-views \
   check-liberty-bad check-lef-bad
 
 # the whole build, the sign-off command and the project's own checks; every part runs even when
@@ -209,3 +209,4 @@ clean:
 
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/proof.mk

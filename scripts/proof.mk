@@ -1,6 +1,8 @@
 PROOF := build/proof
-# release 1.1's RTL, against which the register-level clock gates are proved
+# release 1.1's RTL, and the commit that put the register-level clock gates in place of its hold multiplexers;
+# the later steps change registers on purpose, so the proof is of that commit
 GATING_REFERENCE := dc665de
+GATING_REVISED := a881d0e
 GATING_BAD := tests/cases/gating_bad/eq_llr_if.sv
 GATING_BAD_REGISTER := llr_if.side_read
 
@@ -10,9 +12,12 @@ gating-reference:
 	@rm -rf $(PROOF)/reference
 	@mkdir -p $(PROOF)/reference
 	git archive $(GATING_REFERENCE) rtl | tar -x -C $(PROOF)/reference
+	@rm -rf $(PROOF)/revised
+	@mkdir -p $(PROOF)/revised
+	git archive $(GATING_REVISED) rtl | tar -x -C $(PROOF)/revised
 
 prove-gating: gating-reference
-	python3 scripts/prove_gating.py --reference $(PROOF)/reference/rtl --revised rtl \
+	python3 scripts/prove_gating.py --reference $(PROOF)/reference/rtl --revised $(PROOF)/revised/rtl \
 	  --out $(PROOF)/gating
 
 # the bad input replaces one file of the reference, so it stays valid however rtl/ moves on
