@@ -117,6 +117,15 @@ views: final power-sources
 	  $(BUILD)/plumbago_eq_*.spef $(BUILD)/views.sdc $(BUILD)/power_pads.csv constraints/func.sdc \
 	  constraints/shift.sdc $(BUILD)/views/
 
+# release 1.1's die, rows, pins, SRAMs and supply grid, the start of sign-off's frozen check, written from
+# R8d as a checkout of the release 1.1 commit builds it (make eco1-views there)
+RELEASE11_DB ?= ../plumbago-1.1/build/eco1/close/final.odb
+
+.PHONY: frozen-start
+frozen-start:
+	$(OPENROAD_PY) flow/write_frozen_start.py $(RELEASE11_DB) signoff/plumbago_eq_start.def \
+	  "R8d, the final database of release 1.1 (build/eco1/close/final.odb, commit 54c6a5d)"
+
 # layout picture of the placed block
 picture: place
 	$(call stage,picture,$(BUILD)/place.odb flow/picture.tcl flow/picture.py,\

@@ -7,6 +7,14 @@ synth = "build/plumbago_eq/synth.v"
 odb = "build/plumbago_eq/final.odb"
 gds = "build/plumbago_eq/final.gds"
 
+# release 1.1's die, rows, pins, SRAMs and grid on M8 and M9, written from R8d by flow/write_frozen_start.py
+# (make frozen-start)
+[frozen]
+start = "signoff/plumbago_eq_start.def"
+keep = ["pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 2.0 rebuilds the base layers under release 1.1's abstract, so the top keeps its LEF, pin order and bump pads on the M9 straps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
