@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all picture pictures libs synth floorplan pdn power-sources scan place place-quick ci early early-quick check-floorplan check-floorplan-quick \
-  check-floorplan-bad ci-function ci-flow sizing signoff cts grt route eco final views check-rules check-clock-final project-checks clean
+  check-floorplan-bad ci-function ci-flow sizing signoff cts grt route eco recover final views check-rules check-clock-final project-checks clean
 
 all: place
 
@@ -102,8 +102,17 @@ eco: route
 	  flow/eco.sh $(BUILD))
 	@cat $(BUILD)/eco_summary.rpt
 
-final: eco
-	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(SETUP),\
+# leakage recovery on the routed block: Vt swaps by slack, judged in the timing session of the ECO, then
+# each corner timed alone
+recover: eco
+	$(call stage,recover,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl flow/recover_check.tcl flow/timing_session.tcl \
+	  $(FUNC_SDC) $(SETUP),\
+	  { STAGE_DIR=$(BUILD) $(OPENROAD) flow/recover.tcl && \
+	  for corner in SS FF; do STAGE_DIR=$(BUILD) TIMING_CORNERS=$$corner $(OPENROAD) flow/recover_check.tcl || exit 1; done; })
+	@cat $(BUILD)/recover_summary.rpt
+
+final: recover
+	$(call stage,final,$(BUILD)/recover.odb flow/final.tcl $(SETUP),\
 	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/final.tcl)
 
 # hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist and constraints

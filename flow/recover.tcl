@@ -1,0 +1,168 @@
+set timing_db $::env(STAGE_DIR)/eco.odb
+set timing_spef $::env(STAGE_DIR)/eco.spef
+set timing_corners {SS FF}
+set timing_mode func
+source $::env(FLOW_DIR)/timing_session.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set summary [open $::env(STAGE_DIR)/recover_summary.rpt w]
+
+proc worst_slack {side scene} {
+  set worst 1.0
+  foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [$end slack])}]
+  }
+  return [expr {$worst * 1e12}]
+}
+
+# leakage of the standard cells at SS, without the SRAM macros
+proc leakage_mw {} {
+  sta::redirect_string_begin
+  report_power -corner SS
+  set text [sta::redirect_string_end]
+  set leakage 0.0
+  foreach group {Sequential Combinational Clock} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> value]} {
+      error "recover: no $group row in report_power"
+    }
+    set leakage [expr {$leakage + $value}]
+  }
+  return [expr {$leakage * 1e3}]
+}
+
+proc vt_counts {} {
+  set counts {SL 0 L 0 R 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} { dict incr counts $flavour }
+  }
+  return $counts
+}
+
+proc report_state {label} {
+  set line [format "%-12s setup SS %6.1f ps  hold SS %6.1f ps  hold FF %6.1f ps  leakage SS %7.3f mW" $label \
+    [worst_slack max SS] [worst_slack min SS] [worst_slack min FF] [leakage_mw]]
+  dict for {flavour count} [vt_counts] { append line "  $flavour $count" }
+  puts $::summary $line
+  flush $::summary
+  puts $line
+}
+
+report_state routed
+
+# floors
+# a path may give up slack down to the margins that release 1.1 signed off with, and never below its own
+# starting slack where that was less
+set setup_floor [expr {min(12.6, [worst_slack max SS])}]
+set hold_floor [expr {min(6.7, [worst_slack min SS], [worst_slack min FF])}]
+puts $summary [format "floors: setup %.1f ps at SS, hold %.1f ps" $setup_floor $hold_floor]
+
+# candidates
+# clock network cells, sequential cells, macros and dont_touch cells keep their masters, so that the tree,
+# the setup and hold times of the registers and the scan enable tree stay as signed off
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+  if {![regexp {_ASAP7_75t_(SL|L)$} [$master getName]]} continue
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [$master getName]]} continue
+  set outputs {}
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clocked 1 }
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$clocked || ![llength $outputs]} continue
+  lappend candidates [list $inst $outputs]
+}
+puts $summary "candidates [llength $candidates]"
+
+proc slack_through {outputs} {
+  set slack 1e30
+  foreach pin $outputs {
+    set value [get_property $pin slack_max]
+    if {$value ne "" && $value ne "INF"} { set slack [expr {min($slack, $value)}] }
+  }
+  return $slack
+}
+
+proc next_flavour {name} {
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} next]} { return $next }
+  regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} next
+  return $next
+}
+
+# endpoints below a floor, each with the cells on its worst path
+proc failing_paths {} {
+  set paths {}
+  foreach side {max min} scene {SS {SS FF}} floor [list $::setup_floor $::hold_floor] {
+    foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max $floor \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set cells {}
+      foreach pin [[$end path] pins] {
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+      lappend paths [dict keys $cells]
+    }
+  }
+  return $paths
+}
+
+# vt swaps by slack
+# each pass lowers every candidate whose worst path keeps more than the pass threshold at SS by one flavour.
+# A pass's swaps that lie on a path that ends below a floor are undone, and the check repeats. A pass that
+# still misses a floor after ten rounds is undone whole, which restores the timing that the previous pass
+# left, because a swap also changes the load on its driver and so the paths beside it.
+set swapped {SL 0 L 0}
+foreach threshold {300 300 150 100 60 40} {
+  set batch {}
+  foreach candidate $candidates {
+    lassign $candidate inst outputs
+    set name [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_R $name]} continue
+    if {[slack_through $outputs] < $threshold} continue
+    dict set batch [$inst getName] $name
+  }
+  dict for {inst_name name} $batch {
+    [$block findInst $inst_name] swapMaster [$db findMaster [next_flavour $name]]
+  }
+  set undone 0
+  set failing 1
+  for {set round 1} {$round <= 10 && $failing} {incr round} {
+    set failing 0
+    foreach cells [failing_paths] {
+      foreach cell $cells {
+        if {![dict exists $batch $cell]} continue
+        [$block findInst $cell] swapMaster [$db findMaster [dict get $batch $cell]]
+        dict unset batch $cell
+        incr undone
+        set failing 1
+      }
+    }
+  }
+  if {$failing || [worst_slack max SS] < $setup_floor || [worst_slack min {SS FF}] < $hold_floor} {
+    dict for {inst_name name} $batch {
+      [$block findInst $inst_name] swapMaster [$db findMaster $name]
+    }
+    incr undone [dict size $batch]
+    set batch {}
+  }
+  dict for {inst_name name} $batch {
+    dict incr swapped [regsub {^.*_ASAP7_75t_} $name {}]
+  }
+  puts $summary [format "pass %3d ps: %d swapped, %d undone" $threshold [dict size $batch] $undone]
+  report_state "pass $threshold"
+}
+puts $summary "swapped from SLVT [dict get $swapped SL], from LVT [dict get $swapped L]"
+
+# final gate
+set setup [worst_slack max SS]
+set hold [expr {min([worst_slack min SS], [worst_slack min FF])}]
+close $summary
+if {$setup < min(10.0, $setup_floor) || $hold < min(5.0, $hold_floor)} {
+  error [format "recover: setup %.1f ps or hold %.1f ps is below its floor" $setup $hold]
+}
+write_db $::env(STAGE_DIR)/recover.odb
