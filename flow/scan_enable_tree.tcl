@@ -131,7 +131,7 @@ foreach iterm $gate_pins {
 # slew at SS, which keeps the enable's setup time near its table minimum
 set sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set sized_buffers [concat [list $port_buffer $gate_buffer] [lmap entry $tree_buffers { lindex $entry 1 }]]
-for {set pass 1} {$pass <= [llength $sizes]} {incr pass} {
+for {set pass 1} {$pass <= 6} {incr pass} {
   estimate_parasitics -placement
   set raised 0
   foreach buffer $sized_buffers {
@@ -163,6 +163,9 @@ $port_buffer setDoNotTouch 1
 foreach entry $tree_buffers {
   [lindex $entry 1] setDoNotTouch 1
 }
+
+# the resizer refuses to start on estimates taken before the last swaps (EST-0104)
+estimate_parasitics -placement
 
 for {set level 0} {$level < [llength $buffer_depths]} {incr level} {
   set masters {}

@@ -53,14 +53,16 @@ set timing_placed [expr {[info exists timing_spef] && $timing_spef eq "placement
 if {$timing_placed} {
   source $::env(FLOW_DIR)/rules.tcl
   proc read_parasitics {} { estimate_parasitics -placement }
-} elseif {![info exists timing_spef] || $timing_spef eq ""} {
-  set timing_spef $::env(STAGE_DIR)/[file rootname [file tail $timing_db]].spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $timing_spef
-}
-proc read_parasitics {} {
-  foreach corner $::timing_corners { read_spef -corner $corner $::timing_spef }
+} else {
+  if {![info exists timing_spef] || $timing_spef eq ""} {
+    set timing_spef $::env(STAGE_DIR)/[file rootname [file tail $timing_db]].spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $timing_spef
+  }
+  proc read_parasitics {} {
+    foreach corner $::timing_corners { read_spef -corner $corner $::timing_spef }
+  }
 }
 read_parasitics
 
