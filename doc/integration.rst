@@ -510,6 +510,20 @@ and about 0.35 ns of margin on both. ``scan_en`` must not change within
 0.5 ns after a clock edge either, because a change at the edge reaches the
 nearest enables 235 ps too early for their hold at SS.
 
+From release 2.0 the placement stage builds the enable's tree itself. The
+flop enables are cut by recursive bisection into 256 regions of equal count,
+and a buffer stands at the centroid of each region at bisection depths 0, 1,
+2, 3, 5 and 8, below a port buffer beside the pin. Every flop enable is
+therefore seven buffers from the port. The clock gates' enables hang from a
+buffer of their own at the root, because the clock tree stage moves the
+gates. The tree's nets and buffers are marked dont_touch, so a later change
+that adds a scan flop must clear the mark on the leaf net it joins. On R7's
+placement (trial T3, placement estimates) the latest flop enable settles at
+494 ps at SS and 272 ps at FF, against 2,383 and 1,291 ps with the repair
+chains on the same estimates. The tester's hold before capture can then fall
+from 3 ns to 1.0 ns, once a routed build confirms the arrival. Until then
+the figures above apply.
+
 Estimates
 ---------
 

@@ -614,3 +614,25 @@ standard-cell area without fill and taps.
      - 0
      - none in the judged rules
      - 12,658
+   * - T3
+     - R7 ``scan.odb``
+     - placement stage with the balanced scan enable tree (record T3): 305
+       buffers in 7 levels, latest enable 494 ps at SS (placement
+       estimate); the summary's WNS is functional again, and the design
+       area is 161 um2 under R7's placement
+     - -15.0
+     - -0.050
+     -
+     -
+     -
+     -
+   * - T4
+     - R7 ``eco.odb``
+     - leakage recovery stage (record T4): cell leakage at SS 0.812 to
+       0.507 mW, SLVT 10.9% to 5.0% of cells, each corner timed alone
+     - +11.4
+     - 0
+     - +6.2 at FF
+     -
+     -
+     -

@@ -71,9 +71,9 @@ excluded (they add 1.81 mW that the swaps cannot change).
    * - SLVT, LVT, RVT cells
      - 9,890, 7,639, 77,041
      - 4,534, 3,705, 86,331
-   * - SLVT share of the cells
-     - 10.5%
-     - 4.8%
+   * - SLVT share of the cells (``scripts/check_vt.py``, taps excluded)
+     - 10.9%
+     - 5.0%
    * - setup at SS
      - +11.4 ps
      - +11.4 ps
@@ -89,7 +89,8 @@ excluded (they add 1.81 mW that the swaps cannot change).
 
 R7's slacks are those of the ECO's last report (both corners in one
 session), which equal sign-off S11 (+11.4 ps, +6.2 ps). T4's are from the
-stage's own check, each corner alone.
+stage's own check, each corner alone. ``scripts/check_vt.py`` on T4's
+database counts 90,659 cells and passes.
 
 Not run
 -------
