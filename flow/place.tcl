@@ -53,8 +53,6 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 if {!$quick} {
-  # the tree's new buffers and nets leave the parasitics stale (EST-0104 in repair_design)
-  estimate_parasitics -placement
   repair_design
 
   # setup repair in functional mode, because a free scan enable fills it with shift paths
