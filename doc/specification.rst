@@ -469,10 +469,10 @@ and ``ext_valid``, which clear the moment ``core_rst_n`` is asserted, so that
 no port accepts a transfer while the core is in reset, and the flop of
 ``ahb_hreadyout``, which clears the moment ``fabric_rst_n`` is asserted.
 
-Every core clock gate is held open while the synchronized core reset is
-asserted, and the core's internal reset is held for 8 cycles after the
-synchronizer releases it. Gated flops therefore see reset edges even when
-their unit was idle.
+Every unit gate, and every group gate of registers with a reset, is held
+open while the synchronized reset of its domain is asserted, and the core's
+internal reset is held for 8 cycles after the synchronizer releases it. Gated
+flops therefore see reset edges even when their unit was idle.
 
 .. list-table::
    :header-rows: 1
@@ -659,8 +659,11 @@ has one level of branch cells, all at the four quadrant centers:
    * - branch cell
      - clocks
    * - ``eq_clock_gate`` of each unit (SLVT ICGx2)
-     - the unit's registers, stopped when the sequencer's busy signal for the
-       unit is low
+     - the unit's registers that belong to no gated group, stopped when the
+       sequencer's busy signal for the unit is low
+   * - ``eq_clock_gate`` of each register group
+     - the registers of one group that loads under one enable, described
+       below
    * - ``clock_branch_<quadrant>`` (SLVT BUFx8)
      - the registers of that quadrant that no gate stops: the port
        registers, the sequencer and the configuration registers
@@ -682,8 +685,9 @@ target. At FF the leaf tree shrinks with the cells and the wire does not, so
 the lead falls to about 20 to 40 ps, and hold repair covers what the SRAM
 inputs' 50 ps hold needs beyond it. A gate that stops a unit stops its SRAMs
 too. With no
-block in flight only the trunk, the branch buffers, the gates, the stream
-interfaces, the sequencer and the register file are clocked.
+block in flight only the trunk, the branch buffers, the gates and the
+registers outside the groups of the stream interfaces, the sequencer and the
+register file are clocked.
 
 The insertion budget is 55 ps for the port buffer, 100 ps for the trunk, 35 ps
 for a branch cell and 120 ps for the leaves, 310 ps against the 350 ps limit.
@@ -691,6 +695,185 @@ Skew is held to 80 ps over the flops, and every port register arrives within
 45.5 ps (5% of the period) of the mean register arrival of its clock at every
 corner. ``fabric_clk`` has a small tree near the
 north edge.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Every group of 8 or more flops that holds its value under one enable is
+clocked through its own ``eq_clock_gate`` in place of a hold multiplexer. A
+group gate takes the root clock of its domain (``core_clk`` or
+``fabric_clk``), never the gated clock of its unit. Its enable is the group's
+load condition ANDed with the unit's enable (``engine_busy | core_rst`` for
+the combine unit, the read-side mapper and the demapper, ``mapper_busy`` for
+the write-side mapper, and 1 in a unit without a gate). When the group's
+registers have a reset, the enable is also ORed with the synchronized reset of
+their domain (``core_rst``, which includes the 8 cycles after the
+synchronizer's release, or ``fabric_rst``), so that every gated flop sees its
+reset edge. A group without a reset takes no reset term, because a gate opened
+by the reset would load registers that release 1.1 holds during the reset, and
+the gated design must equal release 1.1 register by register with every gate
+read as an enable. For the same reason a group whose release 1.1 load is
+blocked by the reset keeps ``~rst`` in its enable. ``scan_en`` opens every
+gate.
+
+Groups of fewer than 8 flops keep their multiplexer. A gate draws about as
+much clock power as a few flops, so a smaller group saves little even when it
+seldom loads and costs clock power when it loads often. Flops without an
+enable stay on their unit's gate, or on the root clock in a unit without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - bits
+     - opens when
+   * - ``regs``
+     - ``data_word_gate``
+     - 10
+     - an address phase is taken, outside the reset
+   * - ``regs``
+     - ``read_gate``
+     - 32
+     - a read is in its data phase, or reset
+   * - ``regs``
+     - ``status_gate``
+     - 31
+     - a status report is taken (``sts_take``), or reset
+   * - ``regs``
+     - ``threshold[i].thresh_gate``, 7 gates
+     - 13 each
+     - ``THRESHi`` is written, or reset
+   * - ``regs``
+     - ``staging[i].stage_gate``, 8 gates
+     - 32 each
+     - ``STAGEi`` is written, or reset
+   * - ``regs``
+     - ``command_config_gate``
+     - 94
+     - a configuration or replay command is loaded
+   * - ``regs``
+     - ``command_word_gate``
+     - 256
+     - a swap or commit command is loaded
+   * - ``core_cfg``
+     - ``config_gate``
+     - 94
+     - a replay, or a configuration without a pending replay, is taken, or
+       reset
+   * - ``core_cfg``
+     - ``report_gate``
+     - 33
+     - a status report starts, outside the reset
+   * - ``core_cfg``
+     - ``sent_gate``
+     - 12
+     - a status report starts, or reset
+   * - ``sequencer``
+     - ``index_gate``
+     - 9
+     - a slot is decided, or reset
+   * - ``sequencer``
+     - ``pass_gate``
+     - 16
+     - a pass starts
+   * - ``sequencer``
+     - ``read_gate``
+     - 11
+     - a prior read starts
+   * - ``sequencer``
+     - ``entry[l].entry_gate``, 2 gates
+     - 10 each
+     - a block enters loop slot ``l``, outside the reset
+   * - ``sequencer``
+     - ``reading_gate``
+     - 26
+     - a normalized variance arrives outside the reset, or ``power_on``
+   * - ``sample_if``
+     - ``input_gate``
+     - 97
+     - a sample vector is taken
+   * - ``sample_if``
+     - ``copy[s].copy_gate``, 3 gates
+     - 93 each
+     - the first vector of a block is written to slot ``s``, or reset
+   * - ``llr_if``
+     - ``input_gate``
+     - 201
+     - ``pri_ready`` is high
+   * - ``llr_if``
+     - ``counter[l].count_gate``, 2 gates
+     - 8 each
+     - a prior is written to slot ``l``, or reset, or the slot is not waiting
+       and its count is not 0
+   * - ``llr_if``
+     - ``accumulator[l].sum_gate``, 2 gates
+     - 26 each
+     - a symbol variance of slot ``l`` is added, or reset
+   * - ``llr_if``
+     - ``total_gate``
+     - 29
+     - the variance of a block's 256th vector is added
+   * - ``llr_if``
+     - ``variance_gate``
+     - 14
+     - a normalized variance is formed, or reset
+   * - ``llr_if``
+     - ``entry[e].entry_gate``, one per FIFO entry
+     - 203 each
+     - a vector is pushed into entry ``e``
+   * - ``llr_if.mapper``
+     - ``variance.halves.first_gate``
+     - 74
+     - the first half of a vector leaves the variance stage
+   * - ``read_mapper``
+     - ``mean_halves.half_gate``
+     - 56
+     - the first half of a vector leaves the mean stage
+   * - ``combine``
+     - ``mean_gate``
+     - 336
+     - step 0 of a vector
+   * - ``combine``
+     - ``restore_gate``
+     - 112
+     - step 0 of a vector, one stage later
+   * - ``combine``
+     - ``sample_gate``
+     - 96
+     - step 3 of a vector, one stage later
+   * - ``combine``
+     - ``stream[k].whole.parameter_gate``, 4 gates
+     - 32 each
+     - the parameter word of stream ``k`` passes (with 10 lanes, two gates
+       of 16 bits per stream, one for each word)
+   * - ``combine``
+     - ``residual_row[j].residual_gate``, 4 gates
+     - 28 each, 364 for stream 0
+     - the residual of stream ``j`` is written. The gate of stream 0 also
+       shifts the window.
+   * - ``combine``
+     - ``open_gate``
+     - 64
+     - a row continues into the next cycle or a second row opens
+   * - ``combine``
+     - ``gain_gate``
+     - 20
+     - a restore row opens
+   * - ``demapper``
+     - ``field[k].field_gate``, 4 gates
+     - 48 each
+     - the LLR field of stream ``k`` is formed
+
+Every enable in the table is also ANDed with the unit's enable. The unit gates
+that remain are ``combine.combine_gate``, ``read_mapper.mapper_gate`` and
+``demapper.demapper_gate`` on ``engine_busy | core_rst``,
+``llr_if.mapper.mapper_gate`` on ``mapper_busy``, the gate of each lane and
+the bank gate. Two groups depart from the plain reset term. The variance
+reading survives a core reset alone, so ``reading_gate`` opens for
+``power_on`` rather than for every core reset. A prior count is cleared in
+every cycle in which its slot is not waiting, and its gate opens for that
+clear only while the count is not 0, so that it stays closed on an idle block.
 
 Power grid
 ----------

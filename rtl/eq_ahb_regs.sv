@@ -2,6 +2,7 @@ module eq_ahb_regs (
   input  logic         clk,
   input  logic         rst,
   input  logic         rst_async_n,
+  input  logic         scan_en,
 
   input  logic         ahb_hsel,
   input  logic [11:0]  ahb_haddr,
@@ -118,10 +119,11 @@ module eq_ahb_regs (
   // register file
   logic         ctrl_enable;
   logic [1:0]   ctrl_mod;
-  logic [12:0]  thresh [7];
   logic [2:0]   irq_mask;
   logic [2:0]   sticky;
-  logic [31:0]  stage [8];
+  // packed, because each entry is written on its own gated clock
+  logic [6:0][12:0] thresh;
+  logic [7:0][31:0] stage;
   logic         status_bank;
   logic         status_pending;
   logic [1:0]   status_epoch;
@@ -262,8 +264,6 @@ module eq_ahb_regs (
       ahb_hresp <= accept_resp;
       write_pending <= accept_write;
       wait_count <= '0;
-      if (access)
-        data_word <= access_word;
     end else begin
       write_pending <= 1'b0;
       case (bus_state)
@@ -290,6 +290,21 @@ module eq_ahb_regs (
       endcase
     end
   end
+
+  logic data_word_enable;
+  logic data_word_clk;
+
+  assign data_word_enable = ~rst & address_open & access;
+
+  eq_clock_gate data_word_gate (
+    .clk     (clk),
+    .enable  (data_word_enable),
+    .scan_en (scan_en),
+    .gclk    (data_word_clk)
+  );
+
+  always_ff @(posedge data_word_clk)
+    data_word <= access_word;
 
   // read data
   logic [31:0] read_value;
@@ -325,10 +340,22 @@ module eq_ahb_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = (bus_state == BUS_READ) | rst;
+
+  eq_clock_gate read_gate (
+    .clk     (clk),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (rst)
       ahb_hrdata <= '0;
-    else if (bus_state == BUS_READ)
+    else
       ahb_hrdata <= read_value;
   end
 
@@ -338,10 +365,6 @@ module eq_ahb_regs (
       ctrl_enable <= 1'b0;
       ctrl_mod <= '0;
       irq_mask <= '0;
-      for (int i = 0; i < 7; i++)
-        thresh[i] <= '0;
-      for (int i = 0; i < 8; i++)
-        stage[i] <= '0;
     end else if (write_pending) begin
       if (data_word == WORD_CTRL) begin
         ctrl_enable <= ahb_hwdata[0];
@@ -350,16 +373,48 @@ module eq_ahb_regs (
 
       if (data_word == WORD_IRQ_MASK)
         irq_mask <= ahb_hwdata[2:0];
+    end
+  end
 
-      for (int i = 0; i < 7; i++) begin
-        if (data_word == WORD_THRESH0 + 10'(i))
-          thresh[i] <= ahb_hwdata[12:0];
-      end
+  for (genvar i = 0; i < 7; i++) begin : threshold
+    logic thresh_enable;
+    logic thresh_clk;
 
-      for (int i = 0; i < 8; i++) begin
-        if (data_word == WORD_STAGE0 + 10'(i))
-          stage[i] <= ahb_hwdata;
-      end
+    assign thresh_enable = (write_pending & (data_word == WORD_THRESH0 + 10'(i))) | rst;
+
+    eq_clock_gate thresh_gate (
+      .clk     (clk),
+      .enable  (thresh_enable),
+      .scan_en (scan_en),
+      .gclk    (thresh_clk)
+    );
+
+    always_ff @(posedge thresh_clk) begin
+      if (rst)
+        thresh[i] <= '0;
+      else
+        thresh[i] <= ahb_hwdata[12:0];
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : staging
+    logic stage_enable;
+    logic stage_clk;
+
+    assign stage_enable = (write_pending & (data_word == WORD_STAGE0 + 10'(i))) | rst;
+
+    eq_clock_gate stage_gate (
+      .clk     (clk),
+      .enable  (stage_enable),
+      .scan_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      if (rst)
+        stage[i] <= '0;
+      else
+        stage[i] <= ahb_hwdata;
     end
   end
 
@@ -371,16 +426,8 @@ module eq_ahb_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       sts_ack <= 1'b0;
-      sts_loaded <= 1'b0;
       hold_seen <= 1'b0;
       sticky <= '0;
-      status_bank <= 1'b0;
-      status_pending <= 1'b0;
-      status_epoch <= '0;
-      status_variance <= '0;
-      status_set <= '0;
-      status_pass <= '0;
-      status_count <= '0;
       ahb_irq <= 1'b0;
     end else begin
       if (hold_sync)
@@ -390,20 +437,46 @@ module eq_ahb_regs (
 
       if (sts_take) begin
         sts_ack <= 1'b1;
-        sts_loaded <= 1'b1;
-        status_bank <= sts_bank;
-        status_pending <= sts_pending;
-        status_epoch <= sts_epoch;
-        status_variance <= sts_variance;
-        status_set <= sts_set;
-        status_pass <= sts_pass;
-        status_count <= sts_count;
         sticky <= (sticky & ~sticky_clear) | sts_events;
       end else if (!sts_req_sync || core_rst_sync) begin
         sts_ack <= 1'b0;
       end
 
       ahb_irq <= |(sticky & irq_mask);
+    end
+  end
+
+  logic status_enable;
+  logic status_clk;
+
+  assign status_enable = sts_take | rst;
+
+  eq_clock_gate status_gate (
+    .clk     (clk),
+    .enable  (status_enable),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (rst) begin
+      sts_loaded <= 1'b0;
+      status_bank <= 1'b0;
+      status_pending <= 1'b0;
+      status_epoch <= '0;
+      status_variance <= '0;
+      status_set <= '0;
+      status_pass <= '0;
+      status_count <= '0;
+    end else begin
+      sts_loaded <= 1'b1;
+      status_bank <= sts_bank;
+      status_pending <= sts_pending;
+      status_epoch <= sts_epoch;
+      status_variance <= sts_variance;
+      status_set <= sts_set;
+      status_pass <= sts_pass;
+      status_count <= sts_count;
     end
   end
 
@@ -475,17 +548,35 @@ module eq_ahb_regs (
 
   // the word is copied so that a STAGEi write after a timed-out commit cannot change the data
   // that the core has yet to take
-  always_ff @(posedge clk) begin
-    if (start_replay || start_config) begin
-      cmd_enable <= ctrl_enable;
-      cmd_mod <= ctrl_mod;
-      cmd_thresh <= thresh_flat;
-    end
+  logic command_config_enable;
+  logic command_config_clk;
+  logic word_copy_clk;
 
-    if (start_command) begin
-      for (int i = 0; i < 8; i++)
-        cmd_word[32*i +: 32] <= stage[i];
-    end
+  assign command_config_enable = start_replay | start_config;
+
+  eq_clock_gate command_config_gate (
+    .clk     (clk),
+    .enable  (command_config_enable),
+    .scan_en (scan_en),
+    .gclk    (command_config_clk)
+  );
+
+  eq_clock_gate word_copy_gate (
+    .clk     (clk),
+    .enable  (start_command),
+    .scan_en (scan_en),
+    .gclk    (word_copy_clk)
+  );
+
+  always_ff @(posedge command_config_clk) begin
+    cmd_enable <= ctrl_enable;
+    cmd_mod <= ctrl_mod;
+    cmd_thresh <= thresh_flat;
+  end
+
+  always_ff @(posedge word_copy_clk) begin
+    for (int i = 0; i < 8; i++)
+      cmd_word[32*i +: 32] <= stage[i];
   end
 
 endmodule

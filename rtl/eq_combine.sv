@@ -2,6 +2,8 @@ module eq_combine
   import eq_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  unit_enable,
+  input  logic                  scan_en,
   input  logic                  rst,
 
   input  logic                  step_valid,
@@ -156,6 +158,16 @@ module eq_combine
   localparam logic [16*LANES-1:0] MASK_FIRST = mask_table(1'b0);
   localparam logic [16*LANES-1:0] MASK_SECOND = mask_table(1'b1);
 
+  // unit clock
+  logic combine_clk;
+
+  eq_clock_gate combine_gate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (combine_clk)
+  );
+
   // control pipeline, stage s is s cycles after the coefficient read
   localparam int CONTROL_BITS = 21;
   localparam int FIRST_BIT = 4;
@@ -170,13 +182,13 @@ module eq_combine
   assign control_0 = {step_mod, step_pass, step_tag, step_last, step_mean_zero, step_filter,
                       step_rebuild, step_first, step};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     control[1] <= control_0;
     for (int stage = 2; stage <= 6; stage++)
       control[stage] <= control[stage - 1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     if (rst) begin
       for (int stage = 1; stage <= 6; stage++)
         valid[stage] <= 1'b0;
@@ -203,7 +215,7 @@ module eq_combine
   // index out of the adder and select paths.
   logic [CYCLES-1:0] cycle_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     for (int cycle = 0; cycle < CYCLES; cycle++)
       cycle_1[cycle] <= step_valid && step == 4'(cycle);
   end
@@ -211,52 +223,102 @@ module eq_combine
   // mean window, m(n) in entry 0, m(n+2) in entry 2
   logic [111:0] mean_window [3];
   logic [111:0] restore_mean;
+  logic         mean_enable;
+  logic         mean_clk;
 
-  always_ff @(posedge clk) begin
-    if (step_valid && step == 4'd0) begin
-      mean_window[0] <= step_first ? '0 : mean_window[1];
-      mean_window[1] <= step_first ? '0 : mean_window[2];
-      mean_window[2] <= step_mean_zero ? '0 : mean_in;
-    end
+  assign mean_enable = step_valid & (step == 4'd0) & unit_enable;
+
+  eq_clock_gate mean_gate (
+    .clk     (clk),
+    .enable  (mean_enable),
+    .scan_en (scan_en),
+    .gclk    (mean_clk)
+  );
+
+  always_ff @(posedge mean_clk) begin
+    mean_window[0] <= step_first ? '0 : mean_window[1];
+    mean_window[1] <= step_first ? '0 : mean_window[2];
+    mean_window[2] <= step_mean_zero ? '0 : mean_in;
   end
 
   // the restore reads the mean up to one cycle into the next vector, after the window has
   // shifted, so it keeps its own copy.
-  always_ff @(posedge clk) begin
-    if (valid[1] && step_1 == 4'd0)
-      restore_mean <= mean_window[0];
-  end
+  logic restore_enable;
+  logic restore_clk;
+
+  assign restore_enable = valid[1] & (step_1 == 4'd0) & unit_enable;
+
+  eq_clock_gate restore_gate (
+    .clk     (clk),
+    .enable  (restore_enable),
+    .scan_en (scan_en),
+    .gclk    (restore_clk)
+  );
+
+  always_ff @(posedge restore_clk)
+    restore_mean <= mean_window[0];
 
   // samples of the residual being rebuilt
   logic [95:0] samples;
+  logic        sample_enable;
+  logic        sample_clk;
 
-  logic [95:0] samples_next;
+  assign sample_enable = valid[1] & (step_1 == 4'd3) & unit_enable;
 
-  assign samples_next = (valid[1] && step_1 == 4'd3) ? sample_in : samples;
+  eq_clock_gate sample_gate (
+    .clk     (clk),
+    .enable  (sample_enable),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
 
-  always_ff @(posedge clk)
-    samples <= samples_next;
+  always_ff @(posedge sample_clk)
+    samples <= sample_in;
 
   // set parameters from the words as they pass
-  logic [31:0] parameters [STREAMS];
+  // with 10 lanes each half of a stream's parameters comes from its own word
+  // packed, because each entry is written on its own gated clock
+  logic [STREAMS-1:0][31:0] parameters;
 
-  always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      for (int k = 0; k < STREAMS; k++) begin
-        if (packed_layout()) begin
-          if (step_1 == 4'(2 * k))
-            parameters[k][15:0] <= coef_word[255:240];
-          if (step_1 == 4'(2 * k + 1))
-            parameters[k][31:16] <= coef_word[255:240];
-        end else if (step_1 == 4'(rebuild_cycles() + k)) begin
-          parameters[k] <= coef_word[24 * LANES +: 32];
-        end
+  for (genvar k = 0; k < STREAMS; k++) begin : stream
+    if (packed_layout()) begin : halves
+      for (genvar half = 0; half < 2; half++) begin : half_of
+        logic parameter_enable;
+        logic parameter_clk;
+
+        assign parameter_enable = valid[1] & (step_1 == 4'(2 * k + half)) & unit_enable;
+
+        eq_clock_gate parameter_gate (
+          .clk     (clk),
+          .enable  (parameter_enable),
+          .scan_en (scan_en),
+          .gclk    (parameter_clk)
+        );
+
+        always_ff @(posedge parameter_clk)
+          parameters[k][16 * half +: 16] <= coef_word[255:240];
       end
+    end else begin : whole
+      logic parameter_enable;
+      logic parameter_clk;
+
+      assign parameter_enable = valid[1] & (step_1 == 4'(rebuild_cycles() + k)) & unit_enable;
+
+      eq_clock_gate parameter_gate (
+        .clk     (clk),
+        .enable  (parameter_enable),
+        .scan_en (scan_en),
+        .gclk    (parameter_clk)
+      );
+
+      always_ff @(posedge parameter_clk)
+        parameters[k] <= coef_word[24 * LANES +: 32];
     end
   end
 
   // residual window, r(n+2) is written into entry 3
-  logic [111:0] residual_window [4];
+  // packed, because each entry is written on its own gated clock
+  logic [3:0][111:0] residual_window;
 
   // operand select
   logic [27:0] candidates [25];
@@ -265,8 +327,12 @@ module eq_combine
     for (int j = 0; j < STREAMS; j++) begin
       candidates[j] = mean_window[2][28 * j +: 28];
       candidates[4 + j] = mean_window[1][28 * j +: 28];
-      for (int entry = 0; entry < 4; entry++)
-        candidates[8 + 4 * entry + j] = residual_window[entry][28 * j +: 28];
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      logic [111:0] residual_entry;
+      residual_entry = residual_window[entry];
+      for (int j = 0; j < STREAMS; j++)
+        candidates[8 + 4 * entry + j] = residual_entry[28 * j +: 28];
     end
     candidates[24] = '0;
   end
@@ -310,7 +376,7 @@ module eq_combine
   logic signed [25:0] restore_real;
   logic signed [25:0] restore_imag;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge combine_clk)
     restore_code <= RESTORE[3 * step_1 +: 3];
 
   assign restore_stream = restore_code[1:0];
@@ -332,7 +398,7 @@ module eq_combine
     restore_mean_next = (valid[1] && step_1 == 4'd0) ? mean_window[0] : restore_mean;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     logic [31:0] selected;
     selected = parameters_next[restore_stream];
     restore_gain_0 <= control[2][LAST_BIT] ? selected[23:12] : selected[11:0];
@@ -341,7 +407,7 @@ module eq_combine
     restore_mean_imag <= restore_mean_next[28 * restore_stream + 14 +: 14];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     logic signed [15:0] gain_signed;
     gain_signed = $signed({4'd0, restore_gain_0});
     restore_gain_1 <= restore_gain_0;
@@ -352,7 +418,7 @@ module eq_combine
     restore_imag_low <= 19'(booth_multiply({1'b0, restore_mean_imag[6:0]}, gain_signed));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     restore_gain_2 <= restore_gain_1;
     restore_scale_2 <= restore_scale_1;
     restore_gain <= restore_gain_2;
@@ -369,7 +435,7 @@ module eq_combine
   logic signed [28:0] second_real [GROUPS];
   logic signed [28:0] second_imag [GROUPS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     mask_first <= MASK_FIRST[LANES * step_4 +: LANES];
     mask_second <= MASK_SECOND[LANES * step_4 +: LANES];
   end
@@ -401,7 +467,7 @@ module eq_combine
   logic [GROUPS-1:0] side_5;
   logic [GROUPS-1:0] side_6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     side_5 <= GROUPS'(GROUP_SIDE[4 * step_4 +: 4]);
     side_6 <= side_5;
   end
@@ -417,7 +483,7 @@ module eq_combine
     return second[31:0] + second[63:32];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     for (int group = 0; group < GROUPS; group++) begin
       if (GROUP_SPLIT[group]) begin
         first_real[group] <= 29'(sum_of_four(32'(masked_first_real[4 * group]), 32'(masked_first_real[4 * group + 1]),
@@ -493,7 +559,7 @@ module eq_combine
   logic signed [31:0] second_start_real;
   logic signed [31:0] second_start_imag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     first_code_5 <= FIRST_ROW[4 * step_4 +: 4];
     second_code_5 <= SECOND_ROW[4 * step_4 +: 4];
   end
@@ -504,14 +570,14 @@ module eq_combine
     return 32'($signed(samples[24 * row[1:0] + (imag ? 12 : 0) +: 12])) <<< 12;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     first_start_real <= row_start(first_code_5[2:0], 1'b0);
     first_start_imag <= row_start(first_code_5[2:0], 1'b1);
     second_start_real <= row_start(second_code_5[2:0], 1'b0);
     second_start_imag <= row_start(second_code_5[2:0], 1'b1);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     first_code <= FIRST_ROW[4 * step_5 +: 4];
     second_code <= SECOND_ROW[4 * step_5 +: 4];
     continues <= CONTINUES[step_5];
@@ -532,31 +598,50 @@ module eq_combine
     return pair[31:0] + pair[63:32];
   endfunction
 
-  always_ff @(posedge clk) begin
-    logic signed [31:0] total_real;
-    logic signed [31:0] total_imag;
-    logic signed [31:0] next_real;
-    logic signed [31:0] next_imag;
+  logic signed [31:0] total_real;
+  logic signed [31:0] total_imag;
+  logic signed [31:0] next_real;
+  logic signed [31:0] next_imag;
 
-    total_real = sum_of_rows(continues ? open_real : first_start_real, row_first_real);
-    total_imag = sum_of_rows(continues ? open_imag : first_start_imag, row_first_imag);
-    next_real = sum_of_rows(second_start_real, row_second_real);
-    next_imag = sum_of_rows(second_start_imag, row_second_imag);
+  assign total_real = sum_of_rows(continues ? open_real : first_start_real, row_first_real);
+  assign total_imag = sum_of_rows(continues ? open_imag : first_start_imag, row_first_imag);
+  assign next_real = sum_of_rows(second_start_real, row_second_real);
+  assign next_imag = sum_of_rows(second_start_imag, row_second_imag);
 
-    if (valid[6]) begin
-      if (second_code[3]) begin
-        open_real <= next_real;
-        open_imag <= next_imag;
-      end else if (!ends) begin
-        open_real <= total_real;
-        open_imag <= total_imag;
-      end
-      if (restore_start[2]) begin
-        open_gain <= restore_gain;
-        open_scale <= restore_scale;
-      end
-    end
+  // open row, kept while the row continues into the next cycle
+  logic open_enable;
+  logic open_clk;
+  logic gain_enable;
+  logic gain_clk;
 
+  assign open_enable = valid[6] & (second_code[3] | ~ends) & unit_enable;
+  assign gain_enable = valid[6] & restore_start[2] & unit_enable;
+
+  eq_clock_gate open_gate (
+    .clk     (clk),
+    .enable  (open_enable),
+    .scan_en (scan_en),
+    .gclk    (open_clk)
+  );
+
+  eq_clock_gate gain_gate (
+    .clk     (clk),
+    .enable  (gain_enable),
+    .scan_en (scan_en),
+    .gclk    (gain_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    open_real <= second_code[3] ? next_real : total_real;
+    open_imag <= second_code[3] ? next_imag : total_imag;
+  end
+
+  always_ff @(posedge gain_clk) begin
+    open_gain <= restore_gain;
+    open_scale <= restore_scale;
+  end
+
+  always_ff @(posedge combine_clk) begin
     row_index <= first_code[2:0];
     row_real <= total_real;
     row_imag <= total_imag;
@@ -565,7 +650,7 @@ module eq_combine
     row_control <= control[6];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     if (rst)
       row_valid <= 1'b0;
     else
@@ -593,23 +678,37 @@ module eq_combine
     return shifted[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    logic [27:0] residual;
-    residual = row_control[REBUILD_BIT] ? {residual_of(row_imag), residual_of(row_real)} : '0;
-    if (row_valid && !row_index[2]) begin
-      if (row_index[1:0] == 2'd0) begin
+  // residual window, shifted when the row of stream 0 arrives
+  logic [27:0] residual;
+
+  assign residual = row_control[REBUILD_BIT] ? {residual_of(row_imag), residual_of(row_real)} : '0;
+
+  for (genvar j = 0; j < STREAMS; j++) begin : residual_row
+    logic residual_enable;
+    logic residual_clk;
+
+    assign residual_enable = row_valid & ~row_index[2] & (row_index[1:0] == 2'(j)) & unit_enable;
+
+    eq_clock_gate residual_gate (
+      .clk     (clk),
+      .enable  (residual_enable),
+      .scan_en (scan_en),
+      .gclk    (residual_clk)
+    );
+
+    always_ff @(posedge residual_clk)
+      residual_window[3][28 * j +: 28] <= residual;
+
+    if (j == 0) begin : shift
+      always_ff @(posedge residual_clk) begin
         residual_window[0] <= row_control[FIRST_BIT] ? '0 : residual_window[1];
         residual_window[1] <= row_control[FIRST_BIT] ? '0 : residual_window[2];
         residual_window[2] <= row_control[FIRST_BIT] ? '0 : residual_window[3];
       end
-      for (int j = 0; j < STREAMS; j++) begin
-        if (row_index[1:0] == 2'(j))
-          residual_window[3][28 * j +: 28] <= residual;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     z_stream <= row_index[1:0];
     z_data <= {output_of(row_imag), output_of(row_real)};
     z_gain <= row_gain;
@@ -620,7 +719,7 @@ module eq_combine
     z_last <= row_control[LAST_BIT];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     if (rst)
       z_valid <= 1'b0;
     else

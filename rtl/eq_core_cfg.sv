@@ -2,6 +2,7 @@ module eq_core_cfg (
   input  logic         clk,
   input  logic         rst,
   input  logic         fabric_rst,
+  input  logic         scan_en,
 
   input  logic         cmd_req,
   input  logic [1:0]   cmd_type,
@@ -166,9 +167,6 @@ module eq_core_cfg (
       cmd_ack <= 1'b0;
       cmd_error <= 1'b0;
       cfg_needed <= 1'b1;
-      cfg_enable <= 1'b0;
-      cfg_mod <= '0;
-      cfg_thresh <= '0;
       coef_we <= 1'b0;
       coef_gate <= 1'b0;
     end else begin
@@ -177,19 +175,11 @@ module eq_core_cfg (
           if (req_sync && !core_hold) begin
             case (cmd_type)
               CMD_CONFIG: begin
-                if (!cfg_needed) begin
-                  cfg_enable <= cmd_enable;
-                  cfg_mod <= cmd_mod;
-                  cfg_thresh <= cmd_thresh;
-                end
                 cmd_ack <= 1'b1;
                 cmd_state <= CMD_DONE;
               end
 
               CMD_REPLAY: begin
-                cfg_enable <= cmd_enable;
-                cfg_mod <= cmd_mod;
-                cfg_thresh <= cmd_thresh;
                 cfg_needed <= 1'b0;
                 cmd_ack <= 1'b1;
                 cmd_state <= CMD_DONE;
@@ -253,17 +243,90 @@ module eq_core_cfg (
     end
   end
 
+  // configuration, from a replay or from a configuration that needs no replay
+  logic config_enable;
+  logic config_clk;
+
+  assign config_enable = rst | (cmd_state == CMD_IDLE && req_sync && !core_hold &&
+                                (cmd_type == CMD_REPLAY || (cmd_type == CMD_CONFIG && !cfg_needed)));
+
+  eq_clock_gate config_gate (
+    .clk     (clk),
+    .enable  (config_enable),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (rst) begin
+      cfg_enable <= 1'b0;
+      cfg_mod <= '0;
+      cfg_thresh <= '0;
+    end else begin
+      cfg_enable <= cmd_enable;
+      cfg_mod <= cmd_mod;
+      cfg_thresh <= cmd_thresh;
+    end
+  end
+
   // status to the fabric
+  logic report_start;
+  logic report_enable;
+  logic report_clk;
+  logic sent_enable;
+  logic sent_clk;
+
+  assign report_start = sts_state == STS_IDLE && !core_hold && !fabric_rst_sync && !sts_ack_sync &&
+                        (status_changed || reading_new || resend || events != '0);
+  assign report_enable = report_start & ~rst;
+  assign sent_enable = report_start | rst;
+
+  eq_clock_gate report_gate (
+    .clk     (clk),
+    .enable  (report_enable),
+    .scan_en (scan_en),
+    .gclk    (report_clk)
+  );
+
+  eq_clock_gate sent_gate (
+    .clk     (clk),
+    .enable  (sent_enable),
+    .scan_en (scan_en),
+    .gclk    (sent_clk)
+  );
+
+  // the status word has no reset
+  always_ff @(posedge report_clk) begin
+    sts_bank <= active_bank;
+    sts_pending <= swap_pending;
+    sts_epoch <= cfg_epoch;
+    sts_events <= events;
+    sts_variance <= hold_variance;
+    sts_set <= hold_set;
+    sts_pass <= hold_pass;
+    sts_count <= hold_count;
+  end
+
+  always_ff @(posedge sent_clk) begin
+    if (rst) begin
+      sent_bank <= 1'b0;
+      sent_pending <= 1'b0;
+      sent_epoch <= '0;
+      sent_count <= '0;
+    end else begin
+      sent_bank <= active_bank;
+      sent_pending <= swap_pending;
+      sent_epoch <= cfg_epoch;
+      sent_count <= hold_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sts_state <= STS_IDLE;
       sts_req <= 1'b0;
       resend <= 1'b1;
       events <= '0;
-      sent_bank <= 1'b0;
-      sent_pending <= 1'b0;
-      sent_epoch <= '0;
-      sent_count <= '0;
     end else begin
       events <= events | evt;
 
@@ -272,22 +335,9 @@ module eq_core_cfg (
 
       case (sts_state)
         STS_IDLE: begin
-          if (!core_hold && !fabric_rst_sync && !sts_ack_sync &&
-              (status_changed || reading_new || resend || events != '0)) begin
+          if (report_start) begin
             sts_req <= 1'b1;
-            sts_bank <= active_bank;
-            sts_pending <= swap_pending;
-            sts_epoch <= cfg_epoch;
-            sts_events <= events;
-            sts_variance <= hold_variance;
-            sts_set <= hold_set;
-            sts_pass <= hold_pass;
-            sts_count <= hold_count;
             events <= evt;
-            sent_bank <= active_bank;
-            sent_pending <= swap_pending;
-            sent_epoch <= cfg_epoch;
-            sent_count <= hold_count;
             resend <= 1'b0;
             sts_state <= STS_SEND;
           end

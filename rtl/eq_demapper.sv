@@ -2,6 +2,8 @@ module eq_demapper
   import eq_pkg::*;
 (
   input  logic         clk,
+  input  logic         unit_enable,
+  input  logic         scan_en,
   input  logic         rst,
 
   input  logic         z_valid,
@@ -23,6 +25,16 @@ module eq_demapper
 
   localparam int CONTROL_BITS = 15;
 
+  // unit clock
+  logic demapper_clk;
+
+  eq_clock_gate demapper_gate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (demapper_clk)
+  );
+
   // the scale is applied first, to z and to the gain, because (|D| - c) * s = |D * s| - c * s
   // for s >= 0. that needs three multipliers per stream instead of eight.
 
@@ -32,7 +44,7 @@ module eq_demapper
 
   assign control_in = {z_last, z_pass, z_tag, z_mod, z_stream};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     if (rst) begin
       for (int stage = 1; stage <= 4; stage++)
         valid[stage] <= 1'b0;
@@ -43,7 +55,7 @@ module eq_demapper
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     control[1] <= control_in;
     for (int stage = 2; stage <= 4; stage++)
       control[stage] <= control[stage - 1];
@@ -71,7 +83,7 @@ module eq_demapper
   logic [15:0]        gain_high_1;
   logic [15:0]        gain_low_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     for (int d = 0; d < 2; d++) begin
       scaled_high_1[d] <= 21'(booth_multiply({4'd0, z_scale[7:4]}, z_data[16 * d +: 16]));
       scaled_low_1[d] <= 21'(booth_multiply({4'd0, z_scale[3:0]}, z_data[16 * d +: 16]));
@@ -88,7 +100,7 @@ module eq_demapper
   logic signed [25:0] magnitude_2 [2];
   logic signed [25:0] gain_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     for (int d = 0; d < 2; d++) begin
       logic signed [25:0] high;
       logic signed [25:0] low;
@@ -107,7 +119,7 @@ module eq_demapper
   logic signed [25:0] distance_3 [2][3];
   logic signed [25:0] gain_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     for (int d = 0; d < 2; d++) begin
       logic signed [25:0] first;
       first = magnitude_2[d] - (gain_2 <<< 2);
@@ -123,7 +135,7 @@ module eq_demapper
   // bit 3, with -x - g written as ~(x + g - 1) to keep one carry chain
   logic signed [25:0] scaled [2][4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     for (int d = 0; d < 2; d++) begin
       for (int j = 0; j < 3; j++)
         scaled[d][j] <= distance_3[d][j];
@@ -143,41 +155,57 @@ module eq_demapper
     return shifted[5:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (valid[4]) begin
-      logic [47:0] stream_field;
-      stream_field = '0;
+  logic [47:0] stream_field;
 
-      // the Yosys front end misreads a field offset that depends on a variable, so each
-      // modulation has its own branch with constant offsets
-      case (control[4][3:2])
-        2'd0: begin
-          for (int d = 0; d < 2; d++)
-            for (int j = 0; j < 2; j++)
-              stream_field[6 * (2 * d + j) +: 6] = llr_of(scaled[d][j]);
-        end
-        2'd1: begin
-          for (int d = 0; d < 2; d++)
-            for (int j = 0; j < 3; j++)
-              stream_field[6 * (3 * d + j) +: 6] = llr_of(scaled[d][j]);
-        end
-        default: begin
-          for (int d = 0; d < 2; d++)
-            for (int j = 0; j < 4; j++)
-              stream_field[6 * (4 * d + j) +: 6] = llr_of(scaled[d][j]);
-        end
-      endcase
-      for (int k = 0; k < 4; k++) begin
-        if (control[4][1:0] == 2'(k))
-          x_llr[48 * k +: 48] <= stream_field;
+  always_comb begin
+    stream_field = '0;
+
+    // the Yosys front end misreads a field offset that depends on a variable, so each
+    // modulation has its own branch with constant offsets
+    case (control[4][3:2])
+      2'd0: begin
+        for (int d = 0; d < 2; d++)
+          for (int j = 0; j < 2; j++)
+            stream_field[6 * (2 * d + j) +: 6] = llr_of(scaled[d][j]);
       end
-    end
+      2'd1: begin
+        for (int d = 0; d < 2; d++)
+          for (int j = 0; j < 3; j++)
+            stream_field[6 * (3 * d + j) +: 6] = llr_of(scaled[d][j]);
+      end
+      default: begin
+        for (int d = 0; d < 2; d++)
+          for (int j = 0; j < 4; j++)
+            stream_field[6 * (4 * d + j) +: 6] = llr_of(scaled[d][j]);
+      end
+    endcase
+  end
+
+  // output field of each stream
+  for (genvar k = 0; k < 4; k++) begin : field
+    logic field_enable;
+    logic field_clk;
+
+    assign field_enable = valid[4] & (control[4][1:0] == 2'(k)) & unit_enable;
+
+    eq_clock_gate field_gate (
+      .clk     (clk),
+      .enable  (field_enable),
+      .scan_en (scan_en),
+      .gclk    (field_clk)
+    );
+
+    always_ff @(posedge field_clk)
+      x_llr[48 * k +: 48] <= stream_field;
+  end
+
+  always_ff @(posedge demapper_clk) begin
     x_tag <= control[4][11:4];
     x_pass <= control[4][13:12];
     x_last <= control[4][14];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     if (rst)
       x_valid <= 1'b0;
     else

@@ -70,18 +70,26 @@ module eq_llr_if
   // the edge register loads whenever ready is high, so that pri_valid stays out of the enable
   // of its 200 flops. in_valid tells a transfer from an idle cycle, and the cycle after a
   // transfer keeps the vector because ready is then low.
-  always_ff @(posedge clk) begin
-    if (pri_ready) begin
-      in_llr <= pri_llr;
-      in_tag <= pri_tag;
-      in_last <= pri_last;
-    end
+  logic input_clk;
+
+  eq_clock_gate input_gate (
+    .clk     (clk),
+    .enable  (pri_ready),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_llr <= pri_llr;
+    in_tag <= pri_tag;
+    in_last <= pri_last;
   end
 
   // tag check against the waiting slots
   // a slot stops matching after its 256th vector until its wait ends, so that a surplus vector
   // with the same tag is dropped instead of overwriting address 0
-  logic [7:0] count [2];
+  // packed, because each entry is written on its own gated clock
+  logic [1:0][7:0] count;
   logic [1:0] complete;
   logic [1:0] match;
   logic       hit;
@@ -98,14 +106,33 @@ module eq_llr_if
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      if (rst || !wait_valid[l]) begin
-        count[l] <= 8'd0;
+      if (rst || !wait_valid[l])
         complete[l] <= 1'b0;
-      end else if (match[l]) begin
+      else if (match[l] && count[l] == 8'd255)
+        complete[l] <= 1'b1;
+    end
+  end
+
+  // the clear of a slot that is not waiting opens the gate only while the count is not yet 0,
+  // so that the gate stays closed on an idle block
+  for (genvar l = 0; l < 2; l++) begin : counter
+    logic count_enable;
+    logic count_clk;
+
+    assign count_enable = match[l] | rst | (~wait_valid[l] & (count[l] != 8'd0));
+
+    eq_clock_gate count_gate (
+      .clk     (clk),
+      .enable  (count_enable),
+      .scan_en (scan_en),
+      .gclk    (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (rst || !wait_valid[l])
+        count[l] <= 8'd0;
+      else
         count[l] <= count[l] + 8'd1;
-        if (count[l] == 8'd255)
-          complete[l] <= 1'b1;
-      end
     end
   end
 
@@ -170,7 +197,6 @@ module eq_llr_if
   logic [111:0]         map_mean;
   logic [17:0]          map_var;
   logic [1:0]           in_mod;
-  logic                 mapper_clk;
   logic                 mapper_busy;
 
   logic       second_half;
@@ -193,24 +219,19 @@ module eq_llr_if
   // the gate stays open one edge past the last output so that out_valid is cleared
   assign mapper_busy = hit | second_half | (side_write != side_read) | map_valid | rst;
 
-  eq_clock_gate mapper_gate (
-    .clk     (clk),
-    .enable  (mapper_busy),
-    .scan_en (scan_en),
-    .gclk    (mapper_clk)
-  );
-
   eq_soft_mapper #(
     .STREAMS_PER_CYCLE (WRITE_STREAMS)
   ) mapper (
-    .clk       (mapper_clk),
-    .rst       (rst),
-    .in_valid  (hit | second_half),
-    .in_mod    (in_mod),
-    .in_llr    (in_llr),
-    .out_valid (map_valid),
-    .out_mean  (map_mean),
-    .out_var   (map_var)
+    .clk         (clk),
+    .unit_enable (mapper_busy),
+    .scan_en     (scan_en),
+    .rst         (rst),
+    .in_valid    (hit | second_half),
+    .in_mod      (in_mod),
+    .in_llr      (in_llr),
+    .out_valid   (map_valid),
+    .out_mean    (map_mean),
+    .out_var     (map_var)
   );
 
   // slot, last flag and modulation wait here for the variance of their vector
@@ -252,7 +273,8 @@ module eq_llr_if
   end
 
   // variance sum per slot
-  logic [25:0] sum [2];
+  // packed, because each entry is written on its own gated clock
+  logic [1:0][25:0] sum;
   logic [25:0] sum_next;
   logic [25:0] total;
   logic        total_valid;
@@ -262,23 +284,49 @@ module eq_llr_if
   assign sum_next = sum[var_head[0]] + {8'd0, var_value};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sum[0] <= 26'd0;
-      sum[1] <= 26'd0;
+    if (rst)
       total_valid <= 1'b0;
-    end else begin
+    else
       total_valid <= var_valid & var_head[1];
-      if (var_valid)
-        sum[var_head[0]] <= var_head[1] ? 26'd0 : sum_next;
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : accumulator
+    logic sum_enable;
+    logic sum_clk;
+
+    assign sum_enable = (var_valid & (var_head[0] == 1'(l))) | rst;
+
+    eq_clock_gate sum_gate (
+      .clk     (clk),
+      .enable  (sum_enable),
+      .scan_en (scan_en),
+      .gclk    (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      if (rst)
+        sum[l] <= 26'd0;
+      else
+        sum[l] <= var_head[1] ? 26'd0 : sum_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (var_valid && var_head[1]) begin
-      total <= sum_next;
-      total_slot <= var_head[0];
-      total_mod <= var_head[3:2];
-    end
+  logic total_enable;
+  logic total_clk;
+
+  assign total_enable = var_valid & var_head[1];
+
+  eq_clock_gate total_gate (
+    .clk     (clk),
+    .enable  (total_enable),
+    .scan_en (scan_en),
+    .gclk    (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total <= sum_next;
+    total_slot <= var_head[0];
+    total_mod <= var_head[3:2];
   end
 
   // normalized variance
@@ -343,16 +391,31 @@ module eq_llr_if
   assign product = part_low + part_high;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       pri_v_valid <= 1'b0;
+    else
+      pri_v_valid <= part_valid;
+  end
+
+  logic variance_enable;
+  logic variance_clk;
+
+  assign variance_enable = part_valid | rst;
+
+  eq_clock_gate variance_gate (
+    .clk     (clk),
+    .enable  (variance_enable),
+    .scan_en (scan_en),
+    .gclk    (variance_clk)
+  );
+
+  always_ff @(posedge variance_clk) begin
+    if (rst) begin
       pri_v_slot <= 1'b0;
       pri_done_v <= 13'd0;
     end else begin
-      pri_v_valid <= part_valid;
-      if (part_valid) begin
-        pri_v_slot <= part_slot;
-        pri_done_v <= (product[34:29] != 6'd0) ? 13'd8191 : product[28:16];
-      end
+      pri_v_slot <= part_slot;
+      pri_done_v <= (product[34:29] != 6'd0) ? 13'd8191 : product[28:16];
     end
   end
 
@@ -362,7 +425,8 @@ module eq_llr_if
   localparam int DEPTH = EXT_FIFO_DEPTH;
   localparam int PTR_BITS = $clog2(DEPTH);
 
-  logic [202:0]        fifo_entry [DEPTH];
+  // packed, because each entry is written on its own gated clock
+  logic [DEPTH-1:0][202:0] fifo_entry;
   logic [PTR_BITS-1:0] fifo_write;
   logic [PTR_BITS-1:0] fifo_read;
   logic [3:0]          fifo_count;
@@ -431,18 +495,21 @@ module eq_llr_if
   // every vector is written at the write pointer, and only the pointer follows a push, so that
   // ext_ready stays out of the enable of the FIFO's 200 flops. a vector that passes straight
   // through leaves its copy in a free entry, which the next push overwrites.
-  logic fifo_clk;
+  for (genvar e = 0; e < DEPTH; e++) begin : entry
+    logic entry_enable;
+    logic entry_clk;
 
-  eq_clock_gate fifo_gate (
-    .clk     (clk),
-    .enable  (x_valid | rst),
-    .scan_en (scan_en),
-    .gclk    (fifo_clk)
-  );
+    assign entry_enable = x_valid & (fifo_write == PTR_BITS'(e));
 
-  always_ff @(posedge fifo_clk) begin
-    if (x_valid)
-      fifo_entry[fifo_write] <= x_word;
+    eq_clock_gate entry_gate (
+      .clk     (clk),
+      .enable  (entry_enable),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      fifo_entry[e] <= x_word;
   end
 
   always_ff @(posedge clk or negedge rst_async_n) begin

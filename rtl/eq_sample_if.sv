@@ -46,11 +46,21 @@ module eq_sample_if (
       in_valid <= smp_valid & smp_ready;
   end
 
-  always_ff @(posedge clk) begin
-    if (smp_valid & smp_ready) begin
-      in_data <= smp_data;
-      in_last <= smp_last;
-    end
+  logic input_enable;
+  logic input_clk;
+
+  assign input_enable = smp_valid & smp_ready;
+
+  eq_clock_gate input_gate (
+    .clk     (clk),
+    .enable  (input_enable),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_data <= smp_data;
+    in_last <= smp_last;
   end
 
   // framing
@@ -132,21 +142,24 @@ module eq_sample_if (
   end
 
   // configuration copy at the first vector
-  logic copy_clk;
+  for (genvar s = 0; s < 3; s++) begin : copy
+    logic copy_enable;
+    logic copy_clk;
 
-  eq_clock_gate copy_gate (
-    .clk     (clk),
-    .enable  ((good & (count == 8'd0)) | rst),
-    .scan_en (scan_en),
-    .gclk    (copy_clk)
-  );
+    assign copy_enable = (good & (count == 8'd0) & (first_free == 2'(s))) | rst;
 
-  always_ff @(posedge copy_clk) begin
-    for (int s = 0; s < 3; s++) begin
+    eq_clock_gate copy_gate (
+      .clk     (clk),
+      .enable  (copy_enable),
+      .scan_en (scan_en),
+      .gclk    (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
       if (rst) begin
         slot_mod[2*s +: 2] <= 2'd0;
         slot_thresh[91*s +: 91] <= '0;
-      end else if (good && count == 8'd0 && first_free == 2'(s)) begin
+      end else begin
         slot_mod[2*s +: 2] <= cfg_mod;
         slot_thresh[91*s +: 91] <= cfg_thresh;
       end

@@ -3,6 +3,7 @@ module eq_sequencer
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [1:0]   cfg_epoch,
   input  logic         active_bank,
@@ -87,8 +88,9 @@ module eq_sequencer
   logic [1:0] occupied;
   logic [1:0] state [2];
   logic [1:0] next_pass [2];
-  logic [1:0] sample_slot [2];
-  logic [7:0] tag [2];
+  // packed, because each entry is written on its own gated clock
+  logic [1:0][1:0] sample_slot;
+  logic [1:0][7:0] tag;
   logic [2:0] set [2];
   logic [1:0] set_known;
   logic       older;
@@ -208,7 +210,6 @@ module eq_sequencer
     if (rst) begin
       pass_active <= 1'b0;
       pass_loop <= 1'b0;
-      next_index <= '0;
       gap <= '0;
     end else begin
       if (start_pass) begin
@@ -217,8 +218,6 @@ module eq_sequencer
       end else if (decide && next_index == 9'd257) begin
         pass_active <= 1'b0;
       end
-      if (decide)
-        next_index <= decide_index + 9'd1;
       if (decide) begin
         if (decide_index == 9'd0)
           gap <= GAP_FIRST;
@@ -232,14 +231,40 @@ module eq_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_pass) begin
-      pass_sample <= decide_sample;
-      pass_tag <= decide_tag;
-      pass_number <= decide_pass;
-      pass_mod <= decide_mod;
-      pass_bank <= decide_bank;
-    end
+  logic index_enable;
+  logic index_clk;
+
+  assign index_enable = decide | rst;
+
+  eq_clock_gate index_gate (
+    .clk     (clk),
+    .enable  (index_enable),
+    .scan_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    if (rst)
+      next_index <= '0;
+    else
+      next_index <= decide_index + 9'd1;
+  end
+
+  logic pass_clk;
+
+  eq_clock_gate pass_gate (
+    .clk     (clk),
+    .enable  (start_pass),
+    .scan_en (scan_en),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_sample <= decide_sample;
+    pass_tag <= decide_tag;
+    pass_number <= decide_pass;
+    pass_mod <= decide_mod;
+    pass_bank <= decide_bank;
   end
 
   // vectors between decision and the extrinsic FIFO
@@ -275,14 +300,23 @@ module eq_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_start) begin
-      pri_rd_slot <= decide_loop;
-      pri_rd_addr <= decide_index[7:0];
-      mean_mod <= decide_mod;
-    end
-    map_mod <= mean_mod;
+  logic read_clk;
+
+  eq_clock_gate read_gate (
+    .clk     (clk),
+    .enable  (read_start),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    pri_rd_slot <= decide_loop;
+    pri_rd_addr <= decide_index[7:0];
+    mean_mod <= decide_mod;
   end
+
+  always_ff @(posedge clk)
+    map_mod <= mean_mod;
 
   // decision to start of the vector
   localparam int RECORD_BITS = 30;
@@ -326,10 +360,8 @@ module eq_sequencer
   assign short_start = decide_pass == 2'd0 && record_valid == '0 && !step_valid;
   assign decide_short = start_pass ? short_start : pass_short;
 
-  always_ff @(posedge clk) begin
-    if (start_pass)
-      pass_short <= short_start;
-  end
+  always_ff @(posedge pass_clk)
+    pass_short <= short_start;
 
   // coefficient reads, one word per cycle of a vector
   logic [RECORD_BITS-1:0] current;
@@ -469,8 +501,6 @@ module eq_sequencer
         occupied[entry_loop] <= 1'b1;
         state[entry_loop] <= READY;
         next_pass[entry_loop] <= 2'd0;
-        sample_slot[entry_loop] <= entry_sample;
-        tag[entry_loop] <= {cfg_epoch, number};
         set[entry_loop] <= set_of(13'd4096, slot_thresh[91 * entry_sample +: 91]);
         set_known[entry_loop] <= 1'b1;
         number <= number + 6'd1;
@@ -507,6 +537,25 @@ module eq_sequencer
     end
   end
 
+  for (genvar loop = 0; loop < 2; loop++) begin : entry
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_enable = ~rst & entry_valid & (entry_loop == 1'(loop));
+
+    eq_clock_gate entry_gate (
+      .clk     (clk),
+      .enable  (entry_enable),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      sample_slot[loop] <= entry_sample;
+      tag[loop] <= {cfg_epoch, number};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (last_read)
       release_slot <= sample_slot[last_loop];
@@ -515,15 +564,26 @@ module eq_sequencer
   // variance reading of the latest turbo pass whose set is fixed
   // the reading and its count survive a core reset alone, like the active bank and the epoch, so that
   // software never sees the count go back
-  always_ff @(posedge clk) begin
+  // power_on is the reset of this group, so it alone opens the gate during a core reset
+  logic reading_enable;
+  logic reading_clk;
+
+  assign reading_enable = power_on | (~rst & pri_v_valid);
+
+  eq_clock_gate reading_gate (
+    .clk     (clk),
+    .enable  (reading_enable),
+    .scan_en (scan_en),
+    .gclk    (reading_clk)
+  );
+
+  always_ff @(posedge reading_clk) begin
     if (rst) begin
-      if (power_on) begin
-        hold_variance <= '0;
-        hold_set <= '0;
-        hold_pass <= '0;
-        hold_count <= '0;
-      end
-    end else if (pri_v_valid) begin
+      hold_variance <= '0;
+      hold_set <= '0;
+      hold_pass <= '0;
+      hold_count <= '0;
+    end else begin
       hold_variance <= pri_done_v;
       hold_set <= arriving_set;
       hold_pass <= next_pass[pri_v_slot];

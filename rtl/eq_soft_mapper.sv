@@ -5,6 +5,8 @@ module eq_soft_mapper
   parameter int STREAMS_PER_CYCLE = 4
 ) (
   input  logic         clk,
+  input  logic         unit_enable,
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         in_valid,
   input  logic [1:0]   in_mod,
@@ -17,13 +19,23 @@ module eq_soft_mapper
   localparam int DIMS = 2 * STREAMS_PER_CYCLE;
   localparam int PHASES = 4 / STREAMS_PER_CYCLE;
 
+  // unit clock
+  logic mapper_clk;
+
+  eq_clock_gate mapper_gate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (mapper_clk)
+  );
+
   // with two streams per cycle a vector is presented in two consecutive cycles, streams 0
   // and 1 first, and the means leave together after the second.
   logic                      phase_in;
   logic [48*STREAMS_PER_CYCLE-1:0] llr_part;
 
   if (PHASES == 2) begin : two_phases
-    always_ff @(posedge clk) begin
+    always_ff @(posedge mapper_clk) begin
       if (rst)
         phase_in <= 1'b0;
       else if (in_valid)
@@ -51,7 +63,7 @@ module eq_soft_mapper
     return llr[48 * (dim / 2) + 6 * position +: 6];
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mapper_clk) begin
     for (int dim = 0; dim < DIMS; dim++) begin
       case (in_mod)
         2'd0: begin
@@ -87,7 +99,7 @@ module eq_soft_mapper
   logic signed [11:0] square_1_2 [DIMS];
   logic [12:0]        square_2_2 [DIMS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mapper_clk) begin
     for (int dim = 0; dim < DIMS; dim++) begin
       logic signed [9:0]  gain_1;
       logic signed [17:0] product;
@@ -116,7 +128,7 @@ module eq_soft_mapper
   logic               wide_3;
   logic signed [10:0] level_3 [DIMS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mapper_clk) begin
     for (int dim = 0; dim < DIMS; dim++) begin
       logic signed [18:0] product;
       logic signed [10:0] level;
@@ -149,7 +161,7 @@ module eq_soft_mapper
   logic signed [15:0] square_4 [DIMS];
   logic [14*DIMS-1:0] operand_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mapper_clk) begin
     for (int dim = 0; dim < DIMS; dim++) begin
       logic signed [19:0] product;
       logic signed [11:0] mean;
@@ -171,7 +183,7 @@ module eq_soft_mapper
   logic phase_3;
   logic phase_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mapper_clk) begin
     if (rst) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
@@ -185,7 +197,7 @@ module eq_soft_mapper
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mapper_clk) begin
     phase_1 <= phase_in;
     phase_2 <= phase_1;
     phase_3 <= phase_2;
@@ -235,7 +247,7 @@ module eq_soft_mapper
       return fourth[31:0] + fourth[63:32];
     endfunction
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge mapper_clk) begin
       for (int dim = 0; dim < DIMS; dim++) begin
         logic [10:0] magnitude;
         logic [6:0][31:0] low_rows;
@@ -259,7 +271,7 @@ module eq_soft_mapper
       phase_5 <= phase_4;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge mapper_clk) begin
       for (int dim = 0; dim < DIMS; dim++) begin
         logic [63:0]        pair;
         logic signed [24:0] total;
@@ -273,7 +285,7 @@ module eq_soft_mapper
       phase_6 <= phase_5;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge mapper_clk) begin
       if (rst) begin
         valid_5 <= 1'b0;
         valid_6 <= 1'b0;
@@ -311,16 +323,29 @@ module eq_soft_mapper
       logic [111:0] operand_7;
       logic [17:0]  sum_7;
 
-      always_ff @(posedge clk) begin
-        if (valid_6 && !phase_6) begin
-          first_sum <= part_sum;
-          first_mean <= operand_6;
-        end
+      logic first_enable;
+      logic first_clk;
+
+      assign first_enable = valid_6 & ~phase_6 & unit_enable;
+
+      eq_clock_gate first_gate (
+        .clk     (clk),
+        .enable  (first_enable),
+        .scan_en (scan_en),
+        .gclk    (first_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first_sum <= part_sum;
+        first_mean <= operand_6;
+      end
+
+      always_ff @(posedge mapper_clk) begin
         sum_7 <= variance_sum(var_6, first_sum);
         operand_7 <= {operand_6, first_mean};
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge mapper_clk) begin
         if (rst)
           valid_7 <= 1'b0;
         else
@@ -335,12 +360,12 @@ module eq_soft_mapper
       logic [111:0] operand_7;
       logic [17:0]  sum_7;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge mapper_clk) begin
         sum_7 <= part_sum;
         operand_7 <= operand_6;
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge mapper_clk) begin
         if (rst)
           valid_7 <= 1'b0;
         else
@@ -353,11 +378,20 @@ module eq_soft_mapper
     end
   end else if (PHASES == 2) begin : mean_halves
     logic [14*DIMS-1:0] first_half;
+    logic               half_enable;
+    logic               half_clk;
 
-    always_ff @(posedge clk) begin
-      if (valid_4 && !phase_4)
-        first_half <= operand_4;
-    end
+    assign half_enable = valid_4 & ~phase_4 & unit_enable;
+
+    eq_clock_gate half_gate (
+      .clk     (clk),
+      .enable  (half_enable),
+      .scan_en (scan_en),
+      .gclk    (half_clk)
+    );
+
+    always_ff @(posedge half_clk)
+      first_half <= operand_4;
 
     assign out_valid = valid_4 && phase_4;
     assign out_mean = {operand_4, first_half};

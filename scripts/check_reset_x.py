@@ -80,7 +80,7 @@ def main():
     if any(line.startswith("RESET_X FAIL") and "unknown" in line for line in lines):
         fail(f"a control output is unknown after reset, see {sim_log}")
     if any(line.startswith("RESET_X FAIL") for line in lines):
-        fail(f"the engine clock gate is wrong around reset, see {sim_log}")
+        fail(f"a clock gate is wrong around reset, see {sim_log}")
     if sim_run.returncode != 0 or not any(line.startswith("RESET_X PASS") for line in lines):
         fail(f"the bench did not finish, see {sim_log}")
     print("check_reset_x: PASS")

@@ -111,6 +111,7 @@ module plumbago_eq
     .clk           (fabric_clk),
     .rst           (fabric_rst),
     .rst_async_n   (fabric_rst_async_n),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -173,6 +174,7 @@ module plumbago_eq
     .clk          (core_clk),
     .rst          (core_rst),
     .fabric_rst   (fabric_rst),
+    .scan_en      (scan_en),
     .cmd_req      (cmd_req),
     .cmd_type     (cmd_type),
     .cmd_enable   (cmd_enable),
@@ -266,6 +268,7 @@ module plumbago_eq
   eq_sequencer sequencer (
     .clk            (core_clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .cfg_epoch      (cfg_epoch),
     .active_bank    (active_bank),
     .swap_pending   (swap_pending),
@@ -381,37 +384,15 @@ module plumbago_eq
     .evt_tag_drop    (evt_tag_drop)
   );
 
-  // engine clock gates
+  // engine clock enables
+  // the combine, mapper and demapper gates stand in their units beside the gates of their
+  // register groups, which take core_clk itself
   logic engine_enable;
   logic bank_enable;
-  logic combine_clk;
-  logic mapper_clk;
-  logic demapper_clk;
   logic bank_clk;
 
   assign engine_enable = engine_busy | ~core_rst;
   assign bank_enable = engine_busy | coef_gate | core_rst;
-
-  eq_clock_gate combine_gate (
-    .clk     (core_clk),
-    .enable  (engine_enable),
-    .scan_en (scan_en),
-    .gclk    (combine_clk)
-  );
-
-  eq_clock_gate mapper_gate (
-    .clk     (core_clk),
-    .enable  (engine_enable),
-    .scan_en (scan_en),
-    .gclk    (mapper_clk)
-  );
-
-  eq_clock_gate demapper_gate (
-    .clk     (core_clk),
-    .enable  (engine_enable),
-    .scan_en (scan_en),
-    .gclk    (demapper_clk)
-  );
 
   eq_clock_gate bank_gate (
     .clk     (core_clk),
@@ -476,14 +457,16 @@ module plumbago_eq
     .VARIANCE          (1'b0),
     .STREAMS_PER_CYCLE (READ_STREAMS)
   ) read_mapper (
-    .clk       (mapper_clk),
-    .rst       (core_rst),
-    .in_valid  (map_valid),
-    .in_mod    (map_mod),
-    .in_llr    (pri_rd_data),
-    .out_valid (),
-    .out_mean  (mean),
-    .out_var   ()
+    .clk         (core_clk),
+    .unit_enable (engine_enable),
+    .scan_en     (scan_en),
+    .rst         (core_rst),
+    .in_valid    (map_valid),
+    .in_mod      (map_mod),
+    .in_llr      (pri_rd_data),
+    .out_valid   (),
+    .out_mean    (mean),
+    .out_var     ()
   );
 
   // combine and demapper
@@ -498,7 +481,9 @@ module plumbago_eq
   logic         z_last;
 
   eq_combine combine (
-    .clk            (combine_clk),
+    .clk            (core_clk),
+    .unit_enable    (engine_enable),
+    .scan_en        (scan_en),
     .rst            (core_rst),
     .step_valid     (step_valid),
     .step           (step),
@@ -527,22 +512,24 @@ module plumbago_eq
   );
 
   eq_demapper demapper (
-    .clk      (demapper_clk),
-    .rst      (core_rst),
-    .z_valid  (z_valid),
-    .z_stream (z_stream),
-    .z_data   (z_data),
-    .z_gain   (z_gain),
-    .z_scale  (z_scale),
-    .z_mod    (z_mod),
-    .z_tag    (z_tag),
-    .z_pass   (z_pass),
-    .z_last   (z_last),
-    .x_valid  (x_valid),
-    .x_llr    (x_llr),
-    .x_tag    (x_tag),
-    .x_pass   (x_pass),
-    .x_last   (x_last)
+    .clk         (core_clk),
+    .unit_enable (engine_enable),
+    .scan_en     (scan_en),
+    .rst         (core_rst),
+    .z_valid     (z_valid),
+    .z_stream    (z_stream),
+    .z_data      (z_data),
+    .z_gain      (z_gain),
+    .z_scale     (z_scale),
+    .z_mod       (z_mod),
+    .z_tag       (z_tag),
+    .z_pass      (z_pass),
+    .z_last      (z_last),
+    .x_valid     (x_valid),
+    .x_llr       (x_llr),
+    .x_tag       (x_tag),
+    .x_pass      (x_pass),
+    .x_last      (x_last)
   );
 
 endmodule
