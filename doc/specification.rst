@@ -258,9 +258,9 @@ lanes ``P[k]`` is bits ``[24*LANES+31:24*LANES]`` of set word ``k``. With 10
 lanes bits ``[255:240]`` of set word ``2k`` hold ``P[k][15:0]`` and those of
 word ``2k+1`` hold ``P[k][31:16]``. Every other bit of a word is ignored.
 
-In each cycle of a pass one word of the active bank is read. It reaches every
-lane's coefficient register in the next cycle, through the bank select and
-nothing else.
+In each cycle of a pass one word of the pass's bank is read, except where its
+data would not be used (see Chip enables). It reaches every lane's coefficient
+register in the next cycle, through the bank select and nothing else.
 
 Block flow
 ----------
@@ -394,7 +394,7 @@ that starts on an idle engine needs no means and is decided 2 cycles ahead,
 so turbo passes set the longest fill. The read-side mapper takes two
 streams a cycle, so each prior vector is read twice, starting 7 cycles before
 its slot. Sample ``y(n+2)`` is read in cycle 3 of slot ``n``. In slots 254 and
-255 the coefficient reads still run, and ``r(256)`` and ``r(257)`` are written
+255 the filter words are still read, and ``r(256)`` and ``r(257)`` are written
 as zero.
 
 A pending swap is applied only when no pass is being decided or read, no pass
@@ -433,6 +433,52 @@ Memories
 All are single-port. The address of a sample or prior macro is the vector
 number. Each is wrapped, ``eq_sram_256x64`` and ``eq_sram_64x256``, and its
 read data is used only in the cycle after a read with chip enable high.
+
+Chip enables
+~~~~~~~~~~~~
+
+A macro's chip enable is high only for a write or for a read whose data is
+used. Two kinds of read are left out. The channel words (the first
+``ceil(32/LANES)`` words of a vector) meet only zero means in pass 0, whose
+products are then zero whatever the coefficient, and in the slots of
+``r(256)`` and ``r(257)`` they feed rebuilds that are written as zero, so they
+are not read in those slots. With 10 lanes every word also carries filter
+slots and set parameters, and every word is read. The read-side mapper takes
+bits 95:0 of the first read of a prior vector and bits 191:96 of the second,
+so each read enables only the macros that hold its half. Pass 0 reads no
+priors, and every sample read is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin or register
+     - release 1.1
+     - from release 2.0
+   * - ``bank[b].ram`` ``ce``
+     - every cycle of a pass that reads bank ``b``, and every commit to it
+     - as release 1.1, less the channel words of pass 0 and of the slots of
+       ``r(256)`` and ``r(257)``
+   * - ``sequencer.coef_rd_en``
+     - high in every cycle of a pass
+     - low in the cycles of those channel words
+   * - ``prior[l].macro[0].ram`` ``ce``
+     - both reads of a vector, and every write
+     - the first read, and every write
+   * - ``prior[l].macro[2].ram`` ``ce``
+     - both reads of a vector, and every write
+     - the second read, and every write
+   * - ``lane[l].unit.coef_real``, ``coef_imag`` and the lane's product
+       stages
+     - the word read in the previous cycle
+     - in the cycle after a channel word that was not read, the macro's
+       output without a read, which is undefined
+
+The products that the undefined coefficients form are multiplied by zero
+means in pass 0, and in the last two slots they reach only rows that are
+written as zero. In those slots the combine unit's group sums, row registers
+and ``z_data``, and the first stages of the demapper, therefore hold other
+values than in release 1.1 while no row is valid. ``prior[l].macro[1]``, the
+sample macros and every other register behave as before.
 
 Software writes only the shadow bank, through a 256-bit staging buffer and a
 commit that names the word address. A swap request names the bank to make

@@ -30,6 +30,7 @@ module eq_llr_if
   output logic [12:0]  pri_done_v,
 
   input  logic         rd_en,
+  input  logic         rd_second,
   input  logic         rd_slot,
   input  logic [7:0]   rd_addr,
   output logic [191:0] rd_data,
@@ -154,16 +155,25 @@ module eq_llr_if
   logic [1:0]   read_slot_q;
   logic [191:0] slot_data [2];
 
+  // the read-side mapper takes bits 95:0 of the first read of a vector and bits 191:96 of the
+  // second, so each read enables only the macros that hold its half
   for (genvar l = 0; l < 2; l++) begin : prior
     logic       write;
-    logic       ce;
+    logic       read;
     logic [7:0] addr;
 
     assign write = match[l];
-    assign ce = write | (rd_en & (rd_slot == l));
+    assign read = rd_en & (rd_slot == l);
     assign addr = write ? count[l] : rd_addr;
 
     for (genvar m = 0; m < 3; m++) begin : macro
+      localparam bit IN_FIRST = 64 * m < 96;
+      localparam bit IN_SECOND = 64 * m + 63 >= 96;
+
+      logic ce;
+
+      assign ce = write | (read & (rd_second ? IN_SECOND : IN_FIRST));
+
       eq_sram_256x64 ram (
         .clk   (clk),
         .ce    (ce),

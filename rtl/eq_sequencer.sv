@@ -30,6 +30,7 @@ module eq_sequencer
   output logic [15:0]  wait_tag,
   output logic [3:0]   wait_mod,
   output logic         pri_rd_en,
+  output logic         pri_rd_second,
   output logic         pri_rd_slot,
   output logic [7:0]   pri_rd_addr,
   output logic         map_valid,
@@ -282,6 +283,8 @@ module eq_sequencer
 
   assign read_start = decide && decide_pass != 2'd0 && decide_index <= 9'd255;
 
+  assign pri_rd_second = reads_left == 2'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pri_rd_en <= 1'b0;
@@ -409,6 +412,14 @@ module eq_sequencer
       next_address = 6'(channel_words()) + 6'(next_set) * 6'(SET_WORDS) + 6'(next_step) - 6'(REBUILD);
   end
 
+  // channel words meet only zero means in pass 0 and only discarded rebuilds after the last
+  // vector, so they are not read there. with 10 lanes every word also carries set words.
+  logic next_mean_zero;
+  logic next_read;
+
+  assign next_mean_zero = next_record[PASS_AT +: 2] == 2'd0 || next_index_field > 9'd255;
+  assign next_read = next_valid && (packed_layout() || next_step >= 4'(REBUILD) || !next_mean_zero);
+
   // the set of a pass that started on its priors must have arrived by its first set word.
   always_ff @(posedge clk) begin
     if (!rst && next_valid && next_step >= 4'(REBUILD))
@@ -422,7 +433,7 @@ module eq_sequencer
       smp_rd_en <= 1'b0;
     end else begin
       step_valid <= next_valid;
-      coef_rd_en <= next_valid;
+      coef_rd_en <= next_read;
       smp_rd_en <= next_valid && next_step == 4'd3 && next_index_field <= 9'd255;
     end
   end

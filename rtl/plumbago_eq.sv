@@ -239,6 +239,7 @@ module plumbago_eq
   logic [15:0]  wait_tag;
   logic [3:0]   wait_mod;
   logic         pri_rd_en;
+  logic         pri_rd_second;
   logic         pri_rd_slot;
   logic [7:0]   pri_rd_addr;
   logic [191:0] pri_rd_data;
@@ -292,6 +293,7 @@ module plumbago_eq
     .wait_tag       (wait_tag),
     .wait_mod       (wait_mod),
     .pri_rd_en      (pri_rd_en),
+    .pri_rd_second  (pri_rd_second),
     .pri_rd_slot    (pri_rd_slot),
     .pri_rd_addr    (pri_rd_addr),
     .map_valid      (map_valid),
@@ -371,6 +373,7 @@ module plumbago_eq
     .pri_v_slot      (pri_v_slot),
     .pri_done_v      (pri_done_v),
     .rd_en           (pri_rd_en),
+    .rd_second       (pri_rd_second),
     .rd_slot         (pri_rd_slot),
     .rd_addr         (pri_rd_addr),
     .rd_data         (pri_rd_data),
