@@ -386,6 +386,49 @@ for each row that the cycle touches, into row accumulators. The lane-to-row
 masks and the operand selects are constant functions of ``LANES`` and the cycle
 index. A vector's set parameters are taken from the words as they pass.
 
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+A lane's coefficient and operand registers hold their value in every cycle
+whose product is discarded, so that the multiplier does not switch. Each pair
+has its own gate in the lane, and the product stages stay on the lane's unit
+gate. The coefficient gate opens in the cycle after every coefficient read
+(``sequencer.coef_load``), which leaves the bank select as the only logic
+between the macros and the register. The operand gates open for the cycles in
+which the combine unit uses the lane's product (``combine.operand_load``, one
+bit per lane, registered one stage ahead). They stay closed when no step is
+valid, for a lane that has no slot in the cycle, and for the rebuild slots of a
+vector whose means are zero (pass 0 and the slots of ``r(256)`` and
+``r(257)``). The combine unit masks those rebuild products, which are then no
+longer zero, so that the rebuilt rows are the same as with zero operands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.1
+     - from release 2.0
+   * - ``lane[l].unit.coef_real``, ``coef_imag``
+     - load the bank select in every cycle
+     - load only in the cycle after a read, and hold otherwise
+   * - ``lane[l].unit.operand_real``, ``operand_imag``
+     - load the selected operand, or zero, in every cycle
+     - hold in the cycles listed above
+   * - ``lane[l].unit.real_rows`` to ``product_imag``
+     - the product of the registers above
+     - the product of the held values in those cycles
+   * - ``combine.mask_first``, ``mask_second``
+     - the lane-to-row masks of the cycle
+     - the masks without the rebuild lanes of a vector whose means are zero
+   * - ``combine.operand_load``, ``sequencer.coef_load``
+     -
+     - new gate enables
+
+Since the products of a held operand differ from release 1.1 in cycles with
+no valid step, the combine unit's group sums, ``row_real``, ``row_imag`` and
+``z_data`` and the first demapper stages also differ in those cycles. No
+valid row and no LLR changes.
+
 The two prologue slots rebuild only and last ``ceil(32/LANES)`` cycles each.
 Idle cycles follow the second where ``r(1)`` would otherwise not be ready for
 its first use, one at 8 lanes. Slots are decided 7 cycles ahead of their first

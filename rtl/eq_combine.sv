@@ -22,6 +22,7 @@ module eq_combine
   input  logic [95:0]           sample_in,
   input  logic [LANES*54-1:0]   product,
   output logic [LANES*28-1:0]   operand,
+  output logic [LANES-1:0]      operand_load,
 
   output logic                  z_valid,
   output logic [1:0]            z_stream,
@@ -96,6 +97,19 @@ module eq_combine
     return table_bits;
   endfunction
 
+  function automatic logic [16*LANES-1:0] rebuild_table();
+    logic [16*LANES-1:0] table_bits;
+    int slot;
+    table_bits = '0;
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        slot = slot_of(cycle, lane);
+        table_bits[LANES * cycle + lane] = slot >= 0 && slot < REBUILD_SLOTS;
+      end
+    end
+    return table_bits;
+  endfunction
+
   function automatic logic [79:0] source_table(input int lane);
     logic [79:0] table_bits;
     table_bits = '0;
@@ -157,6 +171,8 @@ module eq_combine
   localparam logic [47:0] RESTORE = restore_table();
   localparam logic [16*LANES-1:0] MASK_FIRST = mask_table(1'b0);
   localparam logic [16*LANES-1:0] MASK_SECOND = mask_table(1'b1);
+  localparam logic [16*LANES-1:0] REBUILD_LANES = rebuild_table();
+  localparam logic [16*LANES-1:0] USED_LANES = MASK_FIRST | MASK_SECOND;
 
   // unit clock
   logic combine_clk;
@@ -173,6 +189,7 @@ module eq_combine
   localparam int FIRST_BIT = 4;
   localparam int REBUILD_BIT = 5;
   localparam int FILTER_BIT = 6;
+  localparam int MEAN_ZERO_BIT = 7;
   localparam int LAST_BIT = 8;
 
   logic [CONTROL_BITS-1:0] control_0;
@@ -337,6 +354,15 @@ module eq_combine
     candidates[24] = '0;
   end
 
+  // a lane's operand register loads only for a product that the combine uses. rebuild
+  // products of a vector whose means are zero are masked instead, so that their operands can
+  // hold.
+  always_ff @(posedge combine_clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      operand_load[lane] <= step_valid && USED_LANES[LANES * step + lane] &&
+                            !(step_mean_zero && REBUILD_LANES[LANES * step + lane]);
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : select
     localparam logic [79:0] SOURCES = source_table(lane);
 
@@ -435,9 +461,13 @@ module eq_combine
   logic signed [28:0] second_real [GROUPS];
   logic signed [28:0] second_imag [GROUPS];
 
+  logic [LANES-1:0] held_4;
+
+  assign held_4 = control[4][MEAN_ZERO_BIT] ? REBUILD_LANES[LANES * step_4 +: LANES] : '0;
+
   always_ff @(posedge combine_clk) begin
-    mask_first <= MASK_FIRST[LANES * step_4 +: LANES];
-    mask_second <= MASK_SECOND[LANES * step_4 +: LANES];
+    mask_first <= MASK_FIRST[LANES * step_4 +: LANES] & ~held_4;
+    mask_second <= MASK_SECOND[LANES * step_4 +: LANES] & ~held_4;
   end
 
   logic signed [26:0] masked_first_real [4*GROUPS];

@@ -1,21 +1,55 @@
 module eq_lane (
   input  logic        clk,
+  input  logic        unit_enable,
+  input  logic        coef_load,
+  input  logic        operand_load,
+  input  logic        scan_en,
   input  logic [23:0] coef,
   input  logic [27:0] operand,
   output logic [53:0] product
 );
 
+  // unit clock
+  logic lane_clk;
+
+  eq_clock_gate lane_gate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
   // operand registers
-  // the coefficient register loads in every cycle, straight from the bank select, so that the
-  // word meets its one-cycle budget.
+  // both hold in cycles whose product is discarded, so that the multiplier does not switch.
+  // the coefficient register loads straight from the bank select after every read, and its
+  // gate carries the enable, so that the word meets its one-cycle budget.
   logic [11:0] coef_real;
   logic [11:0] coef_imag;
   logic [13:0] operand_real;
   logic [13:0] operand_imag;
+  logic        coef_clk;
+  logic        operand_clk;
 
-  always_ff @(posedge clk) begin
+  eq_clock_gate coef_gate (
+    .clk     (clk),
+    .enable  (coef_load),
+    .scan_en (scan_en),
+    .gclk    (coef_clk)
+  );
+
+  eq_clock_gate operand_gate (
+    .clk     (clk),
+    .enable  (operand_load),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     coef_real <= coef[11:0];
     coef_imag <= coef[23:12];
+  end
+
+  always_ff @(posedge operand_clk) begin
     operand_real <= operand[13:0];
     operand_imag <= operand[27:14];
   end
@@ -118,7 +152,7 @@ module eq_lane (
   logic [4*WIDTH-1:0] real_rows;
   logic [4*WIDTH-1:0] imag_rows;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     real_rows <= reduce(booth_rows(coef_real, operand_real, 1'b0),
                         booth_rows(coef_imag, operand_imag, 1'b1),
                         correction(coef_real[11], ~coef_imag[11]));
@@ -137,7 +171,7 @@ module eq_lane (
     return compress(first[0 +: WIDTH], first[WIDTH +: WIDTH], rows[3*WIDTH +: WIDTH]);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     real_pair <= pair_of(real_rows);
     imag_pair <= pair_of(imag_rows);
   end
@@ -145,7 +179,7 @@ module eq_lane (
   logic [WIDTH-1:0] product_real;
   logic [WIDTH-1:0] product_imag;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     product_real <= real_pair[0 +: WIDTH] + real_pair[WIDTH +: WIDTH];
     product_imag <= imag_pair[0 +: WIDTH] + imag_pair[WIDTH +: WIDTH];
   end

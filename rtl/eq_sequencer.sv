@@ -42,6 +42,7 @@ module eq_sequencer
   output logic [5:0]   coef_rd_addr,
   output logic         coef_rd_bank,
   output logic         coef_sel,
+  output logic         coef_load,
 
   output logic         step_valid,
   output logic [3:0]   step,
@@ -430,10 +431,12 @@ module eq_sequencer
     if (rst) begin
       step_valid <= 1'b0;
       coef_rd_en <= 1'b0;
+      coef_load <= 1'b0;
       smp_rd_en <= 1'b0;
     end else begin
       step_valid <= next_valid;
       coef_rd_en <= next_read;
+      coef_load <= coef_rd_en;
       smp_rd_en <= next_valid && next_step == 4'd3 && next_index_field <= 9'd255;
     end
   end

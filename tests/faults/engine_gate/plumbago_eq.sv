@@ -254,6 +254,7 @@ module plumbago_eq
   logic [5:0]   coef_rd_addr;
   logic         coef_rd_bank;
   logic         coef_sel;
+  logic         coef_load;
   logic         step_valid;
   logic [3:0]   step;
   logic         step_first;
@@ -303,6 +304,7 @@ module plumbago_eq
     .coef_rd_addr   (coef_rd_addr),
     .coef_rd_bank   (coef_rd_bank),
     .coef_sel       (coef_sel),
+    .coef_load      (coef_load),
     .step_valid     (step_valid),
     .step           (step),
     .step_first     (step_first),
@@ -433,23 +435,19 @@ module plumbago_eq
 
   // lanes
   logic [LANES*28-1:0] operand;
+  logic [LANES-1:0]    operand_load;
   logic [LANES*54-1:0] product;
 
   for (genvar l = 0; l < LANES; l++) begin : lane
-    logic lane_clk;
-
-    eq_clock_gate gate (
-      .clk     (core_clk),
-      .enable  (engine_enable),
-      .scan_en (scan_en),
-      .gclk    (lane_clk)
-    );
-
     eq_lane unit (
-      .clk     (lane_clk),
-      .coef    (coef_word[24*l +: 24]),
-      .operand (operand[28*l +: 28]),
-      .product (product[54*l +: 54])
+      .clk          (core_clk),
+      .unit_enable  (engine_enable),
+      .coef_load    (coef_load),
+      .operand_load (operand_load[l]),
+      .scan_en      (scan_en),
+      .coef         (coef_word[24*l +: 24]),
+      .operand      (operand[28*l +: 28]),
+      .product      (product[54*l +: 54])
     );
   end
 
@@ -503,6 +501,7 @@ module plumbago_eq
     .sample_in      (smp_rd_data),
     .product        (product),
     .operand        (operand),
+    .operand_load   (operand_load),
     .z_valid        (z_valid),
     .z_stream       (z_stream),
     .z_data         (z_data),
