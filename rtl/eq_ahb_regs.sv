@@ -119,10 +119,11 @@ module eq_ahb_regs (
   // register file
   logic         ctrl_enable;
   logic [1:0]   ctrl_mod;
-  logic [12:0]  thresh [7];
   logic [2:0]   irq_mask;
   logic [2:0]   sticky;
-  logic [31:0]  stage [8];
+  // packed, because each entry is written on its own gated clock
+  logic [6:0][12:0] thresh;
+  logic [7:0][31:0] stage;
   logic         status_bank;
   logic         status_pending;
   logic [1:0]   status_epoch;

@@ -294,7 +294,8 @@ module eq_combine
 
   // set parameters from the words as they pass
   // with 10 lanes each half of a stream's parameters comes from its own word
-  logic [31:0] parameters [STREAMS];
+  // packed, because each entry is written on its own gated clock
+  logic [STREAMS-1:0][31:0] parameters;
 
   for (genvar k = 0; k < STREAMS; k++) begin : stream
     if (packed_layout()) begin : halves
@@ -333,7 +334,8 @@ module eq_combine
   end
 
   // residual window, r(n+2) is written into entry 3
-  logic [111:0] residual_window [4];
+  // packed, because each entry is written on its own gated clock
+  logic [3:0][111:0] residual_window;
 
   // operand select
   logic [27:0] candidates [25];
@@ -342,8 +344,12 @@ module eq_combine
     for (int j = 0; j < STREAMS; j++) begin
       candidates[j] = mean_window[2][28 * j +: 28];
       candidates[4 + j] = mean_window[1][28 * j +: 28];
-      for (int entry = 0; entry < 4; entry++)
-        candidates[8 + 4 * entry + j] = residual_window[entry][28 * j +: 28];
+    end
+    for (int entry = 0; entry < 4; entry++) begin
+      logic [111:0] residual_entry;
+      residual_entry = residual_window[entry];
+      for (int j = 0; j < STREAMS; j++)
+        candidates[8 + 4 * entry + j] = residual_entry[28 * j +: 28];
     end
     candidates[24] = '0;
   end

@@ -89,7 +89,8 @@ module eq_llr_if
   // tag check against the waiting slots
   // a slot stops matching after its 256th vector until its wait ends, so that a surplus vector
   // with the same tag is dropped instead of overwriting address 0
-  logic [7:0] count [2];
+  // packed, because each entry is written on its own gated clock
+  logic [1:0][7:0] count;
   logic [1:0] complete;
   logic [1:0] match;
   logic       hit;
@@ -282,7 +283,8 @@ module eq_llr_if
   end
 
   // variance sum per slot
-  logic [25:0] sum [2];
+  // packed, because each entry is written on its own gated clock
+  logic [1:0][25:0] sum;
   logic [25:0] sum_next;
   logic [25:0] total;
   logic        total_valid;
@@ -433,7 +435,8 @@ module eq_llr_if
   localparam int DEPTH = EXT_FIFO_DEPTH;
   localparam int PTR_BITS = $clog2(DEPTH);
 
-  logic [202:0]        fifo_entry [DEPTH];
+  // packed, because each entry is written on its own gated clock
+  logic [DEPTH-1:0][202:0] fifo_entry;
   logic [PTR_BITS-1:0] fifo_write;
   logic [PTR_BITS-1:0] fifo_read;
   logic [3:0]          fifo_count;

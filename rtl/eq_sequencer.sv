@@ -90,8 +90,9 @@ module eq_sequencer
   logic [1:0] occupied;
   logic [1:0] state [2];
   logic [1:0] next_pass [2];
-  logic [1:0] sample_slot [2];
-  logic [7:0] tag [2];
+  // packed, because each entry is written on its own gated clock
+  logic [1:0][1:0] sample_slot;
+  logic [1:0][7:0] tag;
   logic [2:0] set [2];
   logic [1:0] set_known;
   logic       older;
