@@ -29,10 +29,8 @@ foreach lib [concat $cell_libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# the reader keeps the hierarchy, so that synthesis can map eq_late_select apart. arrays are read
-# as registers, because the entries of a gated array are written on clocks of their own, which
-# memory_map cannot join
-read_slang --best-effort-hierarchy --no-implicit-memories -D SYNTHESIS --ignore-assertions --top $top {*}$::env(SYNTH_FILES)
+# the reader keeps the hierarchy, so that synthesis can map eq_late_select apart
+read_slang --best-effort-hierarchy -D SYNTHESIS --ignore-assertions --top $top {*}$::env(SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
 

@@ -2,7 +2,7 @@ PROOF := build/proof
 # release 1.1's RTL, and the commit that put the register-level clock gates in place of its hold multiplexers;
 # the later steps change registers on purpose, so the proof is of that commit
 GATING_REFERENCE := dc665de
-GATING_REVISED := a881d0e
+GATING_REVISED := bbaf149
 GATING_BAD := tests/cases/gating_bad/eq_llr_if.sv
 GATING_BAD_REGISTER := llr_if.side_read
 
