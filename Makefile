@@ -71,15 +71,25 @@ scan: pdn
 	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/scan.tcl)
 
 place: scan
-	$(call stage,place,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(SETUP),\
+	$(call stage,place,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl flow/spares.tcl $(FUNC_SDC) $(SETUP),\
 	  STAGE_DIR=$(BUILD) PLACE_NAME=place $(OPENROAD_WIDE) flow/place.tcl)
 	@cat $(BUILD)/place_summary.rpt
 
 # quick placement for continuous integration: no timing-driven passes and no repair
 place-quick: scan
-	$(call stage,place_quick,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl $(FUNC_SDC) $(SETUP),\
+	$(call stage,place_quick,$(BUILD)/scan.odb flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/spares.csv $(FUNC_SDC) $(SETUP),\
 	  STAGE_DIR=$(BUILD) PLACE_NAME=place_quick $(OPENROAD) flow/place.tcl)
 	@cat $(BUILD)/place_quick_summary.rpt
+
+# the spare list of the placement against the committed one, which the scan and floorplan checks read;
+# make spares-list takes the new list when the change is meant
+.PHONY: check-spares-list spares-list
+check-spares-list: place
+	@if cmp -s $(BUILD)/place.spares.csv flow/spares.csv; then echo "spares: the list is unchanged"; \
+	else diff flow/spares.csv $(BUILD)/place.spares.csv | head -20; echo "spares: the placed spares differ from flow/spares.csv"; exit 1; fi
+
+spares-list: place
+	cp $(BUILD)/place.spares.csv flow/spares.csv
 
 cts: place
 	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl $(FUNC_SDC) $(SETUP),\
@@ -126,6 +136,12 @@ frozen-start:
 	$(OPENROAD_PY) flow/write_frozen_start.py $(RELEASE11_DB) signoff/plumbago_eq_start.def \
 	  "R8d, the final database of release 1.1 (build/eco1/close/final.odb, commit 54c6a5d)"
 
+# spare clusters on the placed block
+.PHONY: spares-picture
+spares-picture: place
+	$(OPENROAD_PY) flow/picture_spares.py $(BUILD)/place.odb flow/spares.csv $(BUILD)/spares.json
+	$(PYTHON_EXE) flow/picture_draw.py $(BUILD)/spares.json $(BUILD)/spares.png
+
 # layout picture of the placed block
 picture: place
 	$(call stage,picture,$(BUILD)/place.odb flow/picture.tcl flow/picture.py,\
@@ -146,6 +162,12 @@ check-floorplan-bad:
 	  grep FAIL $(SCRATCH)/check_floorplan_bad.log; echo "check_floorplan: bad input refused as expected"; \
 	fi
 
+# a spare flop of the quick placement with its clock pin off its tie cell must be refused
+.PHONY: check-floorplan-spares-bad
+check-floorplan-spares-bad: place-quick
+	$(call expect_failure,check-floorplan-spares-bad,$(PYTHON_EXE) scripts/check_floorplan.py $(BUILD)/place_quick.odb \
+	  --fault tests/cases/spares_bad/untie_spare.py,spare inputs are not tied)
+
 early: place
 	signoff run signoff/plumbago_eq.toml --early $(BUILD)/place.odb --out build/signoff_early
 
@@ -163,7 +185,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) place-quick
-	$(MAKE) early-quick check-floorplan-quick check-floorplan-bad
+	$(MAKE) early-quick check-floorplan-quick check-floorplan-bad check-floorplan-spares-bad
 
 # manufacturability rules on the routed block, kept beside the views
 check-rules: views

@@ -643,6 +643,55 @@ modem's buses. Reserving single tracks rather than bands leaves every cell rail
 a free M6 track for its power via stack. The reserved track of each group of
 four is the one that meets no power via stack or pin. Signals route on M1 to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+About 1.5% of the placed cells are spares, so that a later change can be made
+in the metal layers alone. The place stage adds them after repair and legal
+placement, and legalizes them among the placed cells with the padding of the
+manufacturability rules. The core is divided into 10 by 8 bins of 26.1 um by
+21.9 um. A bin that holds at least 800 placed cells gets one cluster, which
+stands on the cell nearest the centroid of the bin's cells that lies clear of
+every macro keep-out. A macro's keep-out is its outline grown by 5 um and by
+its pin channel (10.368 um, or 14.04 um for a coefficient bank), so no cluster
+stands in the bank channel. The gates of the block are shared out among the
+clusters in proportion to their bins' cells. A bin whose center lies within
+the extent of the register file, sequencer and configuration flops (the north
+center, where ECO 1 landed) counts its cells twice.
+
+The gates are of every function that makes up at least 2% of the gates of the
+placed netlist, each in the drive and Vt flavour that the netlist uses most.
+The kit has no 2:1 multiplexer, so AO22x1 stands in for it. A cluster holds
+one of each of NAND2, NOR2, INV, BUF, AND2, AO21, OA211, XOR2 and AO22 first,
+and its other gates follow the netlist's mix.
+
+The spare flops are SDFHx1_ASAP7_75t_R, the flow's scan flop: 96 for
+``core_clk``, shared out by the bins' chained core flops (counted twice in the
+north center), and 32 for ``fabric_clk``, shared out by the bins' chained
+fabric flops, so that these stand beside the register file. Since the clocks
+are tied, a spare flop's domain is only the one of the chain neighbourhood that
+it stands in, whose leaf clock and nearest chain an ECO would give it.
+
+Every input of a spare, the clock, data, scan data and scan enable of a flop
+included, is tied low by a TIELOx1 of its own cluster, one for every eight
+spares, and every output is open. No spare flop is on a chain, so the spares
+draw no clock power and change no chain length. The gates and the ties are
+``dont_touch``, so that repair and the tree builder leave them alone. The flops
+are not, because the tree builder stops on a ``dont_touch`` flop.
+
+A spare is named ``spare_<bin>_<kind>_<n>`` (``spare_x4y6_NAND2x1_0``) and its
+tie cell ``spare_<bin>_tie_<n>``. The stage writes each spare's name, master,
+place (lower left corner, um), tie cell and domain to
+``build/plumbago_eq/place.spares.csv``, and ``flow/spares.csv`` is the
+committed copy. The scan and floorplan checks read the committed list: they
+leave its flops out of the count of chained flops and require every listed
+spare to be present with its master, unchained, with each input on its listed
+tie cell and each output open, and no other cell to carry the spare prefix.
+The floorplan check also keeps spares off the macros and their pin channels.
+The quick placement of continuous integration places the spares of the
+committed list at their listed places, because clusters sized on its own
+placement would not match the list that the checks read.
+
 Clock structure
 ---------------
 

@@ -67,6 +67,10 @@ if {!$quick} {
 global_connect
 detailed_placement
 optimize_mirroring
+
+# spare cells
+# they come after repair and stitching, so that neither sees them, and are legalized among the placed cells
+source $::env(FLOW_DIR)/spares.tcl
 check_placement -verbose
 
 # reports

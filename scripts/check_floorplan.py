@@ -4,8 +4,10 @@
 Usage:
     check_floorplan.py build/plumbago_eq/place.odb     read the database, then judge it
     check_floorplan.py FACTS.json                      judge facts written earlier
+    check_floorplan.py DB.odb --fault FAULT.py         spoil the database in memory first
 
-The database is read by OpenROAD's Python, which writes the facts as JSON beside it.
+The database is read by OpenROAD's Python, which writes the facts as JSON beside it. The spares are those
+of the committed list flow/spares.csv.
 """
 import json
 import os
@@ -32,14 +34,28 @@ RESERVED_LAYERS = ("M6", "M7")
 SIGNAL_LAYERS = "M2-M7"
 STRAP_LAYERS = {"M1", "M2", "M8", "M9"}
 STRAP_MIN_UM = 2.0
+SPARE_LIST = ROOT / "flow" / "spares.csv"
+TIE_MASTERS = ("TIELOx1_", "TIEHIx1_")
 
 
-def extract(odb_path, facts_path):
+def read_spares(path):
+    spares = {}
+    for line in path.read_text().splitlines():
+        if not line or line.startswith("#") or line.startswith("name,"):
+            continue
+        name, master, x, y, tie, domain = line.split(",")
+        spares[name] = {"master": master, "x": float(x), "y": float(y), "tie": tie, "domain": domain}
+    return spares
+
+
+def extract(odb_path, facts_path, fault=None):
     import odb
 
     db = odb.dbDatabase.create()
     odb.read_db(db, str(odb_path))
     block = db.getChip().getBlock()
+    if fault:
+        exec(Path(fault).read_text(), {"block": block, "odb": odb, "spares": read_spares(SPARE_LIST)})
     tech = db.getTech()
     dbu = block.getDbUnitsPerMicron()
     um = lambda value: value / dbu
@@ -200,6 +216,58 @@ def extract(odb_path, facts_path):
     plain_flops = [inst.getName() for inst in block.getInsts() if re.match(r"DFFH", inst.getMaster().getName())]
     facts["scan"] = {"chains": chains, "broken": broken, "scan_flops": scan_flops, "plain_flops": plain_flops[:20]}
 
+    # spares: present, unchained, every input on its listed tie cell, every output open, clear of the channels
+    chained = {name for chain in chain_file.read_text().splitlines() if chain.startswith("  ")
+               for name in [chain.strip()]} if chain_file.exists() else set()
+    listed = read_spares(SPARE_LIST) if SPARE_LIST.exists() else {}
+    ties = {entry["tie"] for entry in listed.values()}
+    channels = []
+    for macro in macros:
+        x1, y1, x2, y2 = macro["box"]
+        width = BANK_CHANNEL_UM if macro["master"] == "fakeram7_64x256" else CHANNEL_UM
+        channels.append([x1, y1, x2, y2])
+        channels.append([x2, y1, x2 + width, y2] if macro["orient"] == "MY" else [x1 - width, y1, x1, y2])
+    spares = {"listed": len(listed), "flops": 0, "missing": [], "wrong_master": [], "unlisted": [], "chained": [],
+              "untied": [], "driving": [], "in_channel": []}
+    for name, entry in listed.items():
+        inst = block.findInst(name)
+        if inst is None:
+            spares["missing"].append(name)
+            continue
+        master = inst.getMaster()
+        if master.getName() != entry["master"]:
+            spares["wrong_master"].append(f"{name} is {master.getName()}, listed as {entry['master']}")
+        if master.getName().startswith("SDFH"):
+            spares["flops"] += 1
+        if name in chained:
+            spares["chained"].append(name)
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                continue
+            net = iterm.getNet()
+            pin = f"{name}/{mterm.getName()}"
+            if mterm.getIoType() == "INPUT":
+                drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()] if net else []
+                if len(drivers) != 1 or not drivers[0].getMaster().getName().startswith(TIE_MASTERS):
+                    spares["untied"].append(f"{pin} is not on a tie cell")
+                elif drivers[0].getName() != entry["tie"]:
+                    spares["untied"].append(f"{pin} is on {drivers[0].getName()}, listed with {entry['tie']}")
+            elif net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
+                loads = [f"{other.getInst().getName()}/{other.getMTerm().getName()}" for other in net.getITerms()
+                         if other.getInst() != inst] + [bterm.getName() for bterm in net.getBTerms()]
+                spares["driving"].append(f"{pin} drives {', '.join(loads[:3])}")
+                if master.getName().startswith("SDFH") and mterm.getName() == "QN":
+                    spares["chained"].append(name)
+        box = [um(value) for value in (inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(),
+                                       inst.getBBox().yMax())]
+        if any(overlaps(box, channel) for channel in channels):
+            spares["in_channel"].append(name)
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and inst.getName() not in listed and inst.getName() not in ties:
+            spares["unlisted"].append(inst.getName())
+    facts["spares"] = spares
+
     settings = (ROOT / "flow" / "place.tcl").read_text()
     found = re.search(r"set_routing_layers -signal (\S+)", settings)
     facts["signal_layers"] = found.group(1) if found else None
@@ -331,22 +399,48 @@ def judge(facts):
         failures.append(f"chains by clock {by_clock}, expected {CHAINS}")
     if scan["broken"]:
         failures.append(f"broken chains: {scan['broken'][:5]}")
-    if sum(chain["flops"] for chain in scan["chains"]) != scan["scan_flops"]:
-        failures.append(f"{scan['scan_flops']} scan flops, {sum(chain['flops'] for chain in scan['chains'])} in chains")
+    spares = facts.get("spares", {})
+    spare_flops = spares.get("flops", 0)
+    if sum(chain["flops"] for chain in scan["chains"]) != scan["scan_flops"] - spare_flops:
+        failures.append(f"{scan['scan_flops']} scan flops, of them {spare_flops} spares, "
+                        f"{sum(chain['flops'] for chain in scan['chains'])} in chains")
     if scan["plain_flops"]:
         failures.append(f"flops without scan: {scan['plain_flops'][:5]}")
+
+    # spares
+    if not spares.get("listed"):
+        failures.append("no spare is listed, or the facts hold no spares")
+    for key, words in (("missing", "listed spares are missing"), ("wrong_master", "spares of another master"),
+                       ("unlisted", "spare cells are not listed"), ("chained", "spares are on a chain"),
+                       ("untied", "spare inputs are not tied"), ("driving", "spare outputs are not open"),
+                       ("in_channel", "spares stand on a macro or in its pin channel")):
+        if spares.get(key):
+            failures.append(f"{len(spares[key])} {words}: {spares[key][:3]}")
+    if spares.get("listed"):
+        print(f"spares {spares['listed']} listed, {spare_flops} of them flops")
 
     return failures
 
 
 def main():
-    if len(sys.argv) != 2:
+    arguments = sys.argv[1:]
+    fault = None
+    if len(arguments) == 3 and arguments[1] == "--fault":
+        fault = arguments.pop(2)
+        arguments.pop(1)
+    if len(arguments) != 1:
         sys.exit(__doc__)
-    source = Path(sys.argv[1])
+    source = Path(arguments[0])
+    if fault and source.suffix != ".odb":
+        sys.exit("check_floorplan: a fault needs a database")
     if source.suffix == ".odb":
-        facts_path = source.with_suffix(".facts.json")
+        if not SPARE_LIST.exists():
+            print(f"FAIL: {SPARE_LIST} does not exist")
+            sys.exit(1)
+        facts_path = source.with_suffix(".fault.json" if fault else ".facts.json")
         facts_path.unlink(missing_ok=True)
-        command = ["openroad", "-python", "-exit", "-no_init", str(Path(__file__).resolve()), "--extract", str(source), str(facts_path)]
+        command = ["openroad", "-python", "-exit", "-no_init", str(Path(__file__).resolve()), "--extract", str(source),
+                   str(facts_path)] + ([str(Path(fault).resolve())] if fault else [])
         result = subprocess.run(command, capture_output=True, text=True, timeout=1200)
         if result.returncode or not facts_path.exists():
             print(result.stdout[-3000:], result.stderr[-3000:])
@@ -362,7 +456,7 @@ def main():
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 4 and sys.argv[1] == "--extract":
-        extract(sys.argv[2], sys.argv[3])
+    if len(sys.argv) in (4, 5) and sys.argv[1] == "--extract":
+        extract(*sys.argv[2:])
     else:
         main()

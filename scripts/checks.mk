@@ -14,13 +14,13 @@ define expect_failure
 	fi
 endef
 
-.PHONY: check-timing-bad checks checks-bad check-reset-x check-reset-x-bad check-reset-x-gate-bad check-scan check-scan-bad check-vt check-vt-bad \
+.PHONY: check-timing-bad checks checks-bad check-reset-x check-reset-x-bad check-reset-x-gate-bad check-scan check-scan-bad check-scan-spares-bad check-vt check-vt-bad \
   check-util check-util-bad check-idle-power check-idle-power-bad check-rules-bad check-clock check-clock-bad
 
 checks: check-reset-x check-vt check-util check-scan check-idle-power check-clock-final
 
-checks-bad: check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-scan-bad check-idle-power-bad check-rules-bad \
-  check-clock-bad check-timing-bad
+checks-bad: check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-scan-bad check-scan-spares-bad \
+  check-idle-power-bad check-rules-bad check-clock-bad check-timing-bad
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x
@@ -52,6 +52,11 @@ check-scan:
 check-scan-bad:
 	$(call expect_failure,check-scan-bad,python3 scripts/check_scan.py $(SCAN_DB) \
 	  --fault tests/faults/scan/skip_flop.tcl --out $(CHECKS)/scan_bad,do not shift as recorded)
+
+# a spare flop stitched into chain 3
+check-scan-spares-bad:
+	$(call expect_failure,check-scan-spares-bad,python3 scripts/check_scan.py $(SCAN_DB) \
+	  --fault tests/cases/spares_bad/chain_spare.tcl --out $(CHECKS)/scan_spares_bad,is on a chain)
 
 # the routed block with one break of each manufacturability rule made in memory
 RULES_DB ?= $(BUILD)/final.odb
