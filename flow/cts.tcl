@@ -58,65 +58,69 @@ set quarter_x [expr {([$core xMax] - [$core xMin]) / 4}]
 set quarter_y [expr {([$core yMax] - [$core yMin]) / 4}]
 
 # branches for the free registers
-# the registers that no unit gate stops (port registers, sequencer and configuration) hang from a buffer
-# for each unit, placed like the unit gates at the center of the quadrant that holds their centroid, so
-# that every register is the same number of levels below the root and no unit is split between branches.
-# A flop of a unit with fewer than 16 free registers, or without a unit name, joins the branch of the
-# nearest free register of a larger unit, which is the unit whose logic the placer put it beside.
+# the registers that no gate stops (port registers, sequencer and configuration) hang from a buffer for each
+# unit and domain, placed at the center of the quadrant that holds their centroid, so that every register
+# is one cell below the root, as under a gate, and no unit is split between branches. A flop of a unit
+# with fewer than 16 free registers, or without a unit name, joins the branch of the nearest free register
+# of a larger unit of its own domain, which is the unit whose logic the placer put it beside.
 set root_net [[$block findBTerm core_clk] getNet]
-array unset free
-foreach iterm [$root_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || [string match ICG* [[$inst getMaster] getName]]} continue
-  lappend free([lindex [split [$inst getName] .] 0]) $iterm
-}
-set strays {}
-foreach unit [array names free] {
-  if {[llength $free($unit)] >= 16} continue
-  lappend strays {*}$free($unit)
-  unset free($unit)
-}
-foreach iterm $strays {
-  lassign [[$iterm getInst] getLocation] x y
-  set nearest ""
-  set best 0
+set branch_buffers {}
+foreach clock_port {core_clk fabric_clk} {
+  set domain_root [[$block findBTerm $clock_port] getNet]
+  array unset free
+  foreach iterm [$domain_root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match ICG* [[$inst getMaster] getName]]} continue
+    lappend free([lindex [split [$inst getName] .] 0]) $iterm
+  }
+  set strays {}
   foreach unit [array names free] {
-    foreach other $free($unit) {
-      lassign [[$other getInst] getLocation] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $unit
-        set best $distance
+    if {[llength $free($unit)] >= 16} continue
+    lappend strays {*}$free($unit)
+    unset free($unit)
+  }
+  foreach iterm $strays {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    set best 0
+    foreach unit [array names free] {
+      foreach other $free($unit) {
+        lassign [[$other getInst] getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $unit
+          set best $distance
+        }
       }
     }
+    lappend free($nearest) $iterm
   }
-  lappend free($nearest) $iterm
-}
-set branch_buffers {}
-foreach unit [lsort [array names free]] {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $free($unit) {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  foreach unit [lsort [array names free]] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $free($unit) {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $free($unit)]
+    set quadrant [quadrant_of [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set x [expr {[string match *west $quadrant] ? $center_x - $quarter_x : $center_x + $quarter_x}]
+    set y [expr {[string match north* $quadrant] ? $center_y + $quarter_y : $center_y - $quarter_y}]
+    set name clock_branch_[string map {\\ {} [ _ ] {}} $unit]
+    if {$clock_port ne "core_clk"} { set name ${name}_$clock_port }
+    set branch [new_buffer $name BUFx8_ASAP7_75t_SL [expr {round($x)}] [expr {round($y)}]]
+    set branch_net [odb::dbNet_create $block ${name}_net]
+    $branch_net setSigType CLOCK
+    foreach iterm $free($unit) {
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
+    [$branch findITerm A] connect $domain_root
+    [$branch findITerm Y] connect $branch_net
+    lappend branch_buffers $branch
+    puts "clock branches: $unit $count $clock_port registers at the $quadrant center"
   }
-  set count [llength $free($unit)]
-  set quadrant [quadrant_of [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set x [expr {[string match *west $quadrant] ? $center_x - $quarter_x : $center_x + $quarter_x}]
-  set y [expr {[string match north* $quadrant] ? $center_y + $quarter_y : $center_y - $quarter_y}]
-  set name clock_branch_[string map {\\ {} [ _ ] {}} $unit]
-  set branch [new_buffer $name BUFx8_ASAP7_75t_SL [expr {round($x)}] [expr {round($y)}]]
-  set branch_net [odb::dbNet_create $block ${name}_net]
-  $branch_net setSigType CLOCK
-  foreach iterm $free($unit) {
-    $iterm disconnect
-    $iterm connect $branch_net
-  }
-  [$branch findITerm A] connect $root_net
-  [$branch findITerm Y] connect $branch_net
-  lappend branch_buffers $branch
-  puts "clock branches: $unit $count registers at the $quadrant center"
 }
 global_connect
 detailed_placement
@@ -255,10 +259,11 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 set register_mean [expr {$total / $count}]
 
 # branch balance
-# the tree builder balances the branch cells' leaf trees to within about 70 ps of each other, and it
-# delays the small lane trees most. A branch whose registers arrive more than 40 ps before the latest
-# branch's mean gets delay buffers at its clock input, about 15 ps each. That lifts the combine tree, which
-# captures the lanes' sums, toward the lanes.
+# the tree builder balances the branch cells' leaf trees to within about 70 ps of each other, and a gate of
+# a small register group, whose leaf tree is one level deep, comes out about 50 ps ahead of the large unit
+# trees. A branch whose registers arrive more than 30 ps before the latest branch of its own domain gets
+# delay buffers, about 15 ps each, between its output and its leaf tree, so that they switch only while
+# the gate is open. Ahead of the gate they would switch in every idle cycle.
 proc pin_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL"} { return "" }
@@ -279,6 +284,17 @@ proc tree_registers {net} {
     }
   }
   return $registers
+}
+
+proc clock_port_of {net} {
+  set block [ord::get_db_block]
+  while {$net ne "" && $net ne "NULL"} {
+    foreach port {core_clk fabric_clk} {
+      if {[[$block findBTerm $port] getNet] eq $net} { return $port }
+    }
+    set net [driver_input $net]
+  }
+  return ""
 }
 
 set branches {}
@@ -302,28 +318,39 @@ foreach inst [$block getInsts] {
     incr number
   }
   if {$number == 0} continue
-  lappend branches [list $inst $input [expr {$sum / $number}] $number]
+  lappend branches [list $inst $output [expr {$sum / $number}] $number [clock_port_of [$input getNet]]]
 }
-set latest 0.0
-foreach branch $branches {
-  set latest [expr {max($latest, [lindex $branch 2])}]
+foreach clock_port {core_clk fabric_clk} {
+  set latest($clock_port) 0.0
 }
 foreach branch $branches {
-  lassign $branch inst input mean number
-  set delays [expr {int(round(($latest - 40.0 - $mean) / 15.0))}]
+  set port [lindex $branch 4]
+  set latest($port) [expr {max($latest($port), [lindex $branch 2])}]
+}
+foreach branch $branches {
+  lassign $branch inst output mean number port
+  set delays [expr {int(round(($latest($port) - 30.0 - $mean) / 15.0))}]
   if {$delays <= 0} continue
   lassign [$inst getLocation] x y
-  set net [$input getNet]
-  $input disconnect
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  set source $net
   for {set step 0} {$step < $delays} {incr step} {
     set delay [new_buffer branch_delay_[$inst getId]_$step BUFx2_ASAP7_75t_SL $x $y]
-    [$delay findITerm A] connect $net
-    set net [odb::dbNet_create $block branch_delay_[$inst getId]_${step}_net]
-    $net setSigType CLOCK
-    [$delay findITerm Y] connect $net
+    [$delay findITerm A] connect $source
+    set source [odb::dbNet_create $block branch_delay_[$inst getId]_${step}_net]
+    $source setSigType CLOCK
+    [$delay findITerm Y] connect $source
   }
-  $input connect $net
-  puts [format "branch balance: %s, %d registers at %.1f ps, %d delay buffers" [$inst getName] $number $mean $delays]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  puts [format "branch balance: %s (%s), %d registers at %.1f ps, %d delay buffers" [$inst getName] $port $number \
+    $mean $delays]
 }
 global_connect
 detailed_placement
