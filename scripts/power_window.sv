@@ -21,4 +21,7 @@ module power_top;
     end
   end
 
+  final
+    $display("POWER END %0.3f", $realtime);
+
 endmodule
