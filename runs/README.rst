@@ -614,3 +614,15 @@ standard-cell area without fill and taps.
      - 0
      - none in the judged rules
      - 12,658
+   * - B1
+     - R8d layout (M1), RTL of ``rtl/``
+     - ``make register-loads`` and ``make power-breakdown`` on R8d at SS:
+       cell power 31.604 mW over the ``workload`` run by S18's own table,
+       idle window 5.100 mW against a load window of 35.490 mW, split by
+       group, unit, gate, register group, Vt and SRAM (record B1)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -11,7 +11,7 @@ import sys
 import time
 from pathlib import Path
 
-from check_idle_power import RUNS, SCOPE, WINDOW, figures, net_activity, power_rows, write_pin_saif
+from check_idle_power import MIN_ANNOTATED, RUNS, SCOPE, WINDOW, figures, net_activity, power_rows, write_pin_saif
 from gate_netlist import MACRO_MODELS, CheckError, build_once, cell_models, clock_gate_models, run, write_netlist
 
 BUILD_LIMIT_S = 5400
@@ -132,6 +132,7 @@ def aggregate(power, cells):
     figures = {"group": collections.defaultdict(lambda: list(zero)), "unit": collections.defaultdict(lambda: list(zero)),
                "unit_group": collections.defaultdict(float), "leakage": collections.defaultdict(float),
                "flavour_cells": collections.Counter(), "gate": collections.defaultdict(float),
+               "clock": collections.defaultdict(float), "unit_flavour": collections.defaultdict(float),
                "gate_registers": collections.defaultdict(collections.Counter),
                "ungated": collections.defaultdict(lambda: [0, 0.0]), "unknown": 0}
     for name, (cell, internal, switching, leakage) in power.items():
@@ -153,9 +154,18 @@ def aggregate(power, cells):
             figures["unit_group"][f"{row['unit']}/{group}"] += total
         flavour = FLAVOURS.get(row["flavour"], row["flavour"])
         figures["leakage"][flavour] += leakage
+        figures["unit_flavour"][f"{row['unit']}/{flavour}"] += leakage
         figures["flavour_cells"][flavour] += 1
         if group in ("registers", "clock network") and row["gate"]:
             figures["gate"][row["gate"]] += total
+        if group == "clock network":
+            if cell.startswith("ICG"):
+                part = "gates"
+            elif row["gate"]:
+                part = "below a gate"
+            else:
+                part = "leaves of ungated registers" if row.get("leaf") == "1" else "trunk above the gates"
+            figures["clock"][part] += total
         if group == "registers" and not cell.startswith("ICG"):
             if row["gate"]:
                 figures["gate_registers"][row["gate"]][row["unit"]] += 1
@@ -179,6 +189,104 @@ def gate_shares(out, windows, gates):
     return shares
 
 
+def base_name(name):
+    return re.sub(r"(\[[0-9:]+\])+$", "", re.sub(r"\$.*$", "", name))
+
+
+def group_power(loads, power, cells):
+    # a group takes the power of the flops of each of its registers in proportion to its bits, because
+    # synthesis renames array bits and drops some of them
+    measured = collections.defaultdict(float)
+    for name, (cell, internal, switching, leakage) in power.items():
+        row = cells.get(name)
+        if row is not None and row["group"] == "registers" and not cell.startswith("ICG"):
+            measured[base_name(name)] += internal + switching + leakage
+    bits = collections.Counter()
+    members = []
+    for group in loads["groups"]:
+        counts = collections.Counter()
+        for register in group["registers"].split():
+            found = re.fullmatch(r"(.*?)\[(\d+):(\d+)\]", register)
+            width = int(found.group(2)) - int(found.group(3)) + 1 if found else 1
+            counts[base_name(register)] += width
+        members.append(counts)
+        bits.update(counts)
+    bits.update(loads["plain_bits"])
+    # a group none of whose registers is found under its RTL name in the netlist has no figure
+    return [sum(measured[base] * count / bits[base] for base, count in counts.items() if base in measured)
+            if any(base in measured for base in counts) else None for counts in members]
+
+
+def load_tables(loads, results_power, cells):
+    # register groups with their power and the saving of a gate that opens only when the group loads
+    runs = loads["runs"]
+    edges = {name: {int(key): value for key, value in run["edges"].items()} for name, run in runs.items()}
+    clocks = {int(key): value for key, value in loads["clocks"].items()}
+    powers = {label: group_power(loads, power, cells) for label, power in results_power.items()}
+    rows = []
+    for index, group in enumerate(loads["groups"]):
+        domain = 1 if group["domain"] == "fabric_clk" else 0
+        row = {"group": f"G{index + 1:03d}", "unit": group["unit"], "registers": group["registers"],
+               "width": group["width"], "clock": clocks[group["clock_index"]].strip("\\ ")}
+        for name, (label, window) in (("workload", ("workload_run", 0)), ("load window", ("workload_window", 1)),
+                                      ("idle window", ("idle_window", 1))):
+            run = runs["workload" if name != "idle window" else "idle"]
+            loaded = run["loads"][str(index)][window]
+            clock_edges = edges["workload" if name != "idle window" else "idle"][group["clock_index"]][window]
+            cycles = edges["workload" if name != "idle window" else "idle"][domain][window]
+            row[f"{name} share"] = loaded / cycles if cycles else None
+            row[f"{name} open"] = clock_edges / cycles if cycles else None
+            if label in powers and powers[label][index] is not None:
+                watts = powers[label][index]
+                row[f"{name} power"] = watts
+                row[f"{name} saving"] = watts * (1 - loaded / clock_edges) if clock_edges else watts
+        rows.append(row)
+    return rows
+
+
+def percent(value):
+    return "" if value is None else f"{100 * value:.2f}%"
+
+
+def report_loads(groups, loads):
+    text = []
+    header = ["group", "unit", "width", "registers", "clock", "workload open", "workload load", "load window load",
+              "idle window load", "workload power", "saving"]
+    rows = [[row["group"], row["unit"], row["width"], row["registers"], row["clock"], percent(row["workload open"]),
+             percent(row["workload share"]), percent(row["load window share"]), percent(row["idle window share"]),
+             milliwatts(row["workload power"]) if "workload power" in row else "not matched",
+             milliwatts(row["workload saving"]) if "workload saving" in row else "not matched"]
+            for row in sorted(groups, key=lambda row: (-row["width"], row["group"]))]
+    text.append(table(header, rows))
+
+    # accesses by macro, per received vector of each run
+    header = ["macro", "run", "vectors", "reads", "writes", "clocked, no access", "reads/vector", "writes/vector",
+              "idle edges/vector"]
+    rows = []
+    for index, macro in enumerate(loads["macros"]):
+        for name in ("workload", "idle"):
+            run = loads["runs"][name]
+            reads, writes, idle = run["accesses"][str(index)][:3]
+            vectors = run["vectors"][0]
+            rows.append([macro["instance"].replace(".macro", ""), name, vectors, reads, writes, idle,
+                         f"{reads / vectors:.2f}", f"{writes / vectors:.2f}", f"{idle / vectors:.2f}"])
+    text.append(table(header, rows))
+
+    header = ["lane cycles", "run", "count", "share of lane clock edges"]
+    rows = []
+    lanes = loads["lanes"]
+    for name in ("workload", "idle"):
+        run = loads["runs"][name]
+        for index, (label, clock) in enumerate(lanes):
+            if not label.startswith("lane[0]"):
+                continue
+            edges = run["edges"][str(clock)][0]
+            count = run["discards"][str(index)][0]
+            rows.append([label, name, count, percent(count / edges if edges else None)])
+    text.append(table(header, rows))
+    return "\n".join(text)
+
+
 def reconcile(breakdown):
     # the sums by group must give back the tool's own report of each run, and of sign-off where it was read
     rows = {"clock network": "Clock", "registers": "Sequential", "combinational": "Combinational", "macros": "Macro"}
@@ -188,6 +296,9 @@ def reconcile(breakdown):
         figures = breakdown["signoff_figures"]
         references["signoff"] = {"Clock": figures["clock_power_mw"] / 1e3, "Sequential": figures["sequential_power_mw"] / 1e3,
                                  "Combinational": figures["combinational_power_mw"] / 1e3}
+    for label, total in breakdown["totals"].items():
+        if total["annotated"] < MIN_ANNOTATED:
+            misses.append(f"{label} has activity on only {100 * total['annotated']:.1f}% of the pins")
     for label, reference in references.items():
         for group, row in rows.items():
             if row not in reference:
@@ -210,7 +321,7 @@ def table(header, rows):
     return "\n".join(lines + [rule, ""])
 
 
-def report(results, shares, gates, cells):
+def report(results, shares, gates):
     labels = list(results)
     text = []
     header = ["group"] + [f"{label} {component}" for label in labels for component in ("int", "sw", "leak", "total")]
@@ -246,6 +357,11 @@ def report(results, shares, gates, cells):
             for flavour in ("RVT", "LVT", "SLVT", "macro")]
     text.append(table(header, rows))
 
+    header = ["unit"] + [f"{label} {flavour}" for label in labels for flavour in ("RVT", "LVT", "SLVT")]
+    rows = [[unit] + [milliwatts(results[label]["unit_flavour"].get(f"{unit}/{flavour}", 0.0)) for label in labels
+                      for flavour in ("RVT", "LVT", "SLVT")] for unit in UNITS]
+    text.append(table(header, rows))
+
     header = ["gate", "registers behind"] + [f"{label} open" for label in shares] + [f"{label} power" for label in labels]
     rows = []
     for gate in gates:
@@ -254,6 +370,11 @@ def report(results, shares, gates, cells):
                     + [f"{100 * shares[label][gate['gate']]:.2f}%" if shares[label][gate["gate"]] is not None else "not found"
                        for label in shares]
                     + [milliwatts(results[label]["gate"].get(gate["gate"], 0.0)) for label in labels])
+    text.append(table(header, rows))
+
+    header = ["clock network"] + [f"{label} power" for label in labels]
+    rows = [[part] + [milliwatts(results[label]["clock"].get(part, 0.0)) for label in labels]
+            for part in ("trunk above the gates", "leaves of ungated registers", "gates", "below a gate")]
     text.append(table(header, rows))
 
     header = ["unit", "domain", "registers"] + [f"{label} power" for label in labels]
@@ -285,7 +406,7 @@ def main():
         for miss in misses:
             print(f"power_breakdown: {miss}")
         if misses:
-            fail(f"{len(misses)} group sums differ from the power reports by more than {100 * RECONCILE_TOLERANCE:.1f}%")
+            fail(f"{len(misses)} figures differ from the power reports (sums by more than {100 * RECONCILE_TOLERANCE:.1f}%)")
         print("power_breakdown: every group sum agrees with its power report")
         return
 
@@ -320,25 +441,30 @@ def main():
     except CheckError as error:
         fail(str(error))
 
-    results = {label: aggregate(read_power(out / f"power_{label}.tsv"), cells) for label in windows}
+    tables = {label: read_power(out / f"power_{label}.tsv") for label in windows}
+    results = {label: aggregate(power, cells) for label, power in tables.items()}
     if args.signoff_instances:
         results["signoff"] = aggregate(read_power(args.signoff_instances), cells)
+    groups = load_tables(json.loads(Path(args.loads).read_text()), tables, cells) if args.loads else []
     for label, result in results.items():
         if result["unknown"]:
             print(f"power_breakdown: {result['unknown']} instances of {label} are not in the classification")
     breakdown = {"database": str(Path(args.odb).resolve()), "spef": str(Path(args.spef).resolve()),
-                 "windows": windows, "totals": summary["totals"], "results": results, "gate_shares": shares}
+                 "windows": windows, "totals": summary["totals"], "results": results, "gate_shares": shares, "groups": groups}
     if args.signoff_report:
         breakdown["signoff_figures"] = json.loads(Path(args.signoff_report).read_text())["figures"]
     (out / "breakdown.json").write_text(json.dumps(breakdown, indent=1))
-    text = report(results, shares, gates, cells)
+    text = report(results, shares, gates)
+    if args.loads:
+        text += "\n" + report_loads(groups, json.loads(Path(args.loads).read_text()))
     (out / "tables.rst").write_text(text)
     print(text)
     misses = reconcile(breakdown)
     for miss in misses:
         print(f"power_breakdown: {miss}")
     if misses:
-        fail(f"{len(misses)} group sums differ from the power reports by more than {100 * RECONCILE_TOLERANCE:.1f}%")
+        fail(f"{len(misses)} figures differ from the power reports (sums by more than {100 * RECONCILE_TOLERANCE:.1f}%)")
+    print(f"power_breakdown: every group sum agrees with its power report, tables in {out / 'tables.rst'}")
 
 
 if __name__ == "__main__":

@@ -65,9 +65,19 @@ while frontier:
             if output.isOutputSignal() and output.getNet() is not None:
                 frontier.append((output.getNet(), domain, below))
 
+# a leaf clock cell drives registers or macros only
+leaf = set()
+for inst in block.getInsts():
+    if inst.getId() not in clock_cell or GATE.match(inst.getMaster().getName()):
+        continue
+    sinks = [iterm.getInst().getId() for output in inst.getITerms() if output.isOutputSignal() and output.getNet()
+             for iterm in output.getNet().getITerms() if iterm.isInputSignal()]
+    if sinks and all(sink in sink_gate for sink in sinks):
+        leaf.add(inst.getId())
+
 with open(out_path, "w", newline="") as out:
     table = csv.writer(out, delimiter="\t", lineterminator="\n")
-    table.writerow(["instance", "cell", "group", "unit", "flavour", "domain", "gate"])
+    table.writerow(["instance", "cell", "group", "unit", "flavour", "domain", "gate", "leaf"])
     for inst in block.getInsts():
         master = inst.getMaster()
         name = inst.getName().replace("\\", "")
@@ -86,7 +96,7 @@ with open(out_path, "w", newline="") as out:
         gate = sink_gate.get(key, clock_gate.get(key, ""))
         if group == "clock network" and GATE.match(master.getName()):
             gate = name
-        table.writerow([name, master.getName(), group, unit, flavour, domain, gate])
+        table.writerow([name, master.getName(), group, unit, flavour, domain, gate, int(key in leaf)])
 
 # gates and their nets, for the open share in simulation
 with open(out_path.replace(".tsv", "_gates.tsv"), "w", newline="") as out:

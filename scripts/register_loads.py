@@ -151,7 +151,8 @@ def register_groups(design):
         path = cell_path(cell_name)
         q_names = [names.public(bit, path) or names.expression(bit) for bit in q_bits]
         if kind in PLAIN:
-            plain[unit_of(q_names[0])] += len(q_bits)
+            for name in q_names:
+                plain[re.sub(r"(\[\d+\])+$", "", name)] += 1
             continue
         parameters = cell["parameters"]
         enable = connections["EN"][0]
@@ -209,6 +210,11 @@ def lane_discards(design):
         clock = f"lane[{lane}].gate.gclk"
         if clock in names:
             found += [(f"lane[{lane}] {kind}", verilog_name(clock), expression) for kind, expression in kinds.items()]
+            # a product that neither sum takes, at the product stage
+            if "combine.mask_first" in names and "combine.mask_second" in names:
+                found.append((f"lane[{lane}] taken by no sum", verilog_name(clock),
+                              f"~({verilog_name('combine.mask_first')}[{lane}] | "
+                              f"{verilog_name('combine.mask_second')}[{lane}])"))
     return found
 
 
@@ -378,7 +384,7 @@ def main():
                "lanes": lanes, "runs": results}
     (out / "loads.json").write_text(json.dumps(summary, indent=1))
     table = Path(args.table) if args.table else out / "register_loads.csv"
-    write_table(table, summary)
+    write_table(table, json.loads(json.dumps(summary)))
     print(f"register_loads: counts in {out / 'loads.json'}, groups in {table}")
 
 
