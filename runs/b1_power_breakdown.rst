@@ -52,9 +52,9 @@ counts). Shares are of the cycles of the group's own domain clock.
 
 The sums by group reproduce the tool's own report of each run to 0.2%, which
 the script checks (``make power-breakdown-bad`` shows it refusing a
-breakdown whose register sum is 1 mW short). B1's load and idle windows give
-exactly P15's figures, and S18's table under B1's classification gives
-exactly S18's groups:
+breakdown whose register sum is 1 mW short). B1's load and idle windows agree
+with P15 to 0.001 mW, and S18's table under B1's classification gives S18's
+groups exactly:
 
 .. code-block:: text
 
@@ -63,9 +63,9 @@ exactly S18's groups:
    P15              idle 5.099 mW, load 35.489 mW (cells)
    B1               idle window 5.100 mW, load window 35.490 mW, annotated 99.19% of pins
 
-B1's own whole ``workload`` run reads 31.639 mW of cells, 0.11% above S18,
-because sign-off takes its activity from its own simulation and port
-constraints. The tables give S18's table for the whole ``workload`` run and B1
+B1's own whole ``workload`` run reads 31.639 mW of cells, 0.11% above S18.
+Sign-off takes its activity from its own simulation and its own port
+constraints, which B1 does not repeat. The tables give S18's table for the whole ``workload`` run and B1
 for the windows.
 
 Power by group and component
