@@ -24,6 +24,9 @@ R8d's RTL, and the locked testbench.
      BREAKDOWN_NETLIST=<R8d>/final.v BREAKDOWN_SIGNOFF=<S18>/power/instances.tsv \
      BREAKDOWN_SIGNOFF_REPORT=<S18>/report.json
 
+Both targets were run again from an empty breakdown folder and gave the same
+group table and the same figures; they took 8 and 21 minutes.
+
 ``scripts/power_breakdown.py`` simulates the netlist under the testbench with
 Verilator, as the idle-power check does, and writes one SAIF file for each of
 four spans: the whole ``workload`` run (0 to 72,342.8 ns), its load window
@@ -152,8 +155,8 @@ B1.2. Cell power in the idle window and the load window (B1):
 The macro figures are estimates. The platform's SRAM Liberty charges
 1.345 pJ on each clock edge whatever ``ce`` is, and gives no other dynamic
 power, so the macro power follows the clock edges alone. Sign-off adds the
-specification's fixed 60 mW for the 14 macros (Power grid) to reach its
-102.587 mW.
+fixed 4 mW a 256x64 and 6 mW a 64x256 of the specification (Power grid),
+60 mW in all, to reach its 102.587 mW.
 
 Power by unit
 -------------

@@ -13,7 +13,7 @@ BREAKDOWN_SIGNOFF_REPORT ?=
 register-loads:
 	python3 scripts/register_loads.py --out $(BREAKDOWN)/loads --table $(BREAKDOWN_TABLE)
 
-# the gate-level bench of the database and four power runs on it, about 40 minutes, so it stays out of CI
+# the gate-level bench of the database and four power runs on it, about 25 minutes, so it stays out of CI
 power-breakdown: register-loads
 	python3 scripts/power_breakdown.py $(BREAKDOWN_DB) --spef $(BREAKDOWN_SPEF) \
 	  $(if $(BREAKDOWN_NETLIST),--netlist $(BREAKDOWN_NETLIST)) \
