@@ -250,3 +250,4 @@ clean:
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/proof.mk
+include scripts/power.mk
