@@ -789,30 +789,45 @@ buffer takes it, so that the port's driver sees one input. The root net and
 the first branch nets form the trunk, which runs on M6 and M7 under a rule of
 72 nm spacing at the 32 nm width (the widths that the kit allows on those
 layers are 32 nm and 160 nm and up) and keeps off the reserved tracks. The tree
-has one level of branch cells, all at the four quadrant centers:
+has one level of branch cells, so that every register is one cell below the
+root:
 
 .. list-table::
    :header-rows: 1
 
    * - branch cell
      - clocks
+     - placed at
    * - ``eq_clock_gate`` of each unit (SLVT ICGx2)
      - the unit's registers that belong to no gated group, stopped when the
        sequencer's busy signal for the unit is low
-   * - ``eq_clock_gate`` of each register group
+     - the centroid of its registers
+   * - ``eq_clock_gate`` of each register group (SLVT ICGx2)
      - the registers of one group that loads under one enable, described
        below
-   * - ``clock_branch_<quadrant>`` (SLVT BUFx8)
-     - the registers of that quadrant that no gate stops: the port
-       registers, the sequencer and the configuration registers
+     - the centroid of its registers
+   * - ``clock_branch_<unit>`` and ``clock_branch_<unit>_fabric_clk`` (SLVT
+       BUFx8)
+     - the registers of a unit that no gate stops: the port registers, the
+       sequencer, the configuration registers and the ungated part of the
+       register file
+     - the center of the quadrant that holds their centroid
    * - SRAM column drivers (SLVT BUFx16f), beside the branch cell of their net
      - one column of SRAMs, each through a BUFx6f at its clock pin
+     - beside the branch cell
 
-A gate or branch buffer is placed at the center of the quadrant that holds
-the centroid of its registers, so every register is the same number of
-levels below the root and the west and east port registers are balanced in
-the same way as every other branch. The tree builder then balances the
-leaf trees below the branch cells against each other. The SRAM clock pins
+A gate stands among its registers, so that its gated net is short and an
+idle group stops its clock at the group. A free branch stands at its
+quadrant center, as the unit gates did in release 1.1, because its
+registers are clocked in every cycle and a short ungated net there adds
+nothing. The tree builder then balances the
+leaf trees below the branch cells against each other. It balances the gate
+clock pins rather than the registers, so a small group's registers, one
+level below their gate, arrive about 50 ps ahead of a large unit's. Each
+branch whose registers arrive more than 30 ps ahead of the latest branch of
+its domain therefore gets delay buffers (SLVT BUFx2, about 15 ps each)
+between its output and its leaf tree, where they switch only while the gate
+is open. The SRAM clock pins
 leave the tree while it is built. Each column of SRAMs on one clock net gets a
 driver beside that net's branch cell and a buffer at each clock pin, which
 is at the top of the macro. The column wire takes the trunk's spacing rule.
