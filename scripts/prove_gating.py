@@ -145,14 +145,35 @@ def register_name(cell_name, cell, public_names):
 
 
 def variable_bits(name, bits, module):
-    # the reader names a flop after the slice or element that it drives (q[3:2], entry[1]),
-    # so each bit is keyed by its place in the whole variable, which holds however the
-    # variable is split into processes
-    variable = re.sub(r"(\[[^\].]*\])+$", "", name)
+    # the reader names a flop after the slice or element that it drives (q[3:2], entry[1]).
+    # an element's bits are keyed by its indices and their place in it, because an unpacked
+    # array has element 0 at the top of the flattened variable and a packed array at the bottom.
+    # other bits are keyed by their place in the variable, however it is split into processes
+    selects = re.search(r"(\[[^\].]*\])+$", name)
+    variable = name[:selects.start()] if selects else name
     net = module["netnames"].get(variable)
-    if net is not None and all(bit in net["bits"] for bit in bits):
-        return [(variable, net["bits"].index(bit)) for bit in bits]
-    return [(name, index) for index in range(len(bits))]
+    if net is None or not all(bit in net["bits"] for bit in bits):
+        return [(name, (), index) for index in range(len(bits))]
+    places = [net["bits"].index(bit) for bit in bits]
+
+    fields = re.findall(r"\[([^\]]*)\]", selects.group(0)) if selects else []
+    low = 0
+    if fields and re.fullmatch(r"\d+:\d+", fields[-1]):
+        high, low = (int(value) for value in fields.pop().split(":"))
+        if high - low + 1 != len(bits):
+            raise ProofError(f"flop {name} drives {len(bits)} bits")
+    if not fields:
+        return [(variable, (), place) for place in places]
+    if not all(field.isdigit() for field in fields):
+        raise ProofError(f"flop {name} has a select that the proof cannot key")
+    if places != list(range(places[0], places[0] + len(bits))):
+        raise ProofError(f"the bits of flop {name} are not in order in {variable}")
+    element = tuple(int(field) for field in fields)
+    return [(variable, element, low + index) for index in range(len(bits))]
+
+
+def element_text(element):
+    return "".join(f"[{index}]" for index in element)
 
 
 def bit_names(module):
@@ -267,7 +288,7 @@ def gates_as_enables(design):
 
         for index, (key, bit) in enumerate(zip(keys, state)):
             if key in registers:
-                raise ProofError(f"two flops drive bit {key[1]} of {key[0]}")
+                raise ProofError(f"two flops drive {key[0]}{element_text(key[1])} bit {key[2]}")
             registers[key] = {"state": bit, "register": name, "index": index,
                               "clock": clock_name(root), "kind": kind, "gates": path}
 
@@ -397,13 +418,19 @@ def prove(out, deadline):
     script = out / "prove.ys"
     result = out / "equiv.json"
 
-    # identical logic on both sides is merged first, so that SAT sees only what differs
+    # identical logic on both sides is merged first, so that SAT sees only what differs.
+    # it is merged again as gates, because a packed and an unpacked array are read through
+    # different multiplexers, and SAT does not prove the two copies of the logic behind such a
+    # read equal within the time limit (sequencer.set)
     script.write_text(f"""read_json {out / 'reference_enable.json'}
 rename {TOP} gold
 read_json {out / 'revised_enable.json'}
 rename {TOP} gate
 equiv_make gold gate equiv
 hierarchy -top equiv
+opt_merge
+techmap t:$dff t:$equiv %u %n
+opt_expr -keepdc
 opt_merge
 equiv_simple -seq 1
 tee -o {out / 'equiv_status.txt'} equiv_status
@@ -415,7 +442,7 @@ write_json {result}
     # can stand for several registers or outputs
     names = collections.defaultdict(list)
     for name, net in module["netnames"].items():
-        if name.endswith(("_gold", "_gate")):
+        if net["hide_name"] or name.endswith(("_gold", "_gate")):
             continue
         for index, bit in enumerate(net["bits"]):
             names[bit].append((name, index))
