@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -28,7 +29,7 @@ proc apportion {total weights} {
 
 if {$quick} {
   # the quick placement takes the committed spares, because clusters sized on its own placement would
-  # differ from the list that the floorplan check reads
+  # differ from the list that the checks read
   set plan {}
   set file [open $committed_list]
   foreach line [split [read $file] \n] {
@@ -121,7 +122,8 @@ if {$quick} {
   }
   set north [list [tcl::mathfunc::min {*}$north_x] [tcl::mathfunc::min {*}$north_y] \
     [tcl::mathfunc::max {*}$north_x] [tcl::mathfunc::max {*}$north_y]]
-  puts [format "spares: north centre %.1f %.1f to %.1f %.1f um" {*}[lmap value $north {expr {$value / double($dbu)}}]]
+  set north_um [lmap value $north {expr {$value / double($dbu)}}]
+  puts [format "spares: north centre %.1f %.1f to %.1f %.1f um" {*}$north_um]
 
   # bins
   set columns 10
@@ -158,9 +160,9 @@ if {$quick} {
   }
 
   # weights
-  # a bin's cells count twice where its centre lies in the north centre. A bin with fewer than 800 cells (12 spares), or
-  # with none clear of the keep-outs (the bank channel), gets no cluster. A cluster stands on the cell
-  # nearest its bin's centroid that lies clear of every keep-out.
+  # a bin's cells count twice where its centre lies in the north centre. A bin with fewer than 800 cells,
+  # about 12 spares, or with none clear of the keep-outs (the bank channel) gets no cluster. A cluster
+  # stands on the cell nearest its bin's centroid that lies clear of every keep-out.
   lassign $north north_x1 north_y1 north_x2 north_y2
   set clusters {}
   set gate_weights {}
@@ -192,8 +194,9 @@ if {$quick} {
     regexp {x([0-9]+)y([0-9]+)} $bin -> column row
     set center_x [expr {[$core xMin] + ($column + 0.5) * $bin_width}]
     set center_y [expr {[$core yMin] + ($row + 0.5) * $bin_height}]
-    set inside [expr {$center_x >= $north_x1 && $center_x <= $north_x2 && $center_y >= $north_y1 && $center_y <= $north_y2}]
-    set factor [expr {$inside ? 2 : 1}]
+    set inside_x [expr {$center_x >= $north_x1 && $center_x <= $north_x2}]
+    set inside_y [expr {$center_y >= $north_y1 && $center_y <= $north_y2}]
+    set factor [expr {$inside_x && $inside_y ? 2 : 1}]
     lappend clusters $bin
     lappend gate_weights [expr {$factor * $bin_cells($bin)}]
     lappend core_weights [expr {$factor * $bin_flops($bin,core_clk)}]
@@ -206,6 +209,7 @@ if {$quick} {
   # clusters
   # the spares of a cluster are laid out around its cell in rows of 8 um for the legalizer
   set plan {}
+  set width [expr {round(8.0 * $dbu)}]
   foreach bin $clusters gate_count $gate_shares core_count $core_shares fabric_count $fabric_shares {
     lassign $bin_target($bin) target_x target_y
     set masters {}
@@ -221,7 +225,6 @@ if {$quick} {
     lappend masters {*}[lrepeat $core_count $flop_master] {*}[lrepeat $fabric_count $flop_master]
     lappend domains {*}[lrepeat $core_count core_clk] {*}[lrepeat $fabric_count fabric_clk]
 
-    set width [expr {round(8.0 * $dbu)}]
     set offset 0
     set line 0
     set index 0
@@ -234,7 +237,7 @@ if {$quick} {
       set x [expr {$target_x - $width / 2 + $offset}]
       set y [expr {$target_y + $step * $row_height}]
       lappend plan spare_${bin}_${kind}_$number $master $x $y spare_${bin}_tie_[expr {$index / 8}] $domain
-      incr offset [[[ord::get_db] findMaster $master] getWidth]
+      incr offset [[$db findMaster $master] getWidth]
       if {$offset > $width} {
         set offset 0
         incr line
@@ -247,7 +250,6 @@ if {$quick} {
 # cells and ties
 # one tie cell serves at most eight spares of its cluster. Every input, the flops' clock, data, scan data
 # and scan enable included, is tied low and every output is left open.
-set db [ord::get_db]
 set spares {}
 foreach {spare master x y tie domain} $plan {
   if {[$block findInst $tie] eq "NULL"} {
@@ -279,14 +281,15 @@ detailed_placement
 
 # list
 set file [open $fresh_list w]
-puts $file "# written by flow/spares.tcl in the place stage as build/plumbago_eq/place.spares.csv, which make check-spares-list compares with this file"
+puts $file "# written by flow/spares.tcl as $fresh_list; make spares-list keeps the place stage's list as\
+  flow/spares.csv, and make check-spares-list compares the two"
 puts $file "name,master,x_um,y_um,tie,domain"
 array unset by_kind
 foreach {inst tie domain} $spares {
   lassign [$inst getLocation] x y
   puts $file [format "%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $tie $domain]
-  incr by_kind([[$inst getMaster] getName]$domain)
+  incr by_kind([string trim "[[$inst getMaster] getName] $domain"])
 }
 close $file
 foreach kind [lsort [array names by_kind]] {

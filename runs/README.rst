@@ -614,3 +614,44 @@ standard-cell area without fill and taps.
      - 0
      - none in the judged rules
      - 12,658
+   * - F1
+     - R8d and R7 layouts (M1)
+     - ``signoff run --only frozen`` against the frozen start of release 2.0
+       (record F1): PASS, 7 of 7 items on each; a start without components
+       was refused
+     -
+     -
+     -
+     -
+     -
+     -
+   * - SP1
+     - R7 layout (M1), placed database
+     - spare stage on a copy of R7's placement (record of the spare cells):
+       1,324 spares in 42 clusters, utilization 52.0% to 52.4%
+     -
+     -
+     -
+     -
+     -
+     - 12,435
+   * - SP2
+     - release 1.1 sources on the release 2.0 branch
+     - ``make place`` at 3 threads with the spare stage: 1,338 spares in 41
+       clusters, the committed list; utilization 52.3% to 52.7%
+     -
+     -
+     -
+     -
+     -
+     - 12,561
+   * - SP3
+     - as SP2
+     - ``make place-quick``, the committed spares; floorplan check and its
+       spare bad input, early sign-off PASS
+     -
+     -
+     -
+     -
+     -
+     - 12,494
