@@ -251,3 +251,4 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/proof.mk
 include scripts/power.mk
+include scripts/mutants.mk
