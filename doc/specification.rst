@@ -906,7 +906,7 @@ enable stay on their unit's gate, or on the root clock in a unit without one.
      - 94
      - a configuration or replay command is loaded
    * - ``regs``
-     - ``command_word_gate``
+     - ``word_copy_gate``
      - 256
      - a swap or commit command is loaded
    * - ``core_cfg``
@@ -1027,6 +1027,39 @@ reading survives a core reset alone, so ``reading_gate`` opens for
 ``power_on`` rather than for every core reset. A prior count is cleared in
 every cycle in which its slot is not waiting, and its gate opens for that
 clear only while the count is not 0, so that it stays closed on an idle block.
+
+With no block in flight, after the reset and its 8 cycles have passed, every
+gate is closed except those below, which open whenever their enable is high.
+In the testbench's ``idle`` run a listed gate must open, and every other gate
+must stay closed.
+
+.. list-table:: Gates open with no block in flight
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - reason
+   * - ``llr_if.input_gate``
+     - ``pri_ready``
+     - the prior input register loads whenever the port is ready, because an
+       enable of ``pri_valid & pri_ready`` would change its next state
+
+Under sustained load a group gate opens in the cycles in which its group
+loaded in release 1.1, because its enable is that load. In the load window of
+the testbench's ``workload`` run, each gate's open share of its domain clock's
+cycles must lie within 0.05 percentage points of its reference. For a group
+gate the reference is its group's load share in the same window in the power
+breakdown of release 1.1 (run record B1), and for a unit gate its open share
+there. ``combine.restore_gate`` takes the share of ``combine.mean_window``,
+which it follows one stage later. Each ``llr_if.counter[l].count_gate`` takes
+that of the slot's variance sum ``llr_if.sum[l]``, which loads once for each
+prior of the slot, because the clears of a count that is already 0 are left
+out. The lane coefficient and operand gates have no group in release 1.1 and
+are compared over the whole ``workload`` run with the lane cycles that the
+breakdown counts as used: 69,484 lane clock edges less 148 with no step and
+9,432 rebuild steps with a zero mean, and for the operands less one product
+that neither sum takes. The tolerance is five steps of the breakdown's
+rounding, or 31 of the 61,642 ``core_clk`` cycles of the load window.
 
 Power grid
 ----------
