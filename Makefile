@@ -219,7 +219,7 @@ check-clock-final: views
 
 # the project's own checks, each on the latest database
 project-checks: prove-gating prove-gating-bad check-rules check-rules-bad check-floorplan check-clock-final checks checks-bad check-views \
-  check-liberty-bad check-lef-bad
+  check-liberty-bad check-lef-bad check-gate-activity check-gate-activity-bad
 
 # the whole build, the sign-off command and the project's own checks; every part runs even when
 # an earlier one fails, and the target fails if any did
@@ -251,3 +251,4 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/proof.mk
 include scripts/power.mk
+include scripts/activity.mk
