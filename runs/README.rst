@@ -689,3 +689,15 @@ standard-cell area without fill and taps.
      -
      -
      - 12,494
+   * - A1
+     - RTL of ``rtl/`` at 23678c3
+     - ``make check-gate-activity`` and ``make check-gate-activity-bad``
+       (record A1): PASS, 93 gates, only ``llr_if.input_gate`` open in the
+       idle window, largest offset from the breakdown 0.005 points against
+       0.05; the gate held open was refused; 3 min 59 s for both
+     -
+     -
+     -
+     -
+     -
+     -
