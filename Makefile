@@ -190,7 +190,7 @@ ci:
 ci-function:
 	signoff run signoff/plumbago_eq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	python3 -m unittest discover -s model -p 'test_*.py'
-	$(MAKE) check-reset-x check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-clock-bad
+	$(MAKE) check-reset-x check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-clock-bad check-clock-spares-bad
 
 ci-flow:
 	$(MAKE) place-quick

@@ -8,6 +8,7 @@ Usage:
 OpenROAD writes the facts to DIR/facts.json with scripts/clock_facts.tcl.
 """
 import argparse
+import csv
 import json
 import math
 import os
@@ -76,9 +77,24 @@ def table(title, header, rows):
                                for column, (cell, width) in enumerate(zip(row, widths))))
 
 
-def judge(facts):
+def read_spares(path):
+    try:
+        lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
+        return {row["name"] for row in csv.DictReader(lines) if row["master"].startswith("SDF")}
+    except (OSError, KeyError) as error:
+        raise Unreadable(f"the spare list {path} cannot be read: {error}")
+
+
+def judge(facts, spares=frozenset()):
     failures = []
     sinks = read_sinks(facts)
+
+    # spare flops stand with their clock pins on tie cells, apart from the trees
+    spare_sinks = [sink for sink in sinks if sink["instance"] in spares]
+    clocked = [sink["instance"] for sink in spare_sinks if sink.get("clock")]
+    if clocked:
+        failures.append(f"{len(clocked)} listed spare flops are clocked, for example {clocked[:3]}")
+    sinks = [sink for sink in sinks if sink["instance"] not in spares]
 
     # conditions of the measurement
     print(f"database {facts['database']}")
@@ -243,6 +259,8 @@ def main():
     parser.add_argument("source", help="clock-tree or routed database (.odb), or facts (.json)")
     parser.add_argument("--spef", help="parasitics of a routed database; estimated from placement without it")
     parser.add_argument("--lib-dir", help="Liberty folder; LIB_DIR, or lib beside the database, without it")
+    parser.add_argument("--spares", default=str(ROOT / "flow" / "spares.csv"),
+                        help="spare cell list, whose flops are left out of the trees")
     parser.add_argument("--out", default="build/checks/clock")
     args = parser.parse_args()
 
@@ -257,7 +275,9 @@ def main():
         else:
             facts_path = source
         facts = json.loads(facts_path.read_text())
-        failures = judge(facts)
+        spares = read_spares(args.spares)
+        print(f"spare flops left out: {len(spares)} listed in {args.spares}")
+        failures = judge(facts, spares)
     except (CheckError, Unreadable, OSError, ValueError, TypeError, KeyError, AttributeError) as error:
         print(f"FAIL the clock facts cannot be read: {error}")
         print("check_clock: FAIL")

@@ -20,7 +20,7 @@ endef
 checks: check-reset-x check-vt check-util check-scan check-idle-power check-clock-final
 
 checks-bad: check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-scan-bad check-scan-spares-bad \
-  check-idle-power-bad check-rules-bad check-clock-bad check-timing-bad
+  check-idle-power-bad check-rules-bad check-clock-bad check-clock-spares-bad check-timing-bad
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x
@@ -87,6 +87,10 @@ check-clock:
 
 check-clock-bad:
 	$(call expect_failure,check-clock-bad,python3 scripts/check_clock.py tests/cases/clock_bad/facts.json,after the register mean)
+
+check-clock-spares-bad:
+	$(call expect_failure,check-clock-spares-bad,python3 scripts/check_clock.py tests/cases/clock_bad/facts.json \
+	  --spares tests/cases/clock_bad/spares.csv,spare flops are clocked)
 
 # the flow's timing against sign-off's, endpoint by endpoint
 check-timing-bad:
