@@ -190,7 +190,7 @@ ci:
 ci-function:
 	signoff run signoff/plumbago_eq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	python3 -m unittest discover -s model -p 'test_*.py'
-	$(MAKE) check-reset-x check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-clock-bad
+	$(MAKE) check-reset-x check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-clock-bad check-clock-spares-bad
 
 ci-flow:
 	$(MAKE) place-quick
@@ -219,7 +219,7 @@ check-clock-final: views
 
 # the project's own checks, each on the latest database
 project-checks: prove-gating prove-gating-bad check-rules check-rules-bad check-floorplan check-clock-final checks checks-bad check-views \
-  check-liberty-bad check-lef-bad
+  check-liberty-bad check-lef-bad check-gate-activity check-gate-activity-bad
 
 # the whole build, the sign-off command and the project's own checks; every part runs even when
 # an earlier one fails, and the target fails if any did
@@ -251,4 +251,5 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/proof.mk
 include scripts/power.mk
+include scripts/activity.mk
 include scripts/mutants.mk
