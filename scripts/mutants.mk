@@ -11,7 +11,7 @@ MUTANT_FILE_97 := eq_ahb_regs.sv
 MUTANT_ARGS_97 := --module eq_ahb_regs
 PROVED_MUTANTS := 0 6 18 97
 
-.PHONY: mutants prove-mutants prove-mutants-unequal mutant-94 \
+.PHONY: mutants prove-mutants prove-mutants-unequal mutant-94 mutant-94-activity \
   $(addprefix prove-mutant-,$(PROVED_MUTANTS)) $(addprefix prove-mutant-unequal-,$(PROVED_MUTANTS))
 
 mutants: prove-mutants prove-mutants-unequal mutant-94
@@ -29,6 +29,10 @@ $(addprefix prove-mutant-unequal-,$(PROVED_MUTANTS)): prove-mutant-unequal-%:
 	$(call expect_failure,prove-mutant-unequal-$*,python3 scripts/prove_mutant.py $(MUTANT_ARGS_$*) \
 	  --replace tests/faults/mutants/$*_unequal/$(MUTANT_FILE_$*) --out $(MUTANTS)/$*_unequal,differs with the mutant)
 
-# mutant 94 holds the engine's clock gates open, which the four-state reset check refuses
-# with tests/faults/engine_gate/plumbago_eq.sv, the same change
-mutant-94: check-reset-x-gate-bad
+# mutant 94 holds the engine's clock gates open and changes no output. tests/faults/engine_gate/plumbago_eq.sv
+# is the same change, which the four-state reset check and the gate-activity check refuse
+mutant-94: check-reset-x-gate-bad mutant-94-activity
+
+mutant-94-activity:
+	$(call expect_failure,mutant-94-activity,python3 scripts/check_gate_activity.py \
+	  --replace tests/faults/engine_gate/plumbago_eq.sv --out $(CHECKS)/gate_activity_mutant_94,combine.combine_gate opens in)
