@@ -701,3 +701,16 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - V2
+     - RTL of ``rtl/`` at 0569ff2
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 4`` (record
+       V2): PASS in 11 min 51 s, lines 98.9%, branches 97.4%, mutants 27 of
+       30 and 18 of 20; survivors 0, 6, 18 and 97 proved equal at their
+       module's outputs and 94 refused by the reset and gate-activity checks
+       (``make mutants``, 2 min 49 s at 4 jobs)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -87,6 +87,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, and the reserved tracks against the LEF |
 | `make pictures` | the routed block by unit, the clock tree, the global-route congestion and the static drop map |
 | `make signoff` | every stage to the views, the full sign-off run and every project check (outside CI) |
+| `make mutants` | proofs that the surviving mutants 0, 6, 18 and 97 change no output of their module, each with a near miss that the proof refuses, and the reset and gate-activity checks on mutant 94 (record V2) |
 | `make checks`, `make checks-bad` | the project's own checks (four-state reset, scan shift, Vt mix, utilization, idle power, clock tree) and the kept bad input of each |
 | `make check-rules`, `make check-clock-final` | the manufacturability rules report and the clock tree report on the routed block |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | reference model tests |
