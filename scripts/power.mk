@@ -1,6 +1,7 @@
 BREAKDOWN := build/breakdown
 BREAKDOWN_DB ?= $(BUILD)/final.odb
-BREAKDOWN_SPEF ?= $(BUILD)/plumbago_eq_SS.spef
+# a placed database has no SPEF, and its parasitics are then estimated from the placement
+BREAKDOWN_SPEF ?= $(if $(filter %/final.odb,$(BREAKDOWN_DB)),$(BUILD)/plumbago_eq_SS.spef)
 BREAKDOWN_NETLIST ?=
 BREAKDOWN_TABLE ?= $(BREAKDOWN)/register_loads.csv
 # per-instance power and report of a sign-off power run of the same database, summed beside the project's own
@@ -15,7 +16,7 @@ register-loads:
 
 # the gate-level bench of the database and four power runs on it, about 25 minutes, so it stays out of CI
 power-breakdown: register-loads
-	python3 scripts/power_breakdown.py $(BREAKDOWN_DB) --spef $(BREAKDOWN_SPEF) \
+	python3 scripts/power_breakdown.py $(BREAKDOWN_DB) $(if $(BREAKDOWN_SPEF),--spef $(BREAKDOWN_SPEF)) \
 	  $(if $(BREAKDOWN_NETLIST),--netlist $(BREAKDOWN_NETLIST)) \
 	  $(if $(BREAKDOWN_SIGNOFF),--signoff-instances $(BREAKDOWN_SIGNOFF)) \
 	  $(if $(BREAKDOWN_SIGNOFF_REPORT),--signoff-report $(BREAKDOWN_SIGNOFF_REPORT)) \

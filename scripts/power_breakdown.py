@@ -93,7 +93,8 @@ def simulate(netlist, out, period_ns):
 
 
 def instance_power(odb, spef, out, corner, labels):
-    environment = dict(os.environ, BREAKDOWN_ODB=str(Path(odb).resolve()), BREAKDOWN_SPEF=str(Path(spef).resolve()),
+    environment = dict(os.environ, BREAKDOWN_ODB=str(Path(odb).resolve()),
+                       BREAKDOWN_SPEF=str(Path(spef).resolve()) if spef else "",
                        BREAKDOWN_LIBS=" ".join(str(path) for path in liberty_files(corner)),
                        BREAKDOWN_RUNS=" ".join(labels), BREAKDOWN_OUT=str(out.resolve()))
     report = run(["openroad", "-exit", "-no_init", "-threads", "1", "scripts/power_instances.tcl"],
@@ -389,8 +390,8 @@ def report(results, shares, gates):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("odb", nargs="?", help="routed database")
-    parser.add_argument("--spef", help="parasitics of that database at the corner")
+    parser.add_argument("odb", nargs="?", help="placed or routed database")
+    parser.add_argument("--spef", help="parasitics of that database at the corner; placement estimates without it")
     parser.add_argument("--netlist", help="netlist of that database for the gate-level bench; written from it without")
     parser.add_argument("--signoff-instances", help="per-instance power table of a sign-off power run, summed beside")
     parser.add_argument("--loads", help="register load and SRAM access table from register_loads.py")
@@ -410,8 +411,8 @@ def main():
         print("power_breakdown: every group sum agrees with its power report")
         return
 
-    if args.odb is None or args.spef is None:
-        fail("a database and its SPEF are needed")
+    if args.odb is None:
+        fail("a database is needed")
     for path in (args.odb, args.spef, args.netlist, args.signoff_instances, args.signoff_report, args.loads):
         if path and not Path(path).is_file():
             fail(f"{path} does not exist")
@@ -449,12 +450,13 @@ def main():
     for label, result in results.items():
         if result["unknown"]:
             print(f"power_breakdown: {result['unknown']} instances of {label} are not in the classification")
-    breakdown = {"database": str(Path(args.odb).resolve()), "spef": str(Path(args.spef).resolve()),
+    parasitics = str(Path(args.spef).resolve()) if args.spef else "estimated from placement"
+    breakdown = {"database": str(Path(args.odb).resolve()), "spef": parasitics,
                  "windows": windows, "totals": summary["totals"], "results": results, "gate_shares": shares, "groups": groups}
     if args.signoff_report:
         breakdown["signoff_figures"] = json.loads(Path(args.signoff_report).read_text())["figures"]
     (out / "breakdown.json").write_text(json.dumps(breakdown, indent=1))
-    text = report(results, shares, gates)
+    text = f"Parasitics: {parasitics}.\n\n" + report(results, shares, gates)
     if args.loads:
         text += "\n" + report_loads(groups, json.loads(Path(args.loads).read_text()))
     (out / "tables.rst").write_text(text)

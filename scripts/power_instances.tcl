@@ -4,7 +4,13 @@ foreach lib $::env(BREAKDOWN_LIBS) {
   read_liberty $lib
 }
 read_sdc constraints/func.sdc
-read_spef $::env(BREAKDOWN_SPEF)
+if {$::env(BREAKDOWN_SPEF) ne ""} {
+  read_spef $::env(BREAKDOWN_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # one table of instance power per activity file
 foreach run $::env(BREAKDOWN_RUNS) {
