@@ -191,6 +191,7 @@ ci-function:
 	signoff run signoff/plumbago_eq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	python3 -m unittest discover -s model -p 'test_*.py'
 	$(MAKE) check-reset-x check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-clock-bad check-clock-spares-bad
+	$(MAKE) -j 4 mutants check-gate-activity check-gate-activity-bad
 
 ci-flow:
 	$(MAKE) place-quick
@@ -219,7 +220,7 @@ check-clock-final: views
 
 # the project's own checks, each on the latest database
 project-checks: prove-gating prove-gating-bad check-rules check-rules-bad check-floorplan check-clock-final checks checks-bad check-views \
-  check-liberty-bad check-lef-bad check-gate-activity check-gate-activity-bad
+  check-liberty-bad check-lef-bad check-gate-activity check-gate-activity-bad mutants
 
 # the whole build, the sign-off command and the project's own checks; every part runs even when
 # an earlier one fails, and the target fails if any did

@@ -49,6 +49,86 @@ proc report_state {label} {
 
 report_state routed
 
+# margin repair
+# endpoints under release 1.1's margins, +12.6 ps of setup at SS and +6.7 ps of hold, get the cells of
+# their worst path moved by one flavour: faster for setup where hold through the cell keeps 15 ps, slower
+# for hold where setup through it keeps 40 ps. A flavour swap keeps footprint and pins, so the routing
+# stands.
+proc next_flavour {name} {
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} next]} { return $next }
+  regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} next
+  return $next
+}
+
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} { return 0 }
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName]]} { return 0 }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [$master getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+proc output_slack {inst side} {
+  set slack 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_$side]
+    if {$value ne "" && $value ne "INF"} { set slack [expr {min($slack, $value)}] }
+  }
+  return $slack
+}
+
+proc path_insts {end} {
+  set insts {}
+  foreach pin [[$end path] pins] {
+    if {[catch {get_full_name [get_cells -of_objects $pin]} name] || $name eq ""} continue
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} { dict set insts $name $inst }
+  }
+  return [dict values $insts]
+}
+
+# the paths are read whole before any swap, because a swap rebuilds the timing graph under them
+set margin_swaps 0
+for {set round 1} {$round <= 6} {incr round} {
+  set faster {}
+  foreach end [find_timing_paths -path_delay max -scenes SS -slack_max 12.6 -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    foreach inst [path_insts $end] { dict set faster [$inst getName] $inst }
+  }
+  set slower {}
+  foreach end [find_timing_paths -path_delay min -scenes {SS FF} -slack_max 6.7 -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    foreach inst [path_insts $end] { dict set slower [$inst getName] $inst }
+  }
+  set moves {}
+  dict for {inst_name inst} $faster {
+    set name [[$inst getMaster] getName]
+    if {![swappable $inst] || [output_slack $inst min] < 15.0} continue
+    if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} next] || [regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} next]} {
+      dict set moves $inst_name [list $inst $next]
+    }
+  }
+  dict for {inst_name inst} $slower {
+    set name [[$inst getMaster] getName]
+    if {[dict exists $moves $inst_name] || ![swappable $inst] || [output_slack $inst max] < 40.0} continue
+    if {[string match *_ASAP7_75t_R $name]} continue
+    dict set moves $inst_name [list $inst [next_flavour $name]]
+  }
+  dict for {inst_name move} $moves {
+    lassign $move inst next
+    $inst swapMaster [$db findMaster $next]
+  }
+  incr margin_swaps [dict size $moves]
+  report_state "margin $round"
+  if {![dict size $moves]} break
+}
+puts $summary "margin repair: $margin_swaps swaps"
+
 # floors
 # a path may give up slack down to the margins that release 1.1 signed off with, and never below its own
 # starting slack where that was less
@@ -89,21 +169,19 @@ proc slack_through {outputs} {
   return $slack
 }
 
-proc next_flavour {name} {
-  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} next]} { return $next }
-  regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} next
-  return $next
-}
-
 # endpoints below a floor, each with the cells on its worst path
 proc failing_paths {} {
   set paths {}
   foreach side {max min} scene {SS {SS FF}} floor [list $::setup_floor $::hold_floor] {
     foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max $floor \
         -group_path_count 100000 -endpoint_path_count 1] {
+      # the loads beside the path count too, because a swap changes the load on the path's drivers
       set cells {}
       foreach pin [[$end path] pins] {
-        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        if {[catch {get_full_name [get_cells -of_objects $pin]} name]} continue
+        dict set cells $name 1
+        if {[catch {get_pins -of_objects [get_nets -of_objects $pin]} loads]} continue
+        foreach load $loads { dict set cells [get_full_name [get_cells -of_objects $load]] 1 }
       }
       lappend paths [dict keys $cells]
     }
