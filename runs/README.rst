@@ -714,11 +714,11 @@ standard-cell area without fill and taps.
      -
      -
      -
-   * - I1
+   * - I4
      - R10 ``floorplan.odb``, ``scan.odb`` and ``place.odb`` (release 2.0
        RTL)
      - ``make check-idle-power`` and ``check-idle-power-bad`` on the
-       placement (record I1): the bench builds once the clock gate model's
+       placement (record I4): the bench builds once the clock gate model's
        latch is public, but the placed netlist fails the gate-level
        ``idle`` and ``workload`` runs from coefficient bank 1, where the
        scan-stage netlist passes. No idle ratio was measured, and the bad

@@ -1,4 +1,4 @@
-I1: idle check on the release 2.0 netlist
+I4: idle check on the release 2.0 netlist
 =========================================
 
 The idle check (``make check-idle-power``) simulates a database's netlist in
