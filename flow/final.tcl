@@ -8,6 +8,23 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 global_connect
 check_placement
 
+# port names
+# output buffering left two chain-end nets under the names of their scan_out ports, and the netlist writer
+# prints such a net as the port itself, which gives the port two drivers. Those nets take a suffix.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  puts "final: net [$bterm getName] renamed [$bterm getName]_core, apart from its port"
+  $net rename [$bterm getName]_core
+}
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    error "final: net [$bterm getName] still shares its name with a port"
+  }
+}
+
 # database, DEF and netlist
 write_db $::env(STAGE_DIR)/final.odb
 write_def $::env(STAGE_DIR)/final.def
