@@ -84,6 +84,20 @@ function or the zero-delay bench sees a race that the earlier netlist did
 not is not yet known. Sign-off's ``rtl`` and ``equiv`` items on R10 will
 show which.
 
+Cause
+-----
+
+The placed netlist had changed function as written, not in the database.
+Output buffering had left the chain-end nets of ``scan_out[11]`` and
+``scan_out[5]``, which also feed mapper logic, under the names of those
+ports, and the netlist writer prints such a net as the port itself. The
+port then had two drivers in the netlist, and the mapper gates behind it
+read the port. Record R10 gives the fix in the final stage, which renames
+those nets before the netlist is written, and sign-off's ``structure``
+check refuses the earlier netlist. A netlist written from the placed database
+still carries the shared names, so the gate-level checks are run on the
+final database.
+
 Bad input
 ---------
 

@@ -76,7 +76,7 @@ check-idle-power:
 
 check-idle-power-bad:
 	$(call expect_failure,check-idle-power-bad,python3 scripts/check_idle_power.py $(POWER_ARGS) \
-	  --fault tests/faults/idle_power/open_gates.tcl --out $(CHECKS)/idle_power_bad,over its share)
+	  --fault tests/faults/idle_power/spares_clocked.tcl --out $(CHECKS)/idle_power_bad,over its share)
 
 # clock tree figures that sign-off does not measure, on the tree or a routed database
 CLOCK_DB ?= $(BUILD)/cts.odb
