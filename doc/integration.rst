@@ -13,7 +13,116 @@ The figures here come from build R7 on the frozen outline (a core of 261.36 um
 by 174.96 um), release 1.0.1, and its sign-off run S11, except where a row
 names an older run. Sign-off passes on R7, and so do the manufacturability
 rules report and the project's other checks. Release 1.1 is an ECO on R7's
-database, and the next section gives what it changes for the top.
+database, and release 2.0 is a new set of base layers under the same
+abstract. The next two sections give what each changes for the top.
+
+Release 2.0
+-----------
+
+Release 2.0 (build R10, ``runs/release_2_0.rst``) recovers cell power with
+register clock gates in place of the hold multiplexers, SRAM enables only
+for reads whose data is used and for writes, and lane operand registers that
+hold while their product is discarded. It also carries spare cells. The
+register map, the ports and their budgets are those of release 1.1
+(interface manual).
+
+The outline, the pins and their order, the SRAM placement, the M8 and M9
+grid with its V7 and V8 vias, the bump pad landing and the reserved M6 and
+M7 tracks are those of release 1.1. Sign-off's frozen check compares the
+pins, the pin order, the outline and M8, M9, V7 and V8 with release 1.1's
+start file (``signoff/plumbago_eq_start.def``) and passes in run S20. The
+LEF abstract is written by the same script from the same die, pins,
+reserved tracks and M9 straps (``flow/views.tcl``, ``flow/floorplan.tcl``
+and ``flow/pdn.tcl`` are unchanged since commit 54c6a5d), and the project's
+LEF check finds every reserved track open in it. It was not compared file
+to file with release 1.1's LEF, which is not kept. Every layer below M8 is
+new, so the top must take the new GDS, Liberty, netlist and SPEF, and the
+constraints per corner, which the Views section lists.
+
+The clock latency that the top balances against changes with the new tree
+(``scripts/check_clock.py`` with SS SPEF, run P16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - release 1.1 (P13)
+     - release 2.0 (P16)
+   * - ``core_clk`` mean insertion, skew
+     - 285.8 ps, 65.3 ps
+     - 283.3 ps, 44.9 ps
+   * - ``fabric_clk`` mean insertion, skew
+     - not reported
+     - 194.1 ps, 39.6 ps
+   * - SRAM clock lead on the register mean
+     - 40.8 to 73.0 ps
+     - 47.1 to 76.8 ps
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 1,218 spare cells, 1.5% of its synthesized cells, in 36
+clusters. The clusters are spread over the standard-cell area in proportion
+to its logic and are twice as dense in the north centre, beside the
+sequencer and the register file. The spares are the 17 gate kinds that the
+netlist uses most, from INV, BUF, NAND2, NOR2, AND2, AO21, OA211, XOR2 and
+the 2:1 multiplexer AO22 to MAJ, and 128 scan flops (``SDFHx1``), 96 for
+``core_clk`` and 32 for ``fabric_clk``. Every spare input, the flops' clock
+pins among them, is tied low through a ``TIELOx1`` of its cluster, and every
+output is open. No spare flop lies on a scan chain.
+
+``flow/spares.csv`` lists each spare with its instance name, master, place
+in um, tie cell and, for a flop, its clock domain. A metal-only change
+takes its cells from that list. The scan enable tree's nets and buffers are
+marked dont_touch, so a change that chains a spare flop must clear the mark
+on the leaf net that it joins.
+
+Scan
+~~~~
+
+The 16 chains hold 10,502 flops: 646 in chains 0 to 13 except chain 8 with
+648, 634 in chain 14, and 822 in the fabric chain 15. The test patterns must
+be generated again from the release 2.0 netlist. ``scan_en`` now reaches its
+10,502 flop enables and 93 clock gate enables through a balanced tree of 305
+buffers in seven levels, built in the place stage. On R10's final database
+with its SPEF (``scripts/scan_en_arrival.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - latest flop enable
+     - 449.1 ps
+     - 250.5 ps
+   * - earliest flop enable
+     - 315.5 ps
+     - 165.7 ps
+   * - latest clock gate enable
+     - 416.5 ps
+     - 290.5 ps
+   * - change ahead of a capture edge, for setup at every enable
+     - 456.6 ps
+     - 333.5 ps
+   * - no change after a clock edge, for hold at every enable
+     - 3.4 ps
+     - 57.1 ps
+
+The tester must hold ``scan_en`` at its new value from 1.0 ns before each
+capture edge (release 1.1: 3 ns), which leaves 0.54 ns over the 456.6 ps
+needed at SS. ``scan_en`` must still not change within 0.5 ns after a
+clock edge.
+
+Supply
+~~~~~~
+
+The bump pads and the grid are unchanged, so the supply figures of the
+Supply section hold. The coarser pad array, with every second pad column
+left out, still misses the static drop limit by 3.2 to 3.5 times (60.8 to
+66.9 mV), because M8 is not drawn over the buffer macros. M8 and M9 are
+frozen in this release, so that miss stays an open limit of the supply
+contract.
 
 Release 1.1
 -----------

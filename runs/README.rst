@@ -729,3 +729,37 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - R10
+     - release 2.0 RTL at 23678c3, later stages at 8e433ca
+     - ``make signoff`` to the views (record R10): 82,221 cells after
+       synthesis, no overflow, 0 markers after routing, margin repair and
+       leakage recovery (0.947 to 0.710 mW at SS, SLVT 5.9%)
+     - +12.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 12,158
+   * - S20
+     - R10, commit 8e433ca
+     - ``signoff run -j 8 --record``: SIGNOFF FAIL, 27 passed, ``rtl`` (25
+       registers of the read mapper and combine) and ``goals``
+       (``cell_power_mw`` 26.902 against 25.0) failed; power 129.5 mW
+       (record of release 2.0)
+     - +12.6
+     - 0
+     - +7.4
+     -
+     - none in the judged rules
+     - 12,158
+   * - P16
+     - R10, commit 8e433ca
+     - ``make -k project-checks``: every check passes but the idle check
+       (12.0% against the 10% target) and the scan check on the placed
+       database, which passes on the final one (record of release 2.0)
+     -
+     -
+     -
+     -
+     -
+     -

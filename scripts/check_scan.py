@@ -126,12 +126,13 @@ def measure(stream, bit):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", help="placed, scan-stitched database with its .chains record beside it")
+    parser.add_argument("--chains", help="chain record written by the place stage, beside the database without it")
     parser.add_argument("--fault", help="Tcl applied to the database before the netlist is written")
     parser.add_argument("--out", default="build/checks/scan")
     args = parser.parse_args()
 
     odb = Path(args.odb)
-    record = odb.with_suffix(".chains")
+    record = Path(args.chains) if args.chains else odb.with_suffix(".chains")
     for path in (odb, record, Path(BENCH), Path(SPARE_LIST), Path(CLOCK_GATE), *map(Path, MACRO_MODELS)):
         if not path.is_file():
             fail(f"{path} does not exist")

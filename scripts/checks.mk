@@ -1,6 +1,7 @@
 CHECKS := build/checks
 CHECK_DB ?= $(lastword $(foreach stage,place cts route final,$(wildcard $(BUILD)/$(stage).odb)))
-SCAN_DB ?= $(BUILD)/place.odb
+SCAN_DB ?= $(CHECK_DB)
+SCAN_CHAINS := --chains $(BUILD)/place.chains
 
 # $(1) check name, $(2) command that must fail, $(3) words that the failure must show
 define expect_failure
@@ -47,15 +48,15 @@ check-util-bad:
 
 # the shift simulation takes about five minutes to build
 check-scan:
-	python3 scripts/check_scan.py $(SCAN_DB) --out $(CHECKS)/scan
+	python3 scripts/check_scan.py $(SCAN_DB) $(SCAN_CHAINS) --out $(CHECKS)/scan
 
 check-scan-bad:
-	$(call expect_failure,check-scan-bad,python3 scripts/check_scan.py $(SCAN_DB) \
+	$(call expect_failure,check-scan-bad,python3 scripts/check_scan.py $(SCAN_DB) $(SCAN_CHAINS) \
 	  --fault tests/faults/scan/skip_flop.tcl --out $(CHECKS)/scan_bad,do not shift as recorded)
 
 # a spare flop stitched into chain 3
 check-scan-spares-bad:
-	$(call expect_failure,check-scan-spares-bad,python3 scripts/check_scan.py $(SCAN_DB) \
+	$(call expect_failure,check-scan-spares-bad,python3 scripts/check_scan.py $(SCAN_DB) $(SCAN_CHAINS) \
 	  --fault tests/cases/spares_bad/chain_spare.tcl --out $(CHECKS)/scan_spares_bad,is on a chain)
 
 # the routed block with one break of each manufacturability rule made in memory

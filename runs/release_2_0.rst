@@ -1,0 +1,188 @@
+Release 2.0
+===========
+
+Release 2.0 of ``plumbago_eq`` is build R10, new base layers under release
+1.1's abstract. Register clock gates take the place of the hold
+multiplexers, the SRAMs are enabled only for reads whose data is used and
+for writes, and the lane operand registers hold while their product is
+discarded. A recovery stage swaps cells with slack to slower flavours, and
+1,218 spare cells stand ready for metal-only changes. The build record is
+``runs/r10_build.rst``.
+
+Release 2.0 is not signed off. Sign-off run S20 on R10 ended in SIGNOFF
+FAIL with 27 checks passed and two failed: the goal ``cell_power_mw`` reads
+26.902 mW against 25.0, and the ``rtl`` comparison finds 25 registers of
+the read mapper and the combine unit that differ from the RTL or have no
+partner. The frozen check passes, so the abstract is release 1.1's. Of the
+project's checks (run P16), the idle check reads 12.0% against the release
+target of 10%. These three items stand in ``tb/pending`` with their causes.
+
+Runs
+----
+
+* R10: ``make signoff`` at commit 23678c3 from an empty build folder,
+  stopped after the ECO and resumed twice, so that the recovery, final,
+  GDS and view stages ran at commit 8e433ca (record R10). Stage times are
+  in record R10.
+* S20: ``make signoff-run`` at commit 8e433ca, that is ``signoff run
+  signoff/plumbago_eq.toml -j 8 --record --out build/signoff_full``, which
+  wrote ``runs/signoff.csv``; 2,394 s to its last check.
+* P16: ``make -k project-checks`` at commit 8e433ca, side by side with
+  S20. The scan check then read the placed database, whose netlist still
+  carries the two port-named nets (record R10), and failed on chain 5; run
+  again on the final database with the place stage's chain record (``make
+  check-scan``, ``check-scan-bad`` and ``check-scan-spares-bad``), it
+  passed.
+
+Verdict
+-------
+
+Run S20::
+
+   PASS  lock, placement, size, design, structure, grid, equiv, frozen,
+         crossings, parasitics, electrical, slack, corners, bench, coverage,
+         lvs, power, macros, routing, constrained, exceptions, clocks, sdc,
+         ir, gatesim, drc, mutants
+   FAIL  rtl      25 of 11148 registers' next states differ from the RTL
+   FAIL  goals    cell_power_mw: 26.902 (at most 25)
+   N/A   antenna, rebuilt, levels, faults, record (a recording run)
+   SIGNOFF FAIL plumbago_eq (not signed off): 27 passed; failed: rtl, goals
+
+The frozen check compares pins, pin order, outline and the M8, M9, V7 and V8
+shapes with release 1.1's start file and finds no change. ``gatesim`` passes
+every bench run on the synthesized and the final netlist, and ``equiv``
+proves the final netlist equal to the synthesized one. The ``rtl`` check
+lists ``read_mapper.gain_3`` of dimension 1 (bits 0 to 10) as different,
+and ``read_mapper.operand_4`` bits 16 to 27, ``combine.operand_load[0]`` and
+``combine.row_valid`` as without a partner. Its cause was not found in this
+release. The mutant check passes with the five survivors of record V2, each
+of which has its proof or its refusing check there.
+
+Figures
+-------
+
+From S20 and P16, with release 1.1's figures (S18 and P15) beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (R10)
+     - release 1.1 (R8d)
+     - source
+   * - setup WNS at 909 ps, worst corner and mode
+     - +12.6 ps
+     - +12.6 ps
+     - S20
+   * - hold WNS
+     - +7.4 ps
+     - +6.7 ps
+     - S20
+   * - throughput, pipeline fill
+     - 36.5 M vectors/s (30.1 cycles a vector), 40 cycles
+     - the same
+     - S20 bench ``workload``
+   * - power at SS over ``workload`` (SRAMs estimated)
+     - 129.5 mW
+     - 134.2 mW
+     - S20
+   * - cell power (``power_mw`` minus ``macro_power_mw``), goal 25.0 mW
+     - 26.902 mW
+     - 31.604 mW
+     - S20 goal ``cell_power_mw``
+   * - idle to full load, cell power at SS
+     - 12.0% (3.626 against 30.240 mW), limit 15%, target 10%
+     - 14.4% (5.100 against 35.490 mW)
+     - ``scripts/check_idle_power.py`` (P16)
+   * - cells after synthesis, cell area
+     - 82,207, 12,158 um2
+     - 91,187, 12,658 um2
+     - S20
+   * - SLVT share of the cells
+     - 5.9% (5,181 of 87,277)
+     - 11.5%
+     - ``scripts/check_vt.py`` (P16)
+   * - utilization with the spares
+     - 51.8%
+     - 52.9%
+     - ``scripts/check_util.py`` (P16)
+   * - ``core_clk`` skew, mean insertion
+     - 44.9 ps, 283.3 ps
+     - 65.3 ps, 285.8 ps
+     - ``scripts/check_clock.py`` (P16)
+   * - ``fabric_clk`` skew, mean insertion
+     - 39.6 ps, 194.1 ps
+     - not reported
+     - ``scripts/check_clock.py`` (P16)
+   * - SRAM clock lead on the register mean
+     - 47.1 to 76.8 ps on all 14
+     - 40.8 to 73.0 ps
+     - ``scripts/check_clock.py`` (P16)
+   * - scan chains
+     - 16 chains, 10,502 flops, longest 822 (``fabric_clk``)
+     - 10,529 flops, longest 825
+     - ``scripts/check_scan.py`` (P16, on the final database)
+   * - latest ``scan_en`` arrival at a flop, SS
+     - 449.1 ps
+     - 2,491 ps
+     - ``scripts/scan_en_arrival.tcl`` (record R10)
+   * - static IR drop at the 80 bump pads, DRC, LVS
+     - pass
+     - pass
+     - S20
+
+Cell power fell by 4.7 mW (14.9%) and the idle window by 1.47 mW (29%).
+The load window's cell power splits into 14.9 mW of combinational logic,
+9.5 mW of registers and 5.9 mW of clock network (idle check, P16), so the
+combinational logic under load, which no step of this release acts on, is
+the largest share of what remains. At idle the clock network takes 1.99 mW
+and the registers 1.05 mW of the 3.63 mW, because the clock tree above the
+gates and the 762 ungated registers keep running.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result (P16)
+   * - step 1 proof against release 1.1's RTL (``make prove-gating``)
+     - PASS, 528 ``core_clk`` and 63 ``fabric_clk`` registers, 12,205
+       points; its bad input refused at ``llr_if.side_read``
+   * - rules report (``scripts/check_rules.py``)
+     - PASS, all four rules; the bad input breaks all four
+   * - floorplan (``scripts/check_floorplan.py``)
+     - PASS, 1,218 spares listed, 128 of them flops
+   * - clock tree on the routed block
+     - PASS (figures above)
+   * - four-state reset, Vt mix, utilization
+     - PASS each, each bad input refused
+   * - scan shift through all 16 chains
+     - PASS on the final database; the spare and skip-flop bad inputs
+       refused
+   * - idle power
+     - FAIL against the release target of 10% (12.0%); under the
+       specification's 15%
+   * - hand-off views
+     - PASS, every Liberty arc within 2 ps at SS, TT and FF, reserved tracks
+       open in the LEF
+   * - gate-activity check and the mutant proofs (records A1 and V2)
+     - as in those records
+
+Power breakdown after
+---------------------
+
+The breakdown of release 1.1 is record B1. The same breakdown of R10
+(``make power-breakdown`` with S20's per-instance table) is in record B2 if
+it is present; otherwise it was not run for this release, and the group
+split above from the idle check is the only one.
+
+Not done
+--------
+
+* Down-sizing in the recovery stage: a smaller drive changes footprint and
+  pins, so each would need legalization and a new detailed route.
+* The LEF was not compared file to file with release 1.1's, which is not
+  kept (integration notes, Release 2.0).
+* No release run (``--release``) was made, since S20 did not pass.
