@@ -754,9 +754,11 @@ standard-cell area without fill and taps.
      - 12,158
    * - P16
      - R10, commit 8e433ca
-     - ``make -k project-checks``: every check passes but the idle check
-       (12.0% against the 10% target) and the scan check on the placed
-       database, which passes on the final one (record of release 2.0)
+     - ``make -k project-checks``: every check and bad input passes but
+       the idle check (12.0% against the 10% target), the scan check on the
+       placed database, which passes on the final one, and the idle check's
+       bad input, whose fault file was replaced during the run; run again,
+       it reads 12.8% (record of release 2.0)
      -
      -
      -

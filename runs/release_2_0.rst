@@ -13,7 +13,8 @@ Release 2.0 is not signed off. Sign-off run S20 on R10 ended in SIGNOFF
 FAIL with 27 checks passed and two failed: the goal ``cell_power_mw`` reads
 26.902 mW against 25.0, and the ``rtl`` comparison finds 25 registers of
 the read mapper and the combine unit that differ from the RTL or have no
-partner. The frozen check passes, so the abstract is release 1.1's. Of the
+partner, most of them because synthesis named an array's flops as wider words
+than its elements. The frozen check passes, so the abstract is release 1.1's. Of the
 project's checks (run P16), the idle check reads 12.0% against the release
 target of 10%. These three items stand in ``tb/pending`` with their causes.
 
@@ -54,8 +55,15 @@ every bench run on the synthesized and the final netlist, and ``equiv``
 proves the final netlist equal to the synthesized one. The ``rtl`` check
 lists ``read_mapper.gain_3`` of dimension 1 (bits 0 to 10) as different,
 and ``read_mapper.operand_4`` bits 16 to 27, ``combine.operand_load[0]`` and
-``combine.row_valid`` as without a partner. Its cause was not found in this
-release. The mutant check passes with the five survivors of record V2, each
+``combine.row_valid`` as without a partner. Synthesis named the flops of
+``read_mapper.gain_3``, four 12-bit elements, as two words of 24 bits
+(``gain_3[0..1][0..23]``), so the netlist flop ``read_mapper.gain_3[1][0]`` holds element 2 (its
+D input reads ``read_mapper.gain_1_2[2][0]`` through the ``mod_2`` select),
+and the check pairs it by name with element 1. The operand bits of element 1
+then find no partner. The netlist is not shown wrong by this, since
+``equiv`` and ``gatesim`` pass, but synthesis must name each flop after its
+RTL element before the check can pass, which needs a new build. The two
+combine registers are not yet explained. The mutant check passes with the five survivors of record V2, each
 of which has its proof or its refusing check there.
 
 Figures
@@ -163,7 +171,12 @@ Project checks
        refused
    * - idle power
      - FAIL against the release target of 10% (12.0%); under the
-       specification's 15%
+       specification's 15%. The bad input, which clocks the 128 spare flops
+       and lets them toggle, replaced the old one during P16, so P16 could
+       not read it; run again alone (``make check-idle-power-bad``) it
+       raised the idle window from 3.626 to 3.907 mW (12.8%) and was
+       refused. Since the design itself misses the 10% target, that refusal
+       does not show the check telling the two apart
    * - hand-off views
      - PASS, every Liberty arc within 2 ps at SS, TT and FF, reserved tracks
        open in the LEF
@@ -186,3 +199,5 @@ Not done
 * The LEF was not compared file to file with release 1.1's, which is not
   kept (integration notes, Release 2.0).
 * No release run (``--release``) was made, since S20 did not pass.
+* ``.ci/run`` on a clean clone of commit 71bff71 with an empty ``HOME``
+  passed in 19 min 41 s, beside the breakdown run.
