@@ -765,3 +765,15 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - B2
+     - R10, commit 8c87c06
+     - ``make register-loads`` and ``make power-breakdown`` with S20's
+       per-instance power (record B2): cell power 26.902 mW over the whole
+       ``workload`` run (release 1.1: 31.604), 30.240 mW in the load window
+       and 3.627 mW in the idle window, by group and unit against B1
+     -
+     -
+     -
+     -
+     -
+     -

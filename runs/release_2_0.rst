@@ -186,10 +186,9 @@ Project checks
 Power breakdown after
 ---------------------
 
-The breakdown of release 1.1 is record B1. The same breakdown of R10
-(``make power-breakdown`` with S20's per-instance table) is in record B2 if
-it is present; otherwise it was not run for this release, and the group
-split above from the idle check is the only one.
+The breakdown of release 1.1 is record B1, and the same breakdown of R10,
+set against it by group and by unit, is record B2. The lanes still take
+13.0 of the 26.9 mW, most of it in their combinational logic.
 
 Not done
 --------
