@@ -766,7 +766,7 @@ standard-cell area without fill and taps.
      -
      -
    * - B2
-     - R10, commit 8c87c06
+     - R10, commit 44ab685
      - ``make register-loads`` and ``make power-breakdown`` with S20's
        per-instance power (record B2): cell power 26.902 mW over the whole
        ``workload`` run (release 1.1: 31.604), 30.240 mW in the load window

@@ -3,7 +3,7 @@ B2: power breakdown of release 2.0
 
 Run B2 repeats breakdown B1 on release 2.0, build R10, so that each group
 and unit can be set against release 1.1. It ran ``make register-loads`` and
-``make power-breakdown`` at commit 8c87c06 on R10's final database and SS
+``make power-breakdown`` at commit 44ab685 (the breakdown scripts are unchanged since) on R10's final database and SS
 SPEF, with S20's per-instance power (``BREAKDOWN_SIGNOFF`` and
 ``BREAKDOWN_SIGNOFF_REPORT`` pointing at S20's folder) and the locked
 testbench. The breakdown wrote its own netlist from the final database. Its
