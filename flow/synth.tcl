@@ -37,8 +37,27 @@ hierarchy -check -top $top
 # a macro whose outputs are unread must fail later checks, not vanish
 setattr -set keep 1 t:fakeram*
 
-# state machines keep their RTL encoding, so that the RTL comparison can pair their flops
-synth -flatten -run :fine -noabc -nofsm
+# the coarse steps of synth -flatten -nofsm: state machines keep their RTL encoding, so that the
+# RTL comparison can pair their flops, and memories keep one word per RTL element (-nowiden), so
+# that each register array maps to flops named after its elements; widened words merged pairs of
+# elements under one name (read_mapper.gain_3[1] held elements 2 and 3), which the RTL comparison
+# paired with the wrong elements
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys opt
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap -nowiden
+yosys opt_clean
 # adders get a Sklansky prefix carry, since the default ripple chains set the accumulate and
 # multiplier paths
 synth -top $top -run fine: -noabc -extra-map +/choices/sklansky.v
