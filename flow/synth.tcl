@@ -41,7 +41,9 @@ setattr -set keep 1 t:fakeram*
 # RTL comparison can pair their flops, and memories keep one word per RTL element (-nowiden), so
 # that each register array maps to flops named after its elements; widened words merged pairs of
 # elements under one name (read_mapper.gain_3[1] held elements 2 and 3), which the RTL comparison
-# paired with the wrong elements
+# paired with the wrong elements. Flops at a memory's read port stay flops (-nordff): merged into the
+# read ports of the lane tables behind combine.operand_load, they came back as unnamed flops with no
+# partner in the RTL
 yosys proc
 yosys check
 yosys flatten
@@ -56,7 +58,7 @@ yosys opt_clean
 yosys alumacc
 yosys share
 yosys opt
-yosys memory -nomap -nowiden
+yosys memory -nomap -nowiden -nordff
 yosys opt_clean
 # adders get a Sklansky prefix carry, since the default ripple chains set the accumulate and
 # multiplier paths
