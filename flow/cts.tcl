@@ -136,7 +136,7 @@ detailed_placement
 # the drop from the M7 pin to its input stays within the 2 um that the rules report counts as pin access.
 set port_net [[$block findBTerm core_clk] getNet]
 set port_box [[$block findBTerm core_clk] getBBox]
-set port_buffer [new_buffer core_clk_port_buffer BUFx16f_ASAP7_75t_L \
+set port_buffer [new_buffer core_clk_port_buffer BUFx16f_ASAP7_75t_SL \
   [expr {[$port_box xMin] - round(1.0 * $dbu)}] [expr {[$core yMax] - round(0.27 * $dbu)}]]
 set port_loads [$port_net getITerms]
 set tree_net [odb::dbNet_create $block core_clk_port]
@@ -160,13 +160,14 @@ detailed_placement
 
 # clock trees
 # SLVT buffers, with the clock wire estimated on M5, keep the insertion delay under 350 ps. LVT ones gave
-# 378 ps. The BUFx16f at the roots of the trees, at the port and at the SRAM feeds are LVT: swapped to LVT
-# on routed R10, the 404 BUFx16f took 0.60 mW less internal power and leakage over the workload run (26.86
-# mW of cell power), and the tree kept 301.7 ps of mean insertion and 44.1 ps of skew (run X2)
+# 378 ps, and the few hundred buffers are a small part of the SLVT share. LVT BUFx16f alone (roots, port
+# buffer, SRAM feeds) would save 0.60 mW over the workload run as swapped on routed R10 (run X2), but built
+# so, the tree started the combine registers 37 ps later and left setup at -71.9 ps at global route
+# (record X2)
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_L \
+  -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
@@ -456,7 +457,7 @@ foreach entry $sram_clocks {
     [$delay findITerm Y] connect $source
   }
 
-  set driver [new_buffer sram_clock_driver_$index BUFx16f_ASAP7_75t_L $driver_x $driver_y]
+  set driver [new_buffer sram_clock_driver_$index BUFx16f_ASAP7_75t_SL $driver_x $driver_y]
   [$driver findITerm A] connect $source
   set wire_net [odb::dbNet_create $block sram_clock_wire_$index]
   $wire_net setSigType CLOCK
