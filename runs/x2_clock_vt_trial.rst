@@ -72,7 +72,38 @@ swapped netlist's with no repair.
 Swapping every clock buffer would save 1.13 mW of cell power and 0.60 mW at
 idle, but LVT insertion breaks the 350 ps limit, as the tree builder's LVT
 trial had (378 ps). The BUFx16f alone save 0.60 mW and 0.36 mW and keep every
-clock target. From build R11 the tree takes its BUFx16f as LVT
-(``flow/cts.tcl``: the roots, the port buffer and the SRAM feed drivers), so
-that the balancing and repair after the tree see them. Neither set reaches the
-cell power goal of 25.0 mW, nor an idle ratio of 10%.
+clock target. Neither set reaches the cell power goal of 25.0 mW, nor an idle
+ratio of 10%.
+
+Built in
+--------
+
+Build R11's first tree (commit faea209) took its BUFx16f as LVT in
+``flow/cts.tcl`` (the tree builder's root buffer, the port buffer and the SRAM
+feed drivers), so that the branch balance and the repair after the tree would
+see them. It did not serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R10 (SLVT)
+     - R11, LVT BUFx16f
+   * - clock tree, after repair
+     - setup +5.2 ps, hold +9.4 ps
+     - setup -38.2 ps (16 endpoints), hold +9.3 ps
+   * - global route
+     - setup +0.6 ps, hold +5.5 ps
+     - setup -71.9 ps, TNS -0.877 ns, hold +4.1 ps
+
+The worst path at global route runs from ``combine.continues`` to
+``combine.open_imag[28]``. Its launch clock reached the flop at 308.9 ps,
+against 271.7 ps on routed R10: 24 ps later at the output of
+``combine.combine_gate`` and 7 ps more in the LVT root buffer below it, while
+the capture branch under ``combine.open_gate`` arrived as before (246 against
+243 ps). The R11 figures are global route estimates and R10's are extracted,
+so the comparison is not exact. The run was
+stopped in detailed routing, the roots went back to SLVT, and R11 was rebuilt
+from the tree stage. A tree with LVT buffers would need the balance and the
+branch delays set for them, with the combine paths' skew in view; that was not
+tried.
