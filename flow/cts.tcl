@@ -330,9 +330,16 @@ foreach branch $branches {
   set port [lindex $branch 4]
   set latest($port) [expr {max($latest($port), [lindex $branch 2])}]
 }
+# the open rows of the combine capture the sums of the whole combine tree, and from build R11's netlist
+# their setup paths from combine.continues missed by 74 ps at global route, 64 ps of it skew between the
+# combine tree and the open rows' branch 30 ps ahead of it. That branch is balanced to the latest branch
+# instead; the open rows' own paths into the combine tree gained the same skew, about 50 ps, from it.
+set branch_lead {combine.open_gate.gate 0.0}
 foreach branch $branches {
   lassign $branch inst output mean number port
-  set delays [expr {int(round(($latest($port) - 30.0 - $mean) / 15.0))}]
+  set lead 30.0
+  if {[dict exists $branch_lead [$inst getName]]} { set lead [dict get $branch_lead [$inst getName]] }
+  set delays [expr {int(round(($latest($port) - $lead - $mean) / 15.0))}]
   if {$delays <= 0} continue
   lassign [$inst getLocation] x y
   set net [$output getNet]
@@ -355,6 +362,27 @@ foreach branch $branches {
   puts [format "branch balance: %s (%s), %d registers at %.1f ps, %d delay buffers" [$inst getName] $port $number \
     $mean $delays]
 }
+
+# useful skew at combine.continues
+# the row select drives 64 sum multiplexers ahead of the open rows, through about 90 ps of fanout
+# buffers. Its flop takes the clock from the net above its leaf buffer, about 36 ps earlier; its own
+# input is a short table lookup of the step register, and the hold repair below
+# covers the earlier launch.
+foreach name {combine.continues$_DFF_P_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {$ \\$} $name]] }
+  if {$inst eq "NULL"} { error "cts: no register $name for the useful skew" }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_buffer [driver_of [$clock_pin getNet]]
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "cts: $name has no leaf buffer above it"
+  }
+  set upper [[$leaf_buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  puts "useful skew: $name clocked from [$upper getName] above [$leaf_buffer getName]"
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
