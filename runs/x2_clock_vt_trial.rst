@@ -81,7 +81,7 @@ Built in
 Build R11's first tree (commit faea209) took its BUFx16f as LVT in
 ``flow/cts.tcl`` (the tree builder's root buffer, the port buffer and the SRAM
 feed drivers), so that the branch balance and the repair after the tree would
-see them. It did not serve:
+see them. Its setup missed:
 
 .. list-table::
    :header-rows: 1
@@ -98,12 +98,11 @@ see them. It did not serve:
 
 The worst path at global route runs from ``combine.continues`` to
 ``combine.open_imag[28]``. Its launch clock reached the flop at 308.9 ps,
-against 271.7 ps on routed R10: 24 ps later at the output of
-``combine.combine_gate`` and 7 ps more in the LVT root buffer below it, while
-the capture branch under ``combine.open_gate`` arrived as before (246 against
-243 ps). The R11 figures are global route estimates and R10's are extracted,
-so the comparison is not exact. The run was
+against 271.7 ps on routed R10, while the capture branch under
+``combine.open_gate`` arrived as before (246 against 243 ps). The run was
 stopped in detailed routing, the roots went back to SLVT, and R11 was rebuilt
-from the tree stage. A tree with LVT buffers would need the balance and the
-branch delays set for them, with the combine paths' skew in view; that was not
-tried.
+from the tree stage. That second tree, with R10's SLVT settings, read -37.4
+ps after the tree and -74.2 ps at global route on the same path (record R11),
+so the LVT roots were not the cause of the miss: R11's netlist was. Whether
+LVT roots cost setup on R11's later trees was not measured, and they are not
+in the flow.
