@@ -688,8 +688,9 @@ synthesized netlist of commit a803ff1 holds 90,366 cells, 81,156 of them logic
 cells (buffers and ties aside), in 11,431 um2 of standard cells, because the units
 around the lanes came out larger than planned (the sizing record in the run
 records gives the split). Release 2.0 synthesizes to 82,221 cells (build
-R10), since its clock gates take the place of the hold multiplexers, so the
-planned size of the block is about 82,000 cells rather than 50,000. At RTL freeze the routed block held 12,566 um2 of
+R10), since its clock gates take the place of the hold multiplexers, and to
+81,237 cells once each register array keeps one word per element (build R11),
+so the planned size of the block is about 81,000 cells rather than 50,000. At RTL freeze the routed block held 12,566 um2 of
 standard cells without fill and taps, which with 11,539 um2 of macros gives a
 core of 45,481 um2 at 53%. The outline is fixed from that figure at a core
 of 261.36 um by 174.96 um on the 2.16 um grid, which is common to the rows and

@@ -777,3 +777,50 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - K6
+     - release 2.0 RTL, synthesis of 8f68bcc and 1b2d022
+     - trial netlists in unplaced scratch databases, ``signoff run --only
+       rtl`` on each (record K6): without widening, 1 register unmatched;
+       with ``memory -nomap -nowiden -nordff``, every item passes (81,237
+       cells)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - X1
+     - R10 final database, commit faea209
+     - ``make downsize-trial`` (record X1): one drive down on 6,753 and then
+       8,903 cells with slack saves 0.03 mW of 26.86 and takes setup to -5.8
+       and -64.7 ps
+     - -64.7
+     -
+     -
+     -
+     -
+     -
+   * - X2
+     - R10 final database, commit faea209
+     - ``make clock-vt-trial`` (record X2): LVT clock buffers swapped in
+       place; all 1,076 save 1.13 mW but break insertion (326.8 ps mean,
+       groups to 356.6 ps); the 404 BUFx16f save 0.60 mW and pass the clock
+       check (301.7 ps, skew 44.1 ps) with setup +8.1 ps unrepaired
+     - +8.1
+     -
+     - +5.5
+     -
+     -
+     -
+   * - R11
+     - release 2.0 RTL, synthesis of 1b2d022, tree of 9c9292a
+     - ``make signoff`` from synthesis (record R11): 81,237 cells; three
+       trees, the third with useful skew at the combine's open rows; global
+       route without overflow at -44.0 ps, TNS -0.397 ns; stages after it
+       in the record
+     - -44.0 (global route)
+     - -0.397
+     - +7.9
+     - 0
+     -
+     -
