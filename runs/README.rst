@@ -816,11 +816,12 @@ standard-cell area without fill and taps.
      - release 2.0 RTL, synthesis of 1b2d022, tree of 9c9292a
      - ``make signoff`` from synthesis (record R11): 81,237 cells; three
        trees, the third with useful skew at the combine's open rows; global
-       route without overflow at -44.0 ps, TNS -0.397 ns; stages after it
-       in the record
-     - -44.0 (global route)
-     - -0.397
-     - +7.9
-     - 0
+       route without overflow at -44.0 ps; ECO to +1.8 ps setup and +5.8 ps
+       hold; stopped in recovery, since ``equiv`` fails from the place stage
+       on (``lane[2].unit.product_real[13]``), cause not found
+     - +1.8 (ECO)
      -
+     - +5.8
+     - 0
+     - 0
      -

@@ -52,7 +52,25 @@ Stages
      - 1,013 s; no overflow; setup -44.0 ps, TNS -0.397 ns, hold +7.9 ps
    * - detailed route
      - 9c9292a
-     - running at the time of writing
+     - 3,974 s; 0 markers; extracted, setup -38.3 ps at SS, hold -6.1 ps at
+       SS and -7.7 ps at FF
+   * - ECO
+     - 9c9292a
+     - setup and hold repair in three rounds to +6.7 ps setup at SS and +5.9
+       ps hold at FF in the repair's own reading; 477 cells added, 1,640 new
+       or resized, 3,765 nets rerouted (R10: 142); seven SRAM leads brought
+       to 60.4 to 69.2 ps with one to three delay stages; the leads of
+       ``bank[0]`` and ``bank[1]``, 26.4 and 25.3 ps, are under the 40 ps
+       that the specification asks, and their feeds have no buffer above
+       them to move to; routed again, setup +1.8 ps at SS, hold +12.9 ps at
+       SS and +5.8 ps at FF, SRAM leads of ``bank[0]`` and ``bank[1]``
+       26.5 and 25.4 ps
+   * - recovery
+     - 9c9292a
+     - margin repair stalled at +2.4 ps of setup after 34 swaps (SLVT 12,093
+       cells, leakage 1.111 mW at SS against R10's 0.947); stopped in leakage
+       recovery once the equivalence failure below was found, so no final
+       database, GDS or views were written
 
 Setup at the tree and global route
 ----------------------------------
@@ -81,11 +99,43 @@ worst paths are ``read_mapper.gain_2_2[3][0]`` to ``read_mapper.gain_3[3][9]``
 ``combine.side_6[1]`` to ``combine.row_imag[28]`` (-19.3 ps). Detailed
 routing was started on this state, short of the rule of starting it with
 timing nearly met, because no further tree could be tried within the session;
-the ECO stage's setup repair of up to four rounds is what is left to close
-it, and its result is this record's to give.
+the ECO stage's setup repair of up to four rounds took it to +1.8 ps, short
+of the +10 ps target.
 
 The comment above the tree builder in ``flow/cts.tcl`` (commit 5682f41) puts
 the first tree's miss down to its LVT roots; the second tree showed that the
 netlist caused it (record X2). The comment stays as it is until R11 is
 through, because the file's content keys the tree stage and every stage
 after it.
+
+Equivalence lost at placement
+-----------------------------
+
+Sign-off's ``rtl`` check was run (``signoff run --only rtl``, configuration
+copied with ``files.odb`` naming the ECO stage's ``eco_grt.odb``) to see the
+synthesis fix on the routed netlist. Every register of record K6's failure
+now pairs, but one differs: ``lane[2].unit.product_real[13]``. ``signoff run
+--only equiv`` on the same database, against R11's own synthesized netlist
+(byte-equal to record K6's trial netlist), reports the same register. The
+same ``equiv`` run on each stage's database gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - equiv
+   * - ``scan.odb``
+     - PASS, 6 of 6 items, 63 s
+   * - ``place.odb``, ``cts.odb``, ``grt.odb``, ``route.odb``, ``eco_grt.odb``
+     - FAIL, 1 of 10,504 registers: ``lane[2].unit.product_real[13]``
+
+So the place stage changed the function that this register loads, in a
+netlist that the same place stage handled without fault in R10 (S20's equiv
+passed). A trace of the register's D cone back to the registers that feed
+it, through buffers, found the same 14 cells with the same connections in
+``scan.odb`` and ``place.odb``; its scan enable reaches the ``scan_en`` port
+through the new enable tree, its clock comes from ``lane[2].unit.lane_gate``
+in both, and the placed database has no net with two drivers. The cause was
+not found in the session. R11's databases from placement on are therefore not
+a release candidate: the place stage must be found at fault and fixed, and
+the build run again from placement, before any of its figures stand.

@@ -194,9 +194,16 @@ Not done
 --------
 
 * Down-sizing in the recovery stage: a smaller drive changes footprint and
-  pins, so each would need legalization and a new detailed route.
+  pins, so each would need legalization and a new detailed route. Trial X1
+  measured what it would give on R10 (0.03 mW, with setup below target), and
+  it stays out of the flow.
+* The ``rtl`` miss: synthesis now names each flop after its RTL element, and
+  the check passes on the synthesized netlist (record K6). Build R11, which
+  carries it, loses equivalence in its place stage and ends its ECO at +1.8
+  ps of setup (record R11), so release 2.0 is still R10.
 * The LEF was not compared file to file with release 1.1's, which is not
   kept (integration notes, Release 2.0).
 * No release run (``--release``) was made, since S20 did not pass.
 * ``.ci/run`` on a clean clone of commit 71bff71 with an empty ``HOME``
-  passed in 19 min 41 s, beside the breakdown run.
+  passed in 19 min 41 s, beside the breakdown run, and on a clean clone of
+  commit 9c9292a in 28 min 36 s, beside R11's detailed routing.

@@ -24,11 +24,12 @@ read mapper and the combine unit), and the idle ratio (12.0% against the
 release target of 10%). The `rtl` miss came from synthesis, which widened
 register arrays and merged flops into lookup tables' read ports; synthesis now
 keeps each RTL element's name, and the check passes on that synthesized netlist
-(record K6). Build R11 carries it and is not yet through sign-off: its netlist
+(record K6). Build R11 carries it and is no release candidate: its netlist
 missed setup by 74 ps at global route with R10's clock tree settings, useful
-skew at the combine's open rows brought that to -44.0 ps, and the ECO stage's
-setup repair is what is left to close it (record R11). The figures below are
-R10's. The bench and its stimulus are those of release 1.1
+skew at the combine's open rows and the ECO's repair brought that to +1.8 ps,
+the bank SRAMs' clock leads came out at 25 to 27 ps, and sign-off's `equiv`
+finds one register changed by the place stage, whose cause is not yet found
+(record R11). The figures below are R10's. The bench and its stimulus are those of release 1.1
 and stay unchanged through release 2.0, so every power figure rests on the
 same activity. The record is `runs/release_2_0.rst`.
 
