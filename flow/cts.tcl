@@ -161,9 +161,9 @@ detailed_placement
 # clock trees
 # SLVT buffers, with the clock wire estimated on M5, keep the insertion delay under 350 ps. LVT ones gave
 # 378 ps, and the few hundred buffers are a small part of the SLVT share. LVT BUFx16f alone (roots, port
-# buffer, SRAM feeds) would save 0.60 mW over the workload run as swapped on routed R10 (run X2), but built
-# so, the tree started the combine registers 37 ps later and left setup at -71.9 ps at global route
-# (record X2)
+# buffer, SRAM feeds) would save 0.60 mW over the workload run as swapped on routed R10 (record X2). A tree
+# built so on R11's netlist read -71.9 ps at global route, but an SLVT tree on that netlist missed the same
+# way (record X2): the miss came from the netlist's combine paths, not from the roots
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
@@ -402,6 +402,79 @@ puts [format "SRAM clocks: register mean %.1f ps over %d registers, pins wanted 
 # driver, wire and pin buffer, by the wire's length in um, fitted to the arrivals that placement parasitics give
 proc feed_delay {length} {
   return [expr {75.0 + 0.03 * $length + 0.0019 * $length * $length}]
+}
+
+# gates that clock only SRAMs
+# such a gate (the coefficient banks' bank_gate) has no register below it, so its clock input is a leaf of
+# the root tree and its output was about 36 ps too late for its SRAMs' leads in build R11 (feed estimated
+# at 262 ps against 226 wanted, leads of 25 to 27 ps after routing). Its clock input is taken from the
+# level of the trunk above it whose arrival brings the gate's output, plus the SRAM feed, closest to the
+# wanted time. The gate stays where it stands, beside its enable logic; only its clock wire changes.
+proc sram_pin_location {inst} {
+  global dbu
+  lassign [$inst getLocation] sram_x sram_y
+  set master [$inst getMaster]
+  set pin_x [expr {[$inst getOrient] eq "MY" ? $sram_x + [$master getWidth] + round(1.0 * $dbu) : $sram_x - round(2.0 * $dbu)}]
+  set pin_y [expr {$sram_y + [$master getHeight] - round(1.0 * $dbu)}]
+  return [list $pin_x $pin_y]
+}
+set sram_gates {}
+foreach entry $sram_clocks {
+  lassign $entry inst root
+  if {$root eq $root_net} continue
+  set gate [driver_of $root]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} continue
+  if {[llength [$root getITerms]] != 1} continue
+  dict lappend sram_gates [$gate getName] $inst
+}
+dict for {gate_name srams} $sram_gates {
+  set gate [$block findInst $gate_name]
+  set gate_clock [$gate findITerm CLK]
+  set gate_output [[$gate findITerm GCLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set feed_sum 0.0
+  foreach inst $srams {
+    lassign [sram_pin_location $inst] pin_x pin_y
+    set feed_sum [expr {$feed_sum + [feed_delay [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double($dbu)}]]}]
+  }
+  set feed_mean [expr {$feed_sum / [llength $srams]}]
+  set levels {}
+  set net [$gate_clock getNet]
+  while {$net ne "" && $net ne "NULL" && $net ne $tree_net && $net ne $root_net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    if {![string match branch_delay_* [$driver getName]]} { lappend levels $net }
+    set net [driver_input $net]
+  }
+  set best_net ""
+  set best_error ""
+  set best_estimate ""
+  foreach net $levels {
+    $gate_clock disconnect
+    $gate_clock connect $net
+    estimate_parasitics -placement
+    sta::find_timing
+    set arrival [net_arrival $gate_output]
+    if {$arrival eq ""} {
+      puts "SRAM gates: $gate_name clocked from [$net getName] has no output arrival"
+      continue
+    }
+    set estimate [expr {$arrival + $feed_mean}]
+    puts [format "SRAM gates: %s clocked from %s, output at %.1f ps, feed estimated at %.1f ps" $gate_name \
+      [$net getName] $arrival $estimate]
+    if {$best_error eq "" || abs($estimate - $wanted) < $best_error} {
+      set best_net $net
+      set best_error [expr {abs($estimate - $wanted)}]
+      set best_estimate $estimate
+    }
+  }
+  if {$best_net eq ""} { error "cts: no clock level for $gate_name among [llength $levels] levels" }
+  $gate_clock disconnect
+  $gate_clock connect $best_net
+  estimate_parasitics -placement
+  sta::find_timing
+  puts [format "SRAM gates: %s takes its clock from %s, feed estimated at %.1f ps against %.1f wanted" $gate_name \
+    [$best_net getName] $best_estimate $wanted]
 }
 
 set index 0

@@ -256,7 +256,8 @@ report_slack "slew repaired"
 # R5 its +7.6 ps at SS came out at -1.8 ps once routed, and in trial E4a a repair that read +15.2 ps read
 # -1.3 ps once its nets were read with their estimates. So after each round the changed nets are read with
 # their estimates, and a further round, with 15 ps more setup margin, repairs what that shows, until setup
-# keeps 5 ps and hold 5 ps in that reading, or for four rounds.
+# keeps 15 ps and hold 8 ps in that reading, or for four rounds. Build R11 stopped at +6.7 ps of setup in
+# that reading and came out at +1.8 ps once routed again, against the +10 ps that the release asks.
 set setup_margin 15
 for {set round 1} {$round <= 4} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
@@ -265,7 +266,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set worst [report_slack "repair round $round"]
   set setup_worst [tcl::mathfunc::min {*}[lmap corner $timing_corners { dict get $worst $corner setup }]]
   set hold_worst [tcl::mathfunc::min {*}[lmap corner $timing_corners { dict get $worst $corner hold }]]
-  if {$setup_worst >= 5.0 && $hold_worst >= 5.0} break
+  if {$setup_worst >= 15.0 && $hold_worst >= 8.0} break
   incr setup_margin 15
 }
 rename design_is_routed {}

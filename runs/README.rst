@@ -818,7 +818,9 @@ standard-cell area without fill and taps.
        trees, the third with useful skew at the combine's open rows; global
        route without overflow at -44.0 ps; ECO to +1.8 ps setup and +5.8 ps
        hold; stopped in recovery, since ``equiv`` fails from the place stage
-       on (``lane[2].unit.product_real[13]``), cause not found
+       on (``lane[2].unit.product_real[13]``); found on R12 to be a net named
+       after a scan output in the stage databases, which the final stage
+       renames (record R12)
      - +1.8 (ECO)
      -
      - +5.8

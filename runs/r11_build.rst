@@ -139,3 +139,14 @@ in both, and the placed database has no net with two drivers. The cause was
 not found in the session. R11's databases from placement on are therefore not
 a release candidate: the place stage must be found at fault and fixed, and
 the build run again from placement, before any of its figures stand.
+
+The cause was found on build R12, whose stages up to placement repeat R11's
+(record R12, "Equivalence at placement"): the timing-driven passes of global
+placement named a new net ``scan_out[5]``, a buffered copy of a chain end's
+output that feeds the cone of ``lane[2].unit.product_real[13]``, while the
+port of that name lies on another net. The netlist writer prints that net as
+the port, so a netlist read from a stage database gives the cone an input
+from the scan output, which equiv leaves free. ``flow/final.tcl`` renames
+such nets before it writes the final database, so only the stage databases
+carry it; the stage-by-stage runs above do not show a fault of the place
+stage.

@@ -1,0 +1,105 @@
+R12: release 2.0, bank SRAM clocks from the trunk
+=================================================
+
+Build R12 runs the release 2.0 flow from an empty build folder on a new
+machine. Its synthesis, floorplan, power grid, scan and place stages have the
+inputs of build R11 (commit 1b2d022 for synthesis, 9c9292a for the rest) and
+came out alike: the same placement slack and the same spare list. Its tree
+stage takes the coefficient banks' clock gate up the trunk, and its ECO stage
+repairs to a wider margin before it stops.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - commit
+     - result
+   * - synthesis
+     - 1b2d022
+     - 178 s; 21,839 um2 with the SRAMs, as R11
+   * - floorplan, power grid, scan
+     - 1b2d022
+     - 11 s, 276 s and 10 s
+   * - placement
+     - 1b2d022
+     - 805 s; scan enable tree of 305 buffers in 6 levels over 10,495 flop
+       enables; WNS -48.69 ps, TNS -0.725 ns at SS (placement estimate), as
+       R11; the spare list equals ``flow/spares.csv`` byte for byte
+   * - clock tree
+     - this record's commit
+     - 446 s; setup -19.5 ps, TNS -0.031 ns, hold +9.7 ps (R11's third tree:
+       the same); the bank gate clocked from ``clknet_1_1_0_core_clk_port``
+       (below)
+
+Equivalence at placement
+------------------------
+
+Record R11 found sign-off's ``equiv`` passing on ``scan.odb`` and failing
+from ``place.odb`` on, at ``lane[2].unit.product_real[13]``. R12's
+``place.odb`` shows the same: ``signoff run --only equiv`` on a copy of the
+configuration whose ``files.odb`` names it fails with "1 of 10504 registers'
+next states differ from the synthesised netlist:
+lane[2].unit.product_real[13]".
+
+Both databases were written as Verilog (``write_verilog``) and every scan
+flop's D, SE and CLK was evaluated on 64 random vectors in each, with the
+cells' Liberty functions and the flops, gates and SRAMs taken as inputs (a
+debugging script outside the repository). Only that register's D differed.
+Walked back from it, the first differing net is the input A of the XOR
+``_085013_``: in ``scan.odb`` it is ``_009968_``, the output of
+``lane[2].unit.real_pair[40]``; in ``place.odb`` it is a net named
+``scan_out[5]``, driven by the buffer ``place14749`` from ``_009968_``. The
+port ``scan_out[5]`` itself lies on another net, ``scan_out[5]16323``, behind
+its output buffer.
+
+So the logic is unchanged, but a net carries a port's name without being the
+port's net. In the scan stage the chain end ``real_pair[40]`` drove the port
+directly. The only step of the place stage that runs while the port still
+lies on that net is global placement, whose timing-driven passes keep their
+repair (GPL-0101, "keep resizer changes", 1,405 buffers in the first pass),
+so one of its buffers took that net's other loads onto a new net named after
+the port; the chains are stitched again after it. The netlist writer prints
+such a net as the port, which then has two drivers, and ``equiv`` leaves the
+``scan_out`` ports free (``[[inserted]]``), so the XOR reads a free input.
+``flow/final.tcl`` renames every such net before it writes the final
+database and stops if one is left, so the final netlists that sign-off
+reads (build R10's among them) do not carry it. The same ``equiv`` run on a copy of R12's ``place.odb`` with that one
+net renamed passes. Stage databases before the final one keep the name, so
+a sign-off check run on them reports this register; it is no fault of the
+place stage.
+
+Bank SRAM clocks
+----------------
+
+The coefficient banks' gate ``bank_gate`` clocks only the two bank SRAMs, so
+no register tree lies below it and the tree builder hangs its clock input at
+a leaf level. In R11 its output came at about 186 ps and the feed estimate at
+262 ps against 226 wanted, and after routing the leads were 25 to 27 ps,
+below the 40 ps that the specification asks. ``flow/cts.tcl`` now tries each
+level of the trunk above the gate's clock input and keeps the one whose
+estimate comes closest:
+
+.. code-block:: text
+
+   SRAM clocks: register mean 286.1 ps over 9678 registers, pins wanted at 226.1 ps
+   SRAM gates: bank_gate.gate clocked from clknet_3_6_0_core_clk_port, output at 185.9 ps, feed estimated at 262.5 ps
+   SRAM gates: bank_gate.gate clocked from clknet_1_1_0_core_clk_port, output at 129.0 ps, feed estimated at 205.7 ps
+   SRAM gates: bank_gate.gate clocked from clknet_0_core_clk_port, output at 103.7 ps, feed estimated at 180.3 ps
+   SRAM gates: bank_gate.gate takes its clock from clknet_1_1_0_core_clk_port, feed estimated at 205.7 ps against 226.1 wanted
+   SRAM clocks: bank\[0\].ram.macro fed from bank\[0\].ram.clk, 1 delay buffers, estimated at 220.0 ps
+   SRAM clocks: bank\[1\].ram.macro fed from bank\[0\].ram.clk, 1 delay buffers, estimated at 221.3 ps
+
+(excerpt of the tree stage's log). The end-of-stage lines that should give
+each SRAM's arrival print "has no clock arrival" for all 14 SRAMs, as the
+name lookup of that report misses escaped names; the leads are read in the
+ECO stage and by the clock check instead.
+
+ECO margin
+----------
+
+R11's ECO stopped once its own reading kept +5 ps of setup (+6.7 ps) and came
+out at +1.8 ps once routed again. ``flow/eco.tcl`` now goes on until that
+reading keeps +15 ps of setup and +8 ps of hold, or for four rounds.
