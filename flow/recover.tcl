@@ -82,14 +82,28 @@ proc output_slack {inst side} {
   return $slack
 }
 
+# the database keeps the brackets of a register's name escaped, so a name from the timer that is not found
+# as it stands is looked up with them escaped; without that the registers never joined a path's cells
 proc path_insts {end} {
   set insts {}
   foreach pin [[$end path] pins] {
     if {[catch {get_full_name [get_cells -of_objects $pin]} name] || $name eq ""} continue
     set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
     if {$inst ne "NULL"} { dict set insts $name $inst }
   }
   return [dict values $insts]
+}
+
+# registers on such a path may move to a faster flavour too, where the paths from their output keep 15 ps of
+# hold, as for the gates: in build R12 the two worst endpoints after the ECO (+3.8 and +4.2 ps) started at RVT flops whose
+# clock-to-output took 93 and 101 ps, with every gate between already SLVT, and the ECO's repair, which
+# leaves flops alone, had stalled near +5.5 ps over its last three rounds. Hold into a swapped register is
+# read again in the next round, like every other hold path.
+proc register_swappable {inst} {
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || ![regexp {^SDFH.*_ASAP7_75t_(L|R)$} [$master getName]]} { return 0 }
+  return 1
 }
 
 # the paths are read whole before any swap, because a swap rebuilds the timing graph under them
@@ -108,7 +122,9 @@ for {set round 1} {$round <= 6} {incr round} {
   set moves {}
   dict for {inst_name inst} $faster {
     set name [[$inst getMaster] getName]
-    if {![swappable $inst] || [output_slack $inst min] < 15.0} continue
+    if {[register_swappable $inst]} {
+      if {[output_slack $inst min] < 15.0} continue
+    } elseif {![swappable $inst] || [output_slack $inst min] < 15.0} continue
     if {[regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} next] || [regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} next]} {
       dict set moves $inst_name [list $inst $next]
     }

@@ -33,6 +33,22 @@ Stages
      - 446 s; setup -19.5 ps, TNS -0.031 ns, hold +9.7 ps (R11's third tree:
        the same); the bank gate clocked from ``clknet_1_1_0_core_clk_port``
        (below)
+   * - global route
+     - 04dbe68
+     - 500 s; no overflow (M2 32.0%, M3 28.1% used); setup -44.1 ps, TNS
+       -0.527 ns, hold +8.0 ps (R11: -44.0 ps, -0.397 ns)
+   * - detailed route
+     - 04dbe68
+     - 1,866 s; 0 violations after the last optimization pass; extracted,
+       setup -38.7 ps at SS, hold -5.8 ps at SS and -8.7 ps at FF
+   * - ECO
+     - 04dbe68
+     - 3,306 s; SRAM delay stages in three rounds, then setup and hold
+       repair in four rounds, which stalled at +5.3 to +5.6 ps of setup in
+       the repair's own reading (below); 813 cells added, 2,661 new or
+       resized, 5,834 nets rerouted; routed again, setup +3.8 ps at SS, hold
+       +16.5 ps at SS and +8.5 ps at FF; all 14 SRAM leads 51.0 to 74.3 ps,
+       the banks' 70.9 and 69.6 ps
 
 Equivalence at placement
 ------------------------
@@ -103,3 +119,68 @@ ECO margin
 R11's ECO stopped once its own reading kept +5 ps of setup (+6.7 ps) and came
 out at +1.8 ps once routed again. ``flow/eco.tcl`` now goes on until that
 reading keeps +15 ps of setup and +8 ps of hold, or for four rounds.
+
+The ECO's four repair rounds read, at SS in the repair's own reading (excerpt
+of ``eco_summary.rpt``):
+
+.. code-block:: text
+
+   slew repaired    SS  setup   -38.7 ps  hold    -5.8 ps
+   repair round 1   SS  setup    -0.5 ps  hold    16.8 ps
+   repair round 2   SS  setup     5.3 ps  hold    16.8 ps
+   repair round 3   SS  setup     5.6 ps  hold    16.8 ps
+   repair round 4   SS  setup     5.3 ps  hold    16.8 ps
+   routed again     SS  setup     3.8 ps  hold    16.5 ps
+   routed again     FF  setup   145.0 ps  hold     8.5 ps
+
+So the wider stopping margin bought rounds but no slack: the repair stalls
+where R11's did. Timed on the ECO's database with its SPEF at SS (a session of
+``flow/timing_session.tcl``), the worst endpoints are:
+
+.. code-block:: text
+
+   combine.open_imag[28]$_DFF_P_/D          1116.54 1112.71    3.83 (MET)
+   demapper.scaled_high_1[1][19]$_DFF_P_/D  1100.10 1095.90    4.20 (MET)
+   demapper.scaled_high_1[1][20]$_DFF_P_/D  1100.21 1095.86    4.35 (MET)
+   read_mapper.gain_3[3][9]$_DFF_P_/D       1110.34 1102.35    7.99 (MET)
+   combine.open_imag[27]$_DFF_P_/D          1116.07 1103.40   12.67 (MET)
+
+The first two start in the combine tree (``combine.side_6[1]`` and
+``combine.z_scale[5]``, clocked at 288 and 291 ps) and end in branches that
+arrive 40 to 60 ps earlier at the early derate. Every gate on both paths is
+already SLVT; the launch flops are RVT ``SDFHx1`` with 93 and 101 ps from
+clock to output, and the ECO's repair does not swap flops. The recovery
+stage's margin repair therefore may now move a register on such a path one
+flavour faster, where the paths from its output keep 30 ps of hold
+(``flow/recover.tcl``).
+
+Recovery
+--------
+
+The recovery stage ran three times on the ECO's database, each stopped once
+its margin repair had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - margin repair
+     - leakage recovery
+   * - registers allowed where their output keeps 30 ps of hold
+     - 0 swaps, setup stays +3.8 ps
+     - every pass undone whole (2,228 cells)
+   * - the same, with registers' names found (below)
+     - 6 swaps, RVT to LVT, setup +9.7 ps, then none
+     - every pass undone whole (2,235 cells)
+   * - registers held to the gates' 15 ps of hold
+     - 7 swaps, setup +17.0 ps
+     - passes keep their swaps (below)
+
+The first run made no swap because the margin repair looked up each cell of
+a path by the timer's name, and the database keeps the brackets of a
+register's name escaped, so no register joined a path's cells. The lookup now
+tries the escaped name too. In the second run the floors were that run's own
+worst slack, +9.7 ps, since it lay under release 1.1's +12.6 ps, and every
+pass of the leakage recovery then left some path a fraction under that floor
+and was undone whole. With the gates' hold rule for registers as well, the
+margin repair moved seven cells and set the floor at +12.6 ps.
