@@ -211,6 +211,7 @@ proc failing_paths {} {
 # still misses a floor after ten rounds is undone whole, which restores the timing that the previous pass
 # left, because a swap also changes the load on its driver and so the paths beside it.
 set swapped {SL 0 L 0}
+set original {}
 foreach threshold {300 300 150 100 60 40} {
   set batch {}
   foreach candidate $candidates {
@@ -246,11 +247,66 @@ foreach threshold {300 300 150 100 60 40} {
   }
   dict for {inst_name name} $batch {
     dict incr swapped [regsub {^.*_ASAP7_75t_} $name {}]
+    if {![dict exists $original $inst_name]} { dict set original $inst_name $name }
   }
   puts $summary [format "pass %3d ps: %d swapped, %d undone" $threshold [dict size $batch] $undone]
   report_state "pass $threshold"
 }
 puts $summary "swapped from SLVT [dict get $swapped SL], from LVT [dict get $swapped L]"
+
+# slew and capacitance guard
+# a slower flavour drives a slower edge, and in build R12 a BUFx5 taken to RVT left 20 pins up to 4.7 ps
+# over the kit's 320 ps slew limit at SS, which sign-off's electrical check found. Each driver of a net
+# with a pin over its slew or capacitance limit that this stage swapped gets its routed master back, until
+# none is left; a violation on a net whose driver it did not swap stops the stage.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  set flagged 0
+  foreach line [split $text \n] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    incr flagged
+    if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  if {$flagged != [llength $pins]} { error "recover: [expr {$flagged - [llength $pins]}] limit lines not read" }
+  return $pins
+}
+proc db_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
+}
+set restored 0
+for {set round 1} {$round <= 10} {incr round} {
+  set drivers {}
+  foreach pin_name [limit_violators] {
+    set pin [get_pins $pin_name]
+    set driver_pins [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[get_property $pin direction] eq "output"} { set driver_pins $pin }
+    foreach driver_pin $driver_pins {
+      dict set drivers [get_full_name [get_cells -of_objects $driver_pin]] $pin_name
+    }
+  }
+  if {![dict size $drivers]} break
+  set changed 0
+  dict for {cell_name pin_name} $drivers {
+    set inst [db_inst $cell_name]
+    if {$inst eq "NULL" || ![dict exists $original [$inst getName]]} {
+      error "recover: $pin_name is over its limit, and its driver $cell_name was not swapped here"
+    }
+    set master [dict get $original [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master} continue
+    $inst swapMaster [$db findMaster $master]
+    incr restored
+    incr changed
+  }
+  if {!$changed} { error "recover: pins stay over their limits with their drivers' routed masters" }
+}
+if {[llength [limit_violators]]} { error "recover: pins are over their slew or capacitance limits after ten rounds" }
+puts $summary "limit guard: $restored drivers given their routed masters back"
+report_state "limit guard"
 
 # final gate
 set setup [worst_slack max SS]

@@ -184,3 +184,42 @@ worst slack, +9.7 ps, since it lay under release 1.1's +12.6 ps, and every
 pass of the leakage recovery then left some path a fraction under that floor
 and was undone whole. With the gates' hold rule for registers as well, the
 margin repair moved seven cells and set the floor at +12.6 ps.
+
+First sign-off attempt (S21, stopped)
+-------------------------------------
+
+The final, GDS and view stages then ran (``make views``; the final stage
+renamed ``scan_out[5]``'s namesake net apart from its port), and
+``make signoff-run`` and ``make -k project-checks`` were started side by side
+at commit 152f104. Both were stopped about 20 minutes in, once sign-off's
+``electrical`` check had failed, because the fix rewrites the final
+database under them. What had finished:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, frozen, equiv,
+         parasitics, bench, slack, corners, crossings, coverage, lvs,
+         macros, constrained, clocks, exceptions, sdc, routing, power, ir
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 20 pins over; worst _123093_/A1 0.3247 ns (at most 0.32)
+   FAIL  rtl          7 of 8 items passed
+         fail pending/*: nothing fails under the pending row plumbago_eq:rtl: remove the row
+
+So the ``rtl`` comparison passes on this netlist, every register paired (one
+of 33,983 compare points, ``llr_if.mapper.variance.halves.first_sum[17]``,
+rests on the random runs, as the check's note says), and its pending row is
+removed. Of the project checks, the four-state reset, Vt mix, utilization and
+scan shift checks passed, with each bad input refused, and the idle check
+read 12.5% (3.855 mW idle), over the release target of 10%.
+
+A timing session on the final database with its SS SPEF gives the same 20
+pins. The six of them that were traced, the worst two among them, lie on
+``net15039``, driven by the repair buffer ``place15055``, an LVT ``BUFx5`` in
+the ECO's database that the leakage recovery had taken to RVT. The recovery stage now ends with a guard: each driver of a net with a
+pin over its slew or capacitance limit that the stage swapped gets its
+routed master back, and a miss on any other driver stops the stage. Run on
+this final database from a scratch script, the guard restores
+``place15055`` and then finds none of the 20 pins, nor any other, over a
+limit; given no swap record, the
+same guard stops with "_122232_/B is over its limit, and its driver
+place15055 was not swapped here".

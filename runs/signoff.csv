@@ -5,21 +5,21 @@ plumbago_eq,bench_idle_end_ns,15214.5
 plumbago_eq,bench_idle_start_ns,12214.5
 plumbago_eq,bench_load_end_ns,72176.2
 plumbago_eq,bench_load_start_ns,16082
-plumbago_eq,cell_area_um2,12157.7
-plumbago_eq,cell_power_mw,26.9024
+plumbago_eq,cell_area_um2,12251.3
+plumbago_eq,cell_power_mw,27.3987
 plumbago_eq,core_area_um2,45727.5
 plumbago_eq,die_area_um2,47631.1
 plumbago_eq,excepted_endpoints,3662
 plumbago_eq,exceptions,16
-plumbago_eq,hold_slack_ns,0.007424
+plumbago_eq,hold_slack_ns,0.009089
 plumbago_eq,max_delays_ns,10.909
 plumbago_eq,period_ns,0.909
-plumbago_eq,power_mw,129.489
-plumbago_eq,setup_slack_ns,0.012644
-plumbago_eq,synth_cells,82207
+plumbago_eq,power_mw,129.981
+plumbago_eq,setup_slack_ns,0.012706
+plumbago_eq,synth_cells,81223
 plumbago_eq,throughput_mvps,36.5449
-plumbago_eq,timed_endpoints,45374
-plumbago_eq,wire_length_um,558963
+plumbago_eq,timed_endpoints,45348
+plumbago_eq,wire_length_um,561727
 plumbago_eq-eco1,bench_cycles_per_vector,30.1
 plumbago_eq-eco1,bench_fill_cycles,40
 plumbago_eq-eco1,bench_idle_end_ns,15214.5
