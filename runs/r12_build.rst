@@ -49,6 +49,17 @@ Stages
        resized, 5,834 nets rerouted; routed again, setup +3.8 ps at SS, hold
        +16.5 ps at SS and +8.5 ps at FF; all 14 SRAM leads 51.0 to 74.3 ps,
        the banks' 70.9 and 69.6 ps
+   * - recovery
+     - 7e44412
+     - 706 s; margin repair 7 swaps to +17.0 ps, leakage recovery 5,594
+       cells from SLVT and 8,955 from LVT, leakage at SS 1.144 to 0.835 mW;
+       the limit guard gave one driver its routed master back; each corner
+       timed alone, setup +12.7 ps at SS, hold +16.1 ps at SS and +9.1 ps
+       at FF
+   * - final, GDS, views
+     - 7e44412
+     - 18 s, 11 s and 289 s; ``scan_out[5]``'s namesake net renamed apart
+       from its port
 
 Equivalence at placement
 ------------------------
@@ -193,7 +204,10 @@ renamed ``scan_out[5]``'s namesake net apart from its port), and
 ``make signoff-run`` and ``make -k project-checks`` were started side by side
 at commit 152f104. Both were stopped about 20 minutes in, once sign-off's
 ``electrical`` check had failed, because the fix rewrites the final
-database under them. What had finished:
+database under them. The stop reached only the sign-off command's own
+process: its checks ran on and wrote ``runs/signoff.csv``, which went into
+commit 7e44412 unremarked and which S22 below wrote again with the same
+figures. What had finished when it was read:
 
 .. code-block:: text
 
@@ -223,3 +237,106 @@ this final database from a scratch script, the guard restores
 limit; given no swap record, the
 same guard stops with "_122232_/B is over its limit, and its driver
 place15055 was not swapped here".
+
+Sign-off S22 and project checks P18
+-----------------------------------
+
+At commit 7e44412, after ``make views``, ``make signoff-run`` (that is,
+``signoff run signoff/plumbago_eq.toml -j 8 --record --out
+build/signoff_full``, 1,568 s to its last check) and ``make -k
+project-checks`` ran side by side. S22's verdict:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, frozen, equiv,
+         bench, crossings, coverage, parasitics, electrical, slack, corners,
+         lvs, macros, exceptions, clocks, constrained, sdc, routing, power,
+         rtl, ir, gatesim, drc, mutants
+   OPEN  goals        3 of 4 items passed
+         fail cell_power_mw: 27.399 (at most 25)
+   N/A   rebuilt, antenna, levels, faults, record (a recording run)
+   SIGNOFF OPEN plumbago_eq (not signed off): 28 passed; open: goals
+
+Figures: setup +12.7 ps and hold +9.1 ps (``setup_slack_ns``,
+``hold_slack_ns``), 81,223 cells after synthesis, 12,251 um2 of cells,
+129.98 mW over ``workload`` at SS, 30.1 cycles a vector (36.5 M vectors/s)
+and a fill of 40 cycles. ``rtl`` now passes, every register paired.
+
+Cell power reads 27.399 mW, 0.50 mW over R10's 26.902 (S20). In the idle
+check's load window the groups read 15.53 mW of combinational logic, 9.42 mW
+of registers and 5.83 mW of clock network, against R10's 14.9, 9.5 and 5.9
+(P16), so the rise is in the combinational logic. R12's ECO added 813 cells
+and resized 2,661 to take setup from -38.7 to +3.8 ps (R10's: 76 added),
+which is the likely cause; it was not measured cell by cell.
+
+Project checks (P18, ``make -k project-checks``, exit status 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - step 1 proof against release 1.1's RTL, and its bad input
+     - PASS (528 and 63 registers, 12,205 points); bad input refused at
+       ``llr_if.side_read``
+   * - rules report (``scripts/check_rules.py``)
+     - FAIL, clock trunk layers: one 0.320 um M5 wire with two VIA56 on
+       ``clknet_0_core_clk_port`` at x 126.58 to 126.60 um, y 54.84 to 55.21
+       um, away from every pin; padding, reserved tracks and their share
+       pass; the bad input breaks all four rules. ``route.odb`` and
+       ``eco.odb`` show the same piece, so detailed routing made it
+   * - floorplan, clock tree, four-state reset, Vt mix, utilization, scan
+     - PASS each: 10,495 flops in 16 chains; SLVT 7.9% (7,005 of 88,633);
+       utilization 52.0%; ``core_clk`` skew 45.8 ps, mean insertion 276.2
+       ps, ``fabric_clk`` 39.5 ps and 189.3 ps; all 14 SRAM leads 51.1 to
+       74.4 ps; the bad inputs of the clock, reset, Vt, utilization and scan
+       checks refused (the floorplan check's bad inputs run in CI)
+   * - idle power
+     - FAIL against the release target: 12.5% (3.855 against 30.782 mW),
+       under the specification's 15%; the bad input (spare flops clocked)
+       reads 13.3% and is refused
+   * - hand-off views
+     - PASS, every Liberty arc within 2 ps at SS, TT and FF, all 1,739
+       reserved tracks open in the LEF; both bad inputs refused
+   * - gate activity, mutant proofs
+     - PASS, 93 gates; the bad input and mutant 94 refused; the four proved
+       survivors equal and their one-bit neighbours refused
+
+The cell power goal, the idle ratio and the trunk piece stand in
+``tb/pending``.
+
+Scan enable
+-----------
+
+``scripts/scan_en_arrival.tcl`` on R12's final database with its SS and FF
+SPEF, one corner a session: 308 buffers, seven levels from the port to the
+deepest enable pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - latest flop enable
+     - 430.8 ps
+     - 236.2 ps
+   * - earliest flop enable
+     - 300.6 ps
+     - 160.0 ps
+   * - latest clock gate enable
+     - 345.0 ps
+     - 224.6 ps
+   * - settled ahead of a capture edge, for setup at every enable
+     - 425.3 ps
+     - 273.5 ps
+   * - unchanged after a clock edge, for hold at every enable
+     - 16.5 ps
+     - 51.3 ps
+
+Pictures
+--------
+
+``make pictures`` on the final database: ``runs/r12_units.png`` (cells by
+unit), ``runs/r12_clock.png`` (clock nets by level), ``runs/r12_congestion.png``
+(global-route congestion) and ``runs/r12_drop.png`` (static drop).
