@@ -19,7 +19,7 @@ abstract. The next two sections give what each changes for the top.
 Release 2.0
 -----------
 
-Release 2.0 (build R10, ``runs/release_2_0.rst``) recovers cell power with
+Release 2.0 (build R12, ``runs/release_2_0.rst``) recovers cell power with
 register clock gates in place of the hold multiplexers, SRAM enables only
 for reads whose data is used and for writes, and lane operand registers that
 hold while their product is discarded. It also carries spare cells. The
@@ -30,7 +30,7 @@ The outline, the pins and their order, the SRAM placement, the M8 and M9
 grid with its V7 and V8 vias, the bump pad landing and the reserved M6 and
 M7 tracks are those of release 1.1. Sign-off's frozen check compares the
 pins, the pin order, the outline and M8, M9, V7 and V8 with release 1.1's
-start file (``signoff/plumbago_eq_start.def``) and passes in run S20. The
+start file (``signoff/plumbago_eq_start.def``) and passes in run S22. The
 LEF abstract is written by the same script from the same die, pins,
 reserved tracks and M9 straps (``flow/views.tcl``, ``flow/floorplan.tcl``
 and ``flow/pdn.tcl`` are unchanged since commit 54c6a5d), and the project's
@@ -40,28 +40,28 @@ new, so the top must take the new GDS, Liberty, netlist and SPEF, and the
 constraints per corner, which the Views section lists.
 
 The clock latency that the top balances against changes with the new tree
-(``scripts/check_clock.py`` with SS SPEF, run P16):
+(``scripts/check_clock.py`` with SS SPEF, run P18):
 
 .. list-table::
    :header-rows: 1
 
    * - figure at SS
      - release 1.1 (P13)
-     - release 2.0 (P16)
+     - release 2.0 (P18)
    * - ``core_clk`` mean insertion, skew
      - 285.8 ps, 65.3 ps
-     - 283.3 ps, 44.9 ps
+     - 276.2 ps, 45.8 ps
    * - ``fabric_clk`` mean insertion, skew
      - not reported
-     - 194.1 ps, 39.6 ps
+     - 189.3 ps, 39.5 ps
    * - SRAM clock lead on the register mean
      - 40.8 to 73.0 ps
-     - 47.1 to 76.8 ps
+     - 51.1 to 74.4 ps
 
 Spare cells
 ~~~~~~~~~~~
 
-The block carries 1,218 spare cells, 1.5% of its synthesized cells, in 36
+The block carries 1,234 spare cells, 1.5% of its placed cells, in 37
 clusters. The clusters are spread over the standard-cell area in proportion
 to its logic and are twice as dense in the north centre, beside the
 sequencer and the register file. The spares are the 17 gate kinds that the
@@ -80,12 +80,13 @@ on the leaf net that it joins.
 Scan
 ~~~~
 
-The 16 chains hold 10,502 flops: 646 in chains 0 to 13 except chain 8 with
-648, 634 in chain 14, and 822 in the fabric chain 15. The test patterns must
-be generated again from the release 2.0 netlist. ``scan_en`` now reaches its
-10,502 flop enables and 93 clock gate enables through a balanced tree of 305
-buffers in seven levels, built in the place stage. On R10's final database
-with its SPEF (``scripts/scan_en_arrival.tcl``):
+The 16 chains hold 10,495 flops (``scripts/check_scan.py``, run P18; the
+place stage's chain record gives each chain's length). The test patterns
+must be generated again from the release 2.0 netlist. ``scan_en`` now
+reaches its 10,495 flop enables and 93 clock gate enables through a balanced
+tree of 308 buffers in seven levels, built in the place stage. On R12's
+final database with its SPEF, one corner a session
+(``scripts/scan_en_arrival.tcl``, record R12):
 
 .. list-table::
    :header-rows: 1
@@ -94,23 +95,23 @@ with its SPEF (``scripts/scan_en_arrival.tcl``):
      - SS
      - FF
    * - latest flop enable
-     - 449.1 ps
-     - 250.5 ps
+     - 430.8 ps
+     - 236.2 ps
    * - earliest flop enable
-     - 315.5 ps
-     - 165.7 ps
+     - 300.6 ps
+     - 160.0 ps
    * - latest clock gate enable
-     - 416.5 ps
-     - 290.5 ps
+     - 345.0 ps
+     - 224.6 ps
    * - change ahead of a capture edge, for setup at every enable
-     - 456.6 ps
-     - 333.5 ps
+     - 425.3 ps
+     - 273.5 ps
    * - no change after a clock edge, for hold at every enable
-     - 3.4 ps
-     - 57.1 ps
+     - 16.5 ps
+     - 51.3 ps
 
 The tester must hold ``scan_en`` at its new value from 1.0 ns before each
-capture edge (release 1.1: 3 ns), which leaves 0.54 ns over the 456.6 ps
+capture edge (release 1.1: 3 ns), which leaves 0.57 ns over the 425.3 ps
 needed at SS. ``scan_en`` must still not change within 0.5 ns after a
 clock edge.
 

@@ -827,3 +827,50 @@ standard-cell area without fill and taps.
      - 0
      - 0
      -
+   * - R12
+     - release 2.0 RTL, flow of 9b4e828 to placement, 04dbe68 to the ECO,
+       7e44412 from recovery
+     - ``make views`` from an empty build folder (record R12): the bank
+       SRAMs' clock gate clocked from the trunk; global route without
+       overflow at -44.1 ps; ECO to +3.8 ps; recovery's margin repair with
+       registers to +17.0 ps, leakage 0.835 mW, final +12.7 ps setup, +9.1
+       ps hold at FF
+     - +12.7
+     -
+     - +9.1
+     - 0
+     - 0
+     - 12,251
+   * - S21
+     - R12, commit 152f104
+     - ``signoff run -j 8 --record``, stopped: ``electrical`` failed on 20
+       pins up to 4.7 ps over the 320 ps slew limit, left by a recovery swap
+       (record R12); ``rtl`` passed but for its pending row
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S22
+     - R12, commit 7e44412
+     - ``signoff run -j 8 --record``: SIGNOFF OPEN, 28 passed, ``goals``
+       open (``cell_power_mw`` 27.399 against 25.0); power 129.98 mW (record
+       R12)
+     - +12.7
+     - 0
+     - +9.1
+     -
+     - none in the judged rules
+     - 12,251
+   * - P18
+     - R12, commit 7e44412
+     - ``make -k project-checks``: every check and bad input passes but the
+       idle check (12.5% against the 10% target) and the rules report (one
+       0.32 um M5 piece of the clock trunk) (record R12)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,25 +1,119 @@
 Release 2.0
 ===========
 
-Release 2.0 of ``plumbago_eq`` is build R10, new base layers under release
+Release 2.0 of ``plumbago_eq`` is build R12, new base layers under release
 1.1's abstract. Register clock gates take the place of the hold
 multiplexers, the SRAMs are enabled only for reads whose data is used and
 for writes, and the lane operand registers hold while their product is
 discarded. A recovery stage swaps cells with slack to slower flavours, and
-1,218 spare cells stand ready for metal-only changes. The build record is
-``runs/r10_build.rst``.
+1,234 spare cells stand ready for metal-only changes. The build record is
+``runs/r12_build.rst``; the earlier build R10, below, was the release
+candidate until R12.
 
-Release 2.0 is not signed off. Sign-off run S20 on R10 ended in SIGNOFF
-FAIL with 27 checks passed and two failed: the goal ``cell_power_mw`` reads
-26.902 mW against 25.0, and the ``rtl`` comparison finds 25 registers of
-the read mapper and the combine unit that differ from the RTL or have no
-partner, most of them because synthesis named an array's flops as wider words
-than its elements. The frozen check passes, so the abstract is release 1.1's. Of the
-project's checks (run P16), the idle check reads 12.0% against the release
-target of 10%. These three items stand in ``tb/pending`` with their causes.
+Release 2.0 is not signed off. Sign-off run S22 on R12 ends in SIGNOFF OPEN:
+28 checks pass, ``frozen``, ``rtl`` and ``electrical`` among them, and the
+one open item is the goal ``cell_power_mw``, 27.399 mW against 25.0. Of the
+project's checks (run P18), the idle check reads 12.5% against the release
+target of 10%, and the rules report finds one 0.32 um piece of the clock
+trunk on M5. These three items stand in ``tb/pending`` with their causes.
 
-Runs
-----
+R12 runs
+--------
+
+* R12: ``make views`` stage by stage from an empty build folder, synthesis to
+  placement with the flow of commit 9b4e828, the tree to the ECO at 04dbe68,
+  recovery to the views at 7e44412 (record R12, with each stage's time).
+* S21: ``make signoff-run`` at commit 152f104, stopped when ``electrical``
+  failed on 20 slew misses left by the recovery (record R12).
+* S22: ``make signoff-run`` at commit 7e44412, that is ``signoff run
+  signoff/plumbago_eq.toml -j 8 --record --out build/signoff_full``, which
+  wrote ``runs/signoff.csv``; 1,568 s to its last check.
+* P18: ``make -k project-checks`` at commit 7e44412, side by side with S22,
+  on the final database.
+
+R12 verdict
+-----------
+
+Run S22::
+
+   PASS  lock, placement, size, structure, design, grid, frozen, equiv,
+         bench, crossings, coverage, parasitics, electrical, slack, corners,
+         lvs, macros, exceptions, clocks, constrained, sdc, routing, power,
+         rtl, ir, gatesim, drc, mutants
+   OPEN  goals    cell_power_mw: 27.399 (at most 25)
+   N/A   rebuilt, antenna, levels, faults, record (a recording run)
+   SIGNOFF OPEN plumbago_eq (not signed off): 28 passed; open: goals
+
+R12 figures
+-----------
+
+From S22 and P18, with R10's (S20, P16) beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R12 (release 2.0)
+     - R10
+     - source
+   * - setup WNS at 909 ps, hold WNS
+     - +12.7 ps, +9.1 ps
+     - +12.6 ps, +7.4 ps
+     - S22
+   * - throughput, pipeline fill
+     - 36.5 M vectors/s (30.1 cycles a vector), 40 cycles
+     - the same
+     - S22 bench ``workload``
+   * - power at SS over ``workload`` (SRAMs estimated)
+     - 129.98 mW
+     - 129.5 mW
+     - S22
+   * - cell power, goal 25.0 mW
+     - 27.399 mW
+     - 26.902 mW
+     - S22 goal ``cell_power_mw``
+   * - idle to full load, cell power at SS
+     - 12.5% (3.855 against 30.782 mW)
+     - 12.0% (3.626 against 30.240 mW)
+     - ``scripts/check_idle_power.py`` (P18)
+   * - load window by group: combinational, registers, clock network
+     - 15.53, 9.42, 5.83 mW
+     - 14.9, 9.5, 5.9 mW
+     - ``scripts/check_idle_power.py`` (P18)
+   * - cells after synthesis, cell area
+     - 81,223, 12,251 um2
+     - 82,207, 12,158 um2
+     - S22
+   * - SLVT share, utilization with the spares
+     - 7.9% (7,005 of 88,633), 52.0%
+     - 5.9%, 51.8%
+     - ``scripts/check_vt.py``, ``scripts/check_util.py`` (P18)
+   * - ``core_clk`` skew and mean insertion, ``fabric_clk`` the same
+     - 45.8 and 276.2 ps, 39.5 and 189.3 ps
+     - 44.9 and 283.3 ps, 39.6 and 194.1 ps
+     - ``scripts/check_clock.py`` (P18)
+   * - SRAM clock lead on the register mean
+     - 51.1 to 74.4 ps on all 14
+     - 47.1 to 76.8 ps
+     - ``scripts/check_clock.py`` (P18)
+   * - rules report
+     - trunk piece on M5 (one), padding and reserved tracks pass
+     - all four pass
+     - ``scripts/check_rules.py`` (P18)
+   * - latest ``scan_en`` arrival at a flop, SS
+     - 430.8 ps
+     - 449.1 ps
+     - ``scripts/scan_en_arrival.tcl`` (record R12)
+
+R12's cell power is 0.50 mW above R10's. In the idle check's load window
+the combinational logic reads 0.6 mW more and the registers and clock
+network slightly less; R12's ECO added 813 cells and resized 2,661 to close setup, against 76
+added in R10, which is the likely cause and was not measured cell by cell. Every project
+check of P18 and its bad input are listed in record R12: all pass but the idle
+ratio and the rules report, and every bad input is refused.
+
+R10 runs
+--------
 
 * R10: ``make signoff`` at commit 23678c3 from an empty build folder,
   stopped after the ECO and resumed twice, so that the recovery, final,
@@ -35,8 +129,8 @@ Runs
   check-scan``, ``check-scan-bad`` and ``check-scan-spares-bad``), it
   passed.
 
-Verdict
--------
+R10 verdict
+-----------
 
 Run S20::
 
@@ -66,8 +160,8 @@ RTL element before the check can pass, which needs a new build. The two
 combine registers are not yet explained. The mutant check passes with the five survivors of record V2, each
 of which has its proof or its refusing check there.
 
-Figures
--------
+R10 figures
+-----------
 
 From S20 and P16, with release 1.1's figures (S18 and P15) beside them.
 
@@ -147,8 +241,8 @@ the largest share of what remains. At idle the clock network takes 1.99 mW
 and the registers 1.05 mW of the 3.63 mW, because the clock tree above the
 gates and the 762 ungated registers keep running.
 
-Project checks
---------------
+R10 project checks
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -197,13 +291,14 @@ Not done
   pins, so each would need legalization and a new detailed route. Trial X1
   measured what it would give on R10 (0.03 mW, with setup below target), and
   it stays out of the flow.
-* The ``rtl`` miss: synthesis now names each flop after its RTL element, and
-  the check passes on the synthesized netlist (record K6). Build R11, which
-  carries it, loses equivalence in its place stage and ends its ECO at +1.8
-  ps of setup (record R11), so release 2.0 is still R10.
+* The clock trunk's M5 piece in R12: a scripted reroute of
+  ``clknet_0_core_clk_port`` on the routed database, with M5 closed to it,
+  is not yet written (``tb/pending``).
+* The power breakdown by unit (records B1 and B2) was not run again on R12;
+  its groups above come from the idle check.
 * The LEF was not compared file to file with release 1.1's, which is not
   kept (integration notes, Release 2.0).
-* No release run (``--release``) was made, since S20 did not pass.
+* No release run (``--release``) was made, since neither S20 nor S22 passed.
 * ``.ci/run`` on a clean clone of commit 71bff71 with an empty ``HOME``
   passed in 19 min 41 s, beside the breakdown run, and on a clean clone of
   commit 9c9292a in 28 min 36 s, beside R11's detailed routing.

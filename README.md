@@ -7,29 +7,25 @@ with the decoder's priors, and returns 6-bit extrinsic LLRs. The block,
 `plumbago_eq`, is implemented flat on ASAP7 at 1.1 GHz with 14 SRAM macros,
 eight complex multiplier lanes and an AHB-Lite register interface.
 
-![routed block of build R10 (release 2.0), cells coloured by unit](runs/r10_units.png)
+![routed block of build R12 (release 2.0), cells coloured by unit](runs/r12_units.png)
 
-![spare cells of build R10 in their 36 clusters](runs/r10_spares.png)
+![spare cells of build R12 in their 37 clusters](runs/r12_spares.png)
 
-**Status: release 2.0 is built but not signed off.** Release 2.0 is a new
-set of base layers under release 1.1's abstract. Register clock gates take
-the place of the hold multiplexers, the SRAMs are enabled only for used
+**Status: release 2.0 is built; sign-off ends in SIGNOFF OPEN, not PASS.** Release 2.0
+is a new set of base layers under release 1.1's abstract. Register clock gates
+take the place of the hold multiplexers, the SRAMs are enabled only for used
 reads and for writes, the lane operands hold while their product is
 discarded, a recovery stage swaps cells with slack to slower flavours, and
-1,218 spare cells stand ready for metal-only changes. Build R10 at commit
-8e433ca passes 27 sign-off checks, the frozen check among them (run S20),
-and misses three items that stand in `tb/pending`: the cell power goal
-(26.902 mW against 25.0), sign-off's `rtl` comparison (25 registers of the
-read mapper and the combine unit), and the idle ratio (12.0% against the
-release target of 10%). The `rtl` miss came from synthesis, which widened
-register arrays and merged flops into lookup tables' read ports; synthesis now
-keeps each RTL element's name, and the check passes on that synthesized netlist
-(record K6). Build R11 carries it and is no release candidate: its netlist
-missed setup by 74 ps at global route with R10's clock tree settings, useful
-skew at the combine's open rows and the ECO's repair brought that to +1.8 ps,
-the bank SRAMs' clock leads came out at 25 to 27 ps, and sign-off's `equiv`
-finds one register changed by the place stage, whose cause is not yet found
-(record R11). The figures below are R10's. The bench and its stimulus are those of release 1.1
+1,234 spare cells stand ready for metal-only changes. Release 2.0 is build
+R12, made from an empty build folder, each stage with the flow files of the
+commit that record R12 gives. Sign-off run S22 passes 28 checks, `frozen`, `rtl` and `electrical`
+among them, with setup +12.7 ps and hold +9.1 ps; the one open item is the
+cell power goal, 27.399 mW against 25.0 (R10 read 26.902 mW, the best figure
+so far). Of the project's checks (run P18) two miss: the idle ratio, 12.5%
+against the release target of 10% (the specification's 15% holds), and the
+rules report, which finds one 0.32 um piece of the clock trunk on M5 left by
+detailed routing. The three stand in `tb/pending` with their causes. The
+figures below are R12's. The bench and its stimulus are those of release 1.1
 and stay unchanged through release 2.0, so every power figure rests on the
 same activity. The record is `runs/release_2_0.rst`.
 
@@ -54,31 +50,31 @@ S18). The records are `runs/release_1_0_1.rst`, `runs/release_1_1.rst` and
 The table gives each target of the specification against the measured
 figure of releases 1.1 and 2.0, with the run it comes from (records in
 `runs/`). Release 1.1 is R8d (runs S15, S18 and P13, P15 at commits 92271d2
-and 4c4e79a), and release 2.0 is R10 (runs S20 and P16 at commit 8e433ca).
+and 4c4e79a), and release 2.0 is R12 (runs S22 and P18 at commit 7e44412; the earlier build R10 is runs S20 and P16).
 
-| target (specification) | limit | release 1.1, R8d | release 2.0, R10 |
+| target (specification) | limit | release 1.1, R8d | release 2.0, R12 |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | WNS +10 ps at 909 ps | +12.6 ps (S15) | +12.6 ps (S20) |
-| fabric clock at SS | WNS 0 at 3,333 ps | met (S15) | met (S20) |
-| hold at SS, TT and FF | +5 ps | +6.7 ps (S15) | +7.4 ps (S20) |
-| throughput | 25 M vectors/s | 36.5 M vectors/s, 30.1 cycles a vector (S15) | the same (S20) |
-| pipeline fill | 40 cycles | 40 cycles (S15) | 40 cycles (S20) |
-| SLVT share | 28% of cells | 11.5%, 10,526 of 91,729 (P13) | 5.9%, 5,181 of 87,277 (`scripts/check_vt.py`, P16) |
-| clock skew | 80 ps | 65.3 ps over the core flops (P13) | 44.9 ps core, 39.6 ps fabric (`scripts/check_clock.py` with SPEF, P16) |
-| clock insertion | 350 ps | 285.8 ps mean (P13) | 283.3 ps core, 194.1 ps fabric (P16) |
-| port register skew | 45.5 ps | met (S15) | met (S20) |
-| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 73.0 ps (P13) | 47.1 to 76.8 ps (P16) |
-| cell power over `workload` at SS | 25.0 mW (release 2.0 goal) | 31.604 mW (S18, record B1) | **26.902 mW (S20), missed** |
-| idle power | 15% of load, 10% release target | 14.4%, 5.10 against 35.49 mW (P13) | **12.0%, 3.63 against 30.24 mW (`scripts/check_idle_power.py`, P16), target missed** |
-| power at SS | | 134.2 mW on `workload`, SRAMs estimated (S15) | 129.5 mW (S20) |
-| utilization | 53% +/- 3 points, spares counted | 52.9% (P13) | 51.8% (`scripts/check_util.py`, P16) |
-| outline | 47,700 um2 | 47,631 um2, 265.68 um by 179.28 um (S15) | unchanged (S20, frozen) |
-| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV) at the 80 bump pads (S15) | passes (S20) |
-| DRC and LVS | no marker beyond a stock block's | pass (S15) | pass (S20) |
-| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | all four hold (P13) | all four hold (`scripts/check_rules.py`, P16) |
-| hand-off views | Liberty within 2 ps of the block, reserved tracks open in the LEF | pass (P13) | pass (`make check-views`, P16) |
-| RTL against the netlist | sign-off `rtl` | pass (S15) | **25 registers differ or have no partner (S20), open** |
-| size | about 50,000 cells planned, corrected to the synthesized size | 91,187 cells after synthesis (S15) | 82,207 (S20) |
+| core clock at SS, 0.63 V, 100 C, OCV | WNS +10 ps at 909 ps | +12.6 ps (S15) | +12.7 ps (S22) |
+| fabric clock at SS | WNS 0 at 3,333 ps | met (S15) | met (S22) |
+| hold at SS, TT and FF | +5 ps | +6.7 ps (S15) | +9.1 ps (S22) |
+| throughput | 25 M vectors/s | 36.5 M vectors/s, 30.1 cycles a vector (S15) | the same (S22) |
+| pipeline fill | 40 cycles | 40 cycles (S15) | 40 cycles (S22) |
+| SLVT share | 28% of cells | 11.5%, 10,526 of 91,729 (P13) | 7.9%, 7,005 of 88,633 (`scripts/check_vt.py`, P18) |
+| clock skew | 80 ps | 65.3 ps over the core flops (P13) | 45.8 ps core, 39.5 ps fabric (`scripts/check_clock.py` with SPEF, P18) |
+| clock insertion | 350 ps | 285.8 ps mean (P13) | 276.2 ps core, 189.3 ps fabric (P18) |
+| port register skew | 45.5 ps | met (S15) | met (S22) |
+| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 73.0 ps (P13) | 51.1 to 74.4 ps (P18) |
+| cell power over `workload` at SS | 25.0 mW (release 2.0 goal) | 31.604 mW (S18, record B1) | **27.399 mW (S22), missed; R10: 26.902 mW (S20)** |
+| idle power | 15% of load, 10% release target | 14.4%, 5.10 against 35.49 mW (P13) | **12.5%, 3.86 against 30.78 mW (`scripts/check_idle_power.py`, P18), target missed** |
+| power at SS | | 134.2 mW on `workload`, SRAMs estimated (S15) | 130.0 mW (S22) |
+| utilization | 53% +/- 3 points, spares counted | 52.9% (P13) | 52.0% (`scripts/check_util.py`, P18) |
+| outline | 47,700 um2 | 47,631 um2, 265.68 um by 179.28 um (S15) | unchanged (S22, frozen) |
+| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV) at the 80 bump pads (S15) | passes (S22) |
+| DRC and LVS | no marker beyond a stock block's | pass (S15) | pass (S22) |
+| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | all four hold (P13) | **three hold; one 0.32 um M5 piece of clock trunk (`scripts/check_rules.py`, P18), missed** |
+| hand-off views | Liberty within 2 ps of the block, reserved tracks open in the LEF | pass (P13) | pass (`make check-views`, P18) |
+| RTL against the netlist | sign-off `rtl` | pass (S15) | pass (S22) |
+| size | about 50,000 cells planned, corrected to the synthesized size | 91,187 cells after synthesis (S15) | 81,223 (S22) |
 
 ## Tools
 
