@@ -301,4 +301,6 @@ Not done
 * No release run (``--release``) was made, since neither S20 nor S22 passed.
 * ``.ci/run`` on a clean clone of commit 71bff71 with an empty ``HOME``
   passed in 19 min 41 s, beside the breakdown run, and on a clean clone of
-  commit 9c9292a in 28 min 36 s, beside R11's detailed routing.
+  commit 9c9292a in 28 min 36 s, beside R11's detailed routing; on a clean
+  clone of commit 04dbe68 in 11 min 51 s, beside R12's detailed routing, and
+  of commit b3edadc in 10 min 39 s, alone.
