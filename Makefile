@@ -121,8 +121,11 @@ recover: eco
 	  for corner in SS FF; do STAGE_DIR=$(BUILD) TIMING_CORNERS=$$corner $(OPENROAD) flow/recover_check.tcl || exit 1; done; })
 	@cat $(BUILD)/recover_summary.rpt
 
+# trunk jogs up to M7 (checked by the router's checker around each), then fill, names and the final files
 final: recover
-	$(call stage,final,$(BUILD)/recover.odb flow/final.tcl $(SETUP),\
+	$(call stage,final,$(BUILD)/recover.odb flow/trunk.py flow/trunk_check.tcl flow/final.tcl $(SETUP),\
+	  STAGE_DIR=$(BUILD) $(OPENROAD_PY) flow/trunk.py && \
+	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/trunk_check.tcl && \
 	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/final.tcl)
 
 # hand-off views: GDS, abstract, Liberty and SPEF for each corner, netlist and constraints
@@ -219,7 +222,7 @@ check-clock-final: views
 	$(MAKE) check-clock CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/plumbago_eq_SS.spef
 
 # the project's own checks, each on the latest database
-project-checks: prove-gating prove-gating-bad check-rules check-rules-bad check-floorplan check-clock-final checks checks-bad check-views \
+project-checks: prove-gating prove-gating-bad check-rules check-rules-bad check-trunk-bad check-floorplan check-clock-final checks checks-bad check-views \
   check-liberty-bad check-lef-bad check-gate-activity check-gate-activity-bad mutants
 
 # the whole build, the sign-off command and the project's own checks; every part runs even when

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(STAGE_DIR)/recover.odb
+read_db $::env(STAGE_DIR)/trunk.odb
 source $::env(FLOW_DIR)/rules.tcl
 
 # fill

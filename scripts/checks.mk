@@ -16,7 +16,7 @@ define expect_failure
 endef
 
 .PHONY: check-timing-bad checks checks-bad check-reset-x check-reset-x-bad check-reset-x-gate-bad check-scan check-scan-bad check-scan-spares-bad check-vt check-vt-bad \
-  check-util check-util-bad check-idle-power check-idle-power-bad check-rules-bad check-clock check-clock-bad
+  check-util check-util-bad check-idle-power check-idle-power-bad check-rules-bad check-clock check-clock-bad check-trunk-bad
 
 checks: check-reset-x check-vt check-util check-scan check-idle-power check-clock-final
 
@@ -65,6 +65,15 @@ RULES_DB ?= $(BUILD)/final.odb
 check-rules-bad:
 	$(call expect_failure,check-rules-bad,python3 scripts/check_rules.py $(RULES_DB) \
 	  --fault tests/faults/rules/four_breaks.py,4 of 4 rules broken)
+
+# the trunk jog stage's check around each moved jog, given every jog on the M7 track at x 126.032 um,
+# which crosses a VSS via stack at the one jog of build R12's recovered database
+TRUNK_BAD_DIR := $(CHECKS)/trunk_bad
+check-trunk-bad:
+	@rm -rf $(TRUNK_BAD_DIR); mkdir -p $(TRUNK_BAD_DIR)
+	@ln -s $(abspath $(BUILD)/recover.odb) $(TRUNK_BAD_DIR)/recover.odb
+	$(call expect_failure,check-trunk-bad,{ STAGE_DIR=$(TRUNK_BAD_DIR) TRUNK_FORCE_TRACK=126032 $(OPENROAD_PY) flow/trunk.py && \
+	  STAGE_DIR=$(TRUNK_BAD_DIR) $(OPENROAD) flow/trunk_check.tcl; },router marker(s) around the moved jogs)
 
 # the gate-level bench of the latest database takes about 15 minutes to build and run, most of it in
 # the workload run, so these targets stay out of CI
