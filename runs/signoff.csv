@@ -11,7 +11,7 @@ plumbago_eq,core_area_um2,45727.5
 plumbago_eq,die_area_um2,47631.1
 plumbago_eq,excepted_endpoints,3662
 plumbago_eq,exceptions,16
-plumbago_eq,hold_slack_ns,0.009089
+plumbago_eq,hold_slack_ns,0.009922
 plumbago_eq,max_delays_ns,10.909
 plumbago_eq,period_ns,0.909
 plumbago_eq,power_mw,129.981
