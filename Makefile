@@ -115,7 +115,7 @@ eco: route
 # leakage recovery on the routed block: Vt swaps by slack, judged in the timing session of the ECO, then
 # each corner timed alone
 recover: eco
-	$(call stage,recover,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl flow/recover_check.tcl flow/timing_session.tcl \
+	$(call stage,recover,$(BUILD)/eco.odb $(BUILD)/eco.spef flow/recover.tcl flow/clock_vt.tcl flow/recover_check.tcl flow/timing_session.tcl \
 	  $(FUNC_SDC) $(SETUP),\
 	  { STAGE_DIR=$(BUILD) $(OPENROAD) flow/recover.tcl && \
 	  for corner in SS FF; do STAGE_DIR=$(BUILD) TIMING_CORNERS=$$corner $(OPENROAD) flow/recover_check.tcl || exit 1; done; })

@@ -152,6 +152,12 @@ set setup_floor [expr {min(12.6, [worst_slack max SS])}]
 set hold_floor [expr {min(6.7, [worst_slack min SS], [worst_slack min FF])}]
 puts $summary [format "floors: setup %.1f ps at SS, hold %.1f ps" $setup_floor $hold_floor]
 
+# routed masters of the cells that this stage swaps, for the slew and capacitance guard
+set original {}
+
+# clock buffers to LVT, judged against the floors
+source $::env(FLOW_DIR)/clock_vt.tcl
+
 # candidates
 # clock network cells, sequential cells, macros and dont_touch cells keep their masters, so that the tree,
 # the setup and hold times of the registers and the scan enable tree stay as signed off
@@ -211,7 +217,6 @@ proc failing_paths {} {
 # still misses a floor after ten rounds is undone whole, which restores the timing that the previous pass
 # left, because a swap also changes the load on its driver and so the paths beside it.
 set swapped {SL 0 L 0}
-set original {}
 foreach threshold {300 300 150 100 60 40} {
   set batch {}
   foreach candidate $candidates {
