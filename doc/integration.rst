@@ -19,10 +19,12 @@ abstract. The next two sections give what each changes for the top.
 Release 2.0
 -----------
 
-Release 2.0 (build R12, ``runs/release_2_0.rst``) recovers cell power with
+Release 2.0 (build R14, ``runs/release_2_0.rst``) recovers cell power with
 register clock gates in place of the hold multiplexers, SRAM enables only
-for reads whose data is used and for writes, and lane operand registers that
-hold while their product is discarded. It also carries spare cells. The
+for reads whose data is used and for writes, lane operand registers that
+hold while their product is discarded, and slower cell flavours where slack
+allows, the clock tree's BUFx16f and BUFx12f among them. It also carries
+spare cells. The
 register map, the ports and their budgets are those of release 1.1
 (interface manual).
 
@@ -30,7 +32,7 @@ The outline, the pins and their order, the SRAM placement, the M8 and M9
 grid with its V7 and V8 vias, the bump pad landing and the reserved M6 and
 M7 tracks are those of release 1.1. Sign-off's frozen check compares the
 pins, the pin order, the outline and M8, M9, V7 and V8 with release 1.1's
-start file (``signoff/plumbago_eq_start.def``) and passes in run S22. The
+start file (``signoff/plumbago_eq_start.def``) and passes in run S24. The
 LEF abstract is written by the same script from the same die, pins,
 reserved tracks and M9 straps (``flow/views.tcl``, ``flow/floorplan.tcl``
 and ``flow/pdn.tcl`` are unchanged since commit 54c6a5d), and the project's
@@ -40,23 +42,30 @@ new, so the top must take the new GDS, Liberty, netlist and SPEF, and the
 constraints per corner, which the Views section lists.
 
 The clock latency that the top balances against changes with the new tree
-(``scripts/check_clock.py`` with SS SPEF, run P18):
+(``scripts/check_clock.py`` with SS SPEF, run P20):
 
 .. list-table::
    :header-rows: 1
 
    * - figure at SS
      - release 1.1 (P13)
-     - release 2.0 (P18)
+     - release 2.0 (P20)
    * - ``core_clk`` mean insertion, skew
      - 285.8 ps, 65.3 ps
-     - 276.2 ps, 45.8 ps
+     - 289.4 ps, 46.8 ps
    * - ``fabric_clk`` mean insertion, skew
      - not reported
-     - 189.3 ps, 39.5 ps
+     - 209.8 ps, 39.5 ps
    * - SRAM clock lead on the register mean
      - 40.8 to 73.0 ps
-     - 51.1 to 74.4 ps
+     - 49.6 to 76.2 ps
+
+Hold inside the block reads +6.8 ps at FF in sign-off (run S24), where the
+block is timed alone; build R13, before the clock buffers went to LVT, read
++9.9 ps (run S23). Release 1.1 signed off with +6.7 ps. Flat timing at the
+top, with the block's netlist and SPEF, should check hold into and inside
+the block at FF, since a top's own clock tree and its wires beside the
+block can take a few picoseconds from that margin.
 
 Spare cells
 ~~~~~~~~~~~
@@ -80,13 +89,13 @@ on the leaf net that it joins.
 Scan
 ~~~~
 
-The 16 chains hold 10,495 flops (``scripts/check_scan.py``, run P18; the
+The 16 chains hold 10,495 flops (``scripts/check_scan.py``, run P20; the
 place stage's chain record gives each chain's length). The test patterns
 must be generated again from the release 2.0 netlist. ``scan_en`` now
 reaches its 10,495 flop enables and 93 clock gate enables through a balanced
-tree of 308 buffers in seven levels, built in the place stage. On R12's
+tree of 308 buffers in seven levels, built in the place stage. On R14's
 final database with its SPEF, one corner a session
-(``scripts/scan_en_arrival.tcl``, record R12):
+(``scripts/scan_en_arrival.tcl``, record R14):
 
 .. list-table::
    :header-rows: 1
@@ -104,14 +113,14 @@ final database with its SPEF, one corner a session
      - 345.0 ps
      - 224.6 ps
    * - change ahead of a capture edge, for setup at every enable
-     - 425.3 ps
-     - 273.5 ps
+     - 407.6 ps
+     - 271.7 ps
    * - no change after a clock edge, for hold at every enable
-     - 16.5 ps
-     - 51.3 ps
+     - 23.4 ps
+     - 54.4 ps
 
 The tester must hold ``scan_en`` at its new value from 1.0 ns before each
-capture edge (release 1.1: 3 ns), which leaves 0.57 ns over the 425.3 ps
+capture edge (release 1.1: 3 ns), which leaves 0.59 ns over the 407.6 ps
 needed at SS. ``scan_en`` must still not change within 0.5 ns after a
 clock edge.
 

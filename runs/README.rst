@@ -874,3 +874,67 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - R13
+     - R12, final stage of 73a24a6
+     - ``make views`` on R12's build folder: the final stage moves the one
+       M5 jog of the clock trunk to M7 and checks a box around it with the
+       router's checker (record R13)
+     - +12.7
+     -
+     - +9.9
+     - 0
+     - 0
+     - 12,251
+   * - S23
+     - R13, commit 73a24a6
+     - ``signoff run -j 8 --record``: SIGNOFF OPEN, 28 passed, ``goals``
+       open (``cell_power_mw`` 27.399 against 25.0) (record R13)
+     - +12.7
+     - 0
+     - +9.9
+     -
+     - none in the judged rules
+     - 12,251
+   * - P19
+     - R13, commit 73a24a6
+     - ``make -k project-checks``: every check and bad input passes but the
+       idle check (12.5% against the 10% target); the rules report passes
+       (record R13)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R14
+     - R13, recovery stage of b61f965
+     - ``make views`` on R13's build folder: recovery moves 410 clock
+       BUFx16f and BUFx12f to LVT and four SRAM clock chain buffers one
+       flavour slower, leakage 0.663 mW (record R14)
+     - +12.8
+     -
+     - +6.8
+     - 0
+     - 0
+     - 12,251
+   * - S24
+     - R14, commit b61f965
+     - ``signoff run -j 8 --record``: SIGNOFF OPEN, 28 passed, ``goals``
+       open (``cell_power_mw`` 26.802 against 25.0); power 129.38 mW
+       (record R14)
+     - +12.8
+     - 0
+     - +6.8
+     -
+     - none in the judged rules
+     - 12,251
+   * - P20
+     - R14, commit b61f965
+     - ``make -k project-checks``: every check and bad input passes but the
+       idle check (11.7% against the 10% target) (record R14)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,21 +1,123 @@
 Release 2.0
 ===========
 
-Release 2.0 of ``plumbago_eq`` is build R12, new base layers under release
+Release 2.0 of ``plumbago_eq`` is build R14, new base layers under release
 1.1's abstract. Register clock gates take the place of the hold
 multiplexers, the SRAMs are enabled only for reads whose data is used and
 for writes, and the lane operand registers hold while their product is
-discarded. A recovery stage swaps cells with slack to slower flavours, and
-1,234 spare cells stand ready for metal-only changes. The build record is
-``runs/r12_build.rst``; the earlier build R10, below, was the release
-candidate until R12.
+discarded. A recovery stage swaps cells with slack to slower flavours and
+the clock tree's BUFx16f and BUFx12f to LVT, and 1,234 spare cells stand
+ready for metal-only changes. R14 is build R12 (record ``runs/r12_build.rst``)
+through the timing ECO, with the final stage of build R13, which moves a
+clock trunk jog from M5 to M7 (record ``runs/r13_build.rst``), and the
+recovery stage of record ``runs/r14_build.rst``. The earlier builds R10 and
+R12, below, were the release candidates before it.
 
-Release 2.0 is not signed off. Sign-off run S22 on R12 ends in SIGNOFF OPEN:
+Release 2.0 is not signed off. Sign-off run S24 on R14 ends in SIGNOFF OPEN:
 28 checks pass, ``frozen``, ``rtl`` and ``electrical`` among them, and the
-one open item is the goal ``cell_power_mw``, 27.399 mW against 25.0. Of the
-project's checks (run P18), the idle check reads 12.5% against the release
-target of 10%, and the rules report finds one 0.32 um piece of the clock
-trunk on M5. These three items stand in ``tb/pending`` with their causes.
+one open item is the goal ``cell_power_mw``, 26.802 mW against 25.0, the
+best figure of the release. Of the project's checks (run P20), the idle
+check reads 11.7% against the release target of 10%; every other check
+passes and refuses its bad input. Both items stand in ``tb/pending`` with
+their causes.
+
+R14 runs
+--------
+
+* R14: ``make views`` at commit b61f965 on R12's build folder, which reran
+  the recovery, final, GDS and view stages (record R14); R13 before it, at
+  commit 73a24a6, reran the final stage and those after it (record R13).
+* S24: ``make signoff-run`` at commit b61f965, that is ``signoff run
+  signoff/plumbago_eq.toml -j 8 --record --out build/signoff_full``, which
+  wrote ``runs/signoff.csv``; 24 min 57 s.
+* P20: ``make -k project-checks`` at commit b61f965, side by side with S24,
+  on the final database.
+* B3: ``make power-breakdown`` on R14's final database with S24's
+  per-instance power (record B3).
+
+R14 verdict
+-----------
+
+Run S24::
+
+   PASS  lock, placement, size, structure, design, grid, frozen, equiv,
+         bench, crossings, coverage, parasitics, electrical, slack, corners,
+         lvs, macros, exceptions, clocks, constrained, sdc, routing, power,
+         rtl, ir, gatesim, drc, mutants
+   OPEN  goals    cell_power_mw: 26.802 (at most 25)
+   N/A   rebuilt, antenna, levels, faults, record (a recording run)
+   SIGNOFF OPEN plumbago_eq (not signed off): 28 passed; open: goals
+
+R14 figures
+-----------
+
+From S24 and P20, with R12's (S22, P18) beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R14 (release 2.0)
+     - R12
+     - source
+   * - setup WNS at 909 ps, hold WNS
+     - +12.8 ps, +6.8 ps (FF)
+     - +12.7 ps, +9.1 ps
+     - S24
+   * - throughput, pipeline fill
+     - 36.5 M vectors/s (30.1 cycles a vector), 40 cycles
+     - the same
+     - S24 bench ``workload``
+   * - power at SS over ``workload`` (SRAMs estimated)
+     - 129.38 mW
+     - 129.98 mW
+     - S24
+   * - cell power, goal 25.0 mW
+     - 26.802 mW
+     - 27.399 mW
+     - S24 goal ``cell_power_mw``
+   * - sign-off's clock, register and combinational power
+     - 4.900, 8.205, 13.697 mW
+     - 5.495, 8.206, 13.698 mW
+     - S24
+   * - idle to full load, cell power at SS
+     - 11.7% (3.524 against 30.200 mW)
+     - 12.5% (3.855 against 30.782 mW)
+     - ``scripts/check_idle_power.py`` (P20)
+   * - load window by group: combinational, registers, clock network
+     - 15.53, 9.42, 5.25 mW
+     - 15.53, 9.42, 5.83 mW
+     - ``scripts/check_idle_power.py`` (P20)
+   * - cells after synthesis, cell area
+     - 81,223, 12,251 um2
+     - the same
+     - S24
+   * - SLVT share, utilization with the spares
+     - 7.4% (6,545 of 88,633), 52.0%
+     - 7.9% (7,005 of 88,633), 52.0%
+     - ``scripts/check_vt.py``, ``scripts/check_util.py`` (P20)
+   * - ``core_clk`` skew and mean insertion, ``fabric_clk`` the same
+     - 46.8 and 289.4 ps, 39.5 and 209.8 ps
+     - 45.8 and 276.2 ps, 39.5 and 189.3 ps
+     - ``scripts/check_clock.py`` (P20)
+   * - SRAM clock lead on the register mean
+     - 49.6 to 76.2 ps on all 14
+     - 51.1 to 74.4 ps
+     - ``scripts/check_clock.py`` (P20)
+   * - rules report
+     - all four pass
+     - trunk piece on M5 (one); padding and reserved tracks pass
+     - ``scripts/check_rules.py`` (P20)
+   * - latest ``scan_en`` arrival at a flop, SS
+     - 430.8 ps
+     - 430.8 ps
+     - ``scripts/scan_en_arrival.tcl`` (record R14)
+
+The LVT clock buffers took 0.60 mW from the cell power and 0.33 mW from the
+idle window, all of it in the clock network, and 3 ps from hold at FF. The
+combinational logic of the lanes and the combine unit, which switches on
+every product that the workload keeps, is the largest share of what remains
+(record B3).
 
 R12 runs
 --------
@@ -25,85 +127,11 @@ R12 runs
   recovery to the views at 7e44412 (record R12, with each stage's time).
 * S21: ``make signoff-run`` at commit 152f104, stopped when ``electrical``
   failed on 20 slew misses left by the recovery (record R12).
-* S22: ``make signoff-run`` at commit 7e44412, that is ``signoff run
-  signoff/plumbago_eq.toml -j 8 --record --out build/signoff_full``, which
-  wrote ``runs/signoff.csv``; 1,568 s to its last check.
-* P18: ``make -k project-checks`` at commit 7e44412, side by side with S22,
-  on the final database.
-
-R12 verdict
------------
-
-Run S22::
-
-   PASS  lock, placement, size, structure, design, grid, frozen, equiv,
-         bench, crossings, coverage, parasitics, electrical, slack, corners,
-         lvs, macros, exceptions, clocks, constrained, sdc, routing, power,
-         rtl, ir, gatesim, drc, mutants
-   OPEN  goals    cell_power_mw: 27.399 (at most 25)
-   N/A   rebuilt, antenna, levels, faults, record (a recording run)
-   SIGNOFF OPEN plumbago_eq (not signed off): 28 passed; open: goals
-
-R12 figures
------------
-
-From S22 and P18, with R10's (S20, P16) beside them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - R12 (release 2.0)
-     - R10
-     - source
-   * - setup WNS at 909 ps, hold WNS
-     - +12.7 ps, +9.1 ps
-     - +12.6 ps, +7.4 ps
-     - S22
-   * - throughput, pipeline fill
-     - 36.5 M vectors/s (30.1 cycles a vector), 40 cycles
-     - the same
-     - S22 bench ``workload``
-   * - power at SS over ``workload`` (SRAMs estimated)
-     - 129.98 mW
-     - 129.5 mW
-     - S22
-   * - cell power, goal 25.0 mW
-     - 27.399 mW
-     - 26.902 mW
-     - S22 goal ``cell_power_mw``
-   * - idle to full load, cell power at SS
-     - 12.5% (3.855 against 30.782 mW)
-     - 12.0% (3.626 against 30.240 mW)
-     - ``scripts/check_idle_power.py`` (P18)
-   * - load window by group: combinational, registers, clock network
-     - 15.53, 9.42, 5.83 mW
-     - 14.9, 9.5, 5.9 mW
-     - ``scripts/check_idle_power.py`` (P18)
-   * - cells after synthesis, cell area
-     - 81,223, 12,251 um2
-     - 82,207, 12,158 um2
-     - S22
-   * - SLVT share, utilization with the spares
-     - 7.9% (7,005 of 88,633), 52.0%
-     - 5.9%, 51.8%
-     - ``scripts/check_vt.py``, ``scripts/check_util.py`` (P18)
-   * - ``core_clk`` skew and mean insertion, ``fabric_clk`` the same
-     - 45.8 and 276.2 ps, 39.5 and 189.3 ps
-     - 44.9 and 283.3 ps, 39.6 and 194.1 ps
-     - ``scripts/check_clock.py`` (P18)
-   * - SRAM clock lead on the register mean
-     - 51.1 to 74.4 ps on all 14
-     - 47.1 to 76.8 ps
-     - ``scripts/check_clock.py`` (P18)
-   * - rules report
-     - trunk piece on M5 (one), padding and reserved tracks pass
-     - all four pass
-     - ``scripts/check_rules.py`` (P18)
-   * - latest ``scan_en`` arrival at a flop, SS
-     - 430.8 ps
-     - 449.1 ps
-     - ``scripts/scan_en_arrival.tcl`` (record R12)
+* S22: ``make signoff-run`` at commit 7e44412; SIGNOFF OPEN, 28 checks
+  passed, ``cell_power_mw`` 27.399 mW open; 1,568 s to its last check.
+* P18: ``make -k project-checks`` at commit 7e44412, side by side with S22.
+  The rules report found one 0.32 um M5 piece of the clock trunk, which
+  build R13 moved to M7.
 
 R12's cell power is 0.50 mW above R10's. In the idle check's load window
 the combinational logic reads 0.6 mW more and the registers and clock

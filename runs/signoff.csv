@@ -6,16 +6,16 @@ plumbago_eq,bench_idle_start_ns,12214.5
 plumbago_eq,bench_load_end_ns,72176.2
 plumbago_eq,bench_load_start_ns,16082
 plumbago_eq,cell_area_um2,12251.3
-plumbago_eq,cell_power_mw,27.3987
+plumbago_eq,cell_power_mw,26.8023
 plumbago_eq,core_area_um2,45727.5
 plumbago_eq,die_area_um2,47631.1
 plumbago_eq,excepted_endpoints,3662
 plumbago_eq,exceptions,16
-plumbago_eq,hold_slack_ns,0.009922
+plumbago_eq,hold_slack_ns,0.006811
 plumbago_eq,max_delays_ns,10.909
 plumbago_eq,period_ns,0.909
-plumbago_eq,power_mw,129.981
-plumbago_eq,setup_slack_ns,0.012706
+plumbago_eq,power_mw,129.384
+plumbago_eq,setup_slack_ns,0.012828
 plumbago_eq,synth_cells,81223
 plumbago_eq,throughput_mvps,36.5449
 plumbago_eq,timed_endpoints,45348

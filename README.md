@@ -7,27 +7,28 @@ with the decoder's priors, and returns 6-bit extrinsic LLRs. The block,
 `plumbago_eq`, is implemented flat on ASAP7 at 1.1 GHz with 14 SRAM macros,
 eight complex multiplier lanes and an AHB-Lite register interface.
 
-![routed block of build R12 (release 2.0), cells coloured by unit](runs/r12_units.png)
+![routed block of build R14 (release 2.0), cells coloured by unit](runs/r14_units.png)
 
-![spare cells of build R12 in their 37 clusters](runs/r12_spares.png)
+![spare cells of build R12, whose placement builds R13 and R14 keep, in their 37 clusters](runs/r12_spares.png)
 
 **Status: release 2.0 is built; sign-off ends in SIGNOFF OPEN, not PASS.** Release 2.0
 is a new set of base layers under release 1.1's abstract. Register clock gates
 take the place of the hold multiplexers, the SRAMs are enabled only for used
 reads and for writes, the lane operands hold while their product is
-discarded, a recovery stage swaps cells with slack to slower flavours, and
-1,234 spare cells stand ready for metal-only changes. Release 2.0 is build
-R12, made from an empty build folder, each stage with the flow files of the
-commit that record R12 gives. Sign-off run S22 passes 28 checks, `frozen`, `rtl` and `electrical`
-among them, with setup +12.7 ps and hold +9.1 ps; the one open item is the
-cell power goal, 27.399 mW against 25.0 (R10 read 26.902 mW, the best figure
-so far). Of the project's checks (run P18) two miss: the idle ratio, 12.5%
-against the release target of 10% (the specification's 15% holds), and the
-rules report, which finds one 0.32 um piece of the clock trunk on M5 left by
-detailed routing. The three stand in `tb/pending` with their causes. The
-figures below are R12's. The bench and its stimulus are those of release 1.1
-and stay unchanged through release 2.0, so every power figure rests on the
-same activity. The record is `runs/release_2_0.rst`.
+discarded, a recovery stage swaps cells with slack to slower flavours and the
+clock tree's large buffers to LVT, and 1,234 spare cells stand ready for
+metal-only changes. Release 2.0 is build R14: build R12's stages through the
+timing ECO, then the recovery stage with LVT clock buffers and a final stage
+that moves a clock trunk jog from M5 to M7 (records R12, R13 and R14 give each
+stage's commit). Sign-off run S24 passes 28 checks, `frozen`, `rtl` and
+`electrical` among them, with setup +12.8 ps and hold +6.8 ps; the one open
+item is the cell power goal, 26.802 mW against 25.0, the best figure so far.
+Of the project's checks (run P20) one misses: the idle ratio, 11.7% against
+the release target of 10% (the specification's 15% holds). Both stand in
+`tb/pending` with their causes. The figures below are R14's. The bench and its
+stimulus are those of release 1.1 and stay unchanged through release 2.0, so
+every power figure rests on the same activity. The record is
+`runs/release_2_0.rst`.
 
 `make signoff` builds release 2.0 from an empty build folder, runs the
 sign-off command and every project check.
@@ -50,31 +51,31 @@ S18). The records are `runs/release_1_0_1.rst`, `runs/release_1_1.rst` and
 The table gives each target of the specification against the measured
 figure of releases 1.1 and 2.0, with the run it comes from (records in
 `runs/`). Release 1.1 is R8d (runs S15, S18 and P13, P15 at commits 92271d2
-and 4c4e79a), and release 2.0 is R12 (runs S22 and P18 at commit 7e44412; the earlier build R10 is runs S20 and P16).
+and 4c4e79a), and release 2.0 is R14 (runs S24 and P20 at commit b61f965; the earlier builds R10, R12 and R13 are runs S20 and P16, S22 and P18, S23 and P19).
 
-| target (specification) | limit | release 1.1, R8d | release 2.0, R12 |
+| target (specification) | limit | release 1.1, R8d | release 2.0, R14 |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | WNS +10 ps at 909 ps | +12.6 ps (S15) | +12.7 ps (S22) |
-| fabric clock at SS | WNS 0 at 3,333 ps | met (S15) | met (S22) |
-| hold at SS, TT and FF | +5 ps | +6.7 ps (S15) | +9.1 ps (S22) |
-| throughput | 25 M vectors/s | 36.5 M vectors/s, 30.1 cycles a vector (S15) | the same (S22) |
-| pipeline fill | 40 cycles | 40 cycles (S15) | 40 cycles (S22) |
-| SLVT share | 28% of cells | 11.5%, 10,526 of 91,729 (P13) | 7.9%, 7,005 of 88,633 (`scripts/check_vt.py`, P18) |
-| clock skew | 80 ps | 65.3 ps over the core flops (P13) | 45.8 ps core, 39.5 ps fabric (`scripts/check_clock.py` with SPEF, P18) |
-| clock insertion | 350 ps | 285.8 ps mean (P13) | 276.2 ps core, 189.3 ps fabric (P18) |
-| port register skew | 45.5 ps | met (S15) | met (S22) |
-| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 73.0 ps (P13) | 51.1 to 74.4 ps (P18) |
-| cell power over `workload` at SS | 25.0 mW (release 2.0 goal) | 31.604 mW (S18, record B1) | **27.399 mW (S22), missed; R10: 26.902 mW (S20)** |
-| idle power | 15% of load, 10% release target | 14.4%, 5.10 against 35.49 mW (P13) | **12.5%, 3.86 against 30.78 mW (`scripts/check_idle_power.py`, P18), target missed** |
-| power at SS | | 134.2 mW on `workload`, SRAMs estimated (S15) | 130.0 mW (S22) |
-| utilization | 53% +/- 3 points, spares counted | 52.9% (P13) | 52.0% (`scripts/check_util.py`, P18) |
-| outline | 47,700 um2 | 47,631 um2, 265.68 um by 179.28 um (S15) | unchanged (S22, frozen) |
-| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV) at the 80 bump pads (S15) | passes (S22) |
-| DRC and LVS | no marker beyond a stock block's | pass (S15) | pass (S22) |
-| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | all four hold (P13) | **three hold; one 0.32 um M5 piece of clock trunk (`scripts/check_rules.py`, P18), missed** |
-| hand-off views | Liberty within 2 ps of the block, reserved tracks open in the LEF | pass (P13) | pass (`make check-views`, P18) |
-| RTL against the netlist | sign-off `rtl` | pass (S15) | pass (S22) |
-| size | about 50,000 cells planned, corrected to the synthesized size | 91,187 cells after synthesis (S15) | 81,223 (S22) |
+| core clock at SS, 0.63 V, 100 C, OCV | WNS +10 ps at 909 ps | +12.6 ps (S15) | +12.8 ps (S24) |
+| fabric clock at SS | WNS 0 at 3,333 ps | met (S15) | met (S24) |
+| hold at SS, TT and FF | +5 ps | +6.7 ps (S15) | +6.8 ps at FF (S24; R13: +9.9 ps, S23) |
+| throughput | 25 M vectors/s | 36.5 M vectors/s, 30.1 cycles a vector (S15) | the same (S24) |
+| pipeline fill | 40 cycles | 40 cycles (S15) | 40 cycles (S24) |
+| SLVT share | 28% of cells | 11.5%, 10,526 of 91,729 (P13) | 7.4%, 6,545 of 88,633 (`scripts/check_vt.py`, P20) |
+| clock skew | 80 ps | 65.3 ps over the core flops (P13) | 46.8 ps core, 39.5 ps fabric (`scripts/check_clock.py` with SPEF, P20) |
+| clock insertion | 350 ps | 285.8 ps mean (P13) | 289.4 ps core, 209.8 ps fabric (P20) |
+| port register skew | 45.5 ps | met (S15) | met, 20.4 ps (S24) |
+| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 73.0 ps (P13) | 49.6 to 76.2 ps (P20) |
+| cell power over `workload` at SS | 25.0 mW (release 2.0 goal) | 31.604 mW (S18, record B1) | **26.802 mW (S24), missed; R13: 27.399 mW (S23)** |
+| idle power | 15% of load, 10% release target | 14.4%, 5.10 against 35.49 mW (P13) | **11.7%, 3.52 against 30.20 mW (`scripts/check_idle_power.py`, P20), target missed** |
+| power at SS | | 134.2 mW on `workload`, SRAMs estimated (S15) | 129.4 mW (S24) |
+| utilization | 53% +/- 3 points, spares counted | 52.9% (P13) | 52.0% (`scripts/check_util.py`, P20) |
+| outline | 47,700 um2 | 47,631 um2, 265.68 um by 179.28 um (S15) | unchanged (S24, frozen) |
+| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV) at the 80 bump pads (S15) | passes (S24) |
+| DRC and LVS | no marker beyond a stock block's | pass (S15) | pass (S24) |
+| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | all four hold (P13) | all four hold (`scripts/check_rules.py`, P20) |
+| hand-off views | Liberty within 2 ps of the block, reserved tracks open in the LEF | pass (P13) | pass (`make check-views`, P20) |
+| RTL against the netlist | sign-off `rtl` | pass (S15) | pass (S24) |
+| size | about 50,000 cells planned, corrected to the synthesized size | 91,187 cells after synthesis (S15) | 81,223 (S24) |
 
 ## Tools
 
@@ -89,7 +90,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model tests, the four-state reset check with the engine clock gate around reset, the bad inputs of the reset, Vt, utilization and clock checks, the mutant proofs and the gate-activity check with its bad input and, side by side with those, a quick global placement, the early sign-off on it and the floorplan check with its spare bad input |
 | `make place` | synthesis, floorplan, power grid, scan and timing-driven placement under `build/plumbago_eq/` |
-| `make views` | clock tree, global routing (`grt`), detailed routing (`route`), the timing ECO (`eco`), fill (`final`), GDS and the hand-off views under `build/plumbago_eq/views/`: GDS, LEF abstract with the reserved tracks open, Liberty and SPEF at SS, TT and FF, netlist, constraints per mode, the bump pads |
+| `make views` | clock tree, global routing (`grt`), detailed routing (`route`), the timing ECO (`eco`), leakage recovery with LVT clock buffers (`recover`), the clock trunk's jogs moved up to M7 and fill (`final`), GDS and the hand-off views under `build/plumbago_eq/views/`: GDS, LEF abstract with the reserved tracks open, Liberty and SPEF at SS, TT and FF, netlist, constraints per mode, the bump pads |
 | `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, and the reserved tracks against the LEF |
 | `make pictures` | the routed block by unit, the clock tree, the global-route congestion and the static drop map |
 | `make signoff` | every stage to the views, the full sign-off run and every project check (outside CI) |
@@ -99,7 +100,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make register-loads`, `make power-breakdown` | the power breakdown of the latest database by group, unit, gate and register group (record B1) |
 | `make spares-list`, `make check-spares-list` | the place stage's spare list taken as `flow/spares.csv`, or compared with it |
 | `make checks`, `make checks-bad` | the project's own checks (four-state reset, scan shift, Vt mix, utilization, idle power, clock tree) and the kept bad input of each |
-| `make check-rules`, `make check-clock-final` | the manufacturability rules report and the clock tree report on the routed block |
+| `make check-rules`, `make check-clock-final` | the manufacturability rules report and the clock tree report on the routed block; `make check-trunk-bad` gives the final stage's trunk check a jog moved onto a supply via stack, which it refuses |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | reference model tests |
 
 Each stage keeps a checkpoint and a stamp of the content of its inputs, and
