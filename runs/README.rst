@@ -938,3 +938,14 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - B3
+     - R14, commit 7a6bc70
+     - ``make register-loads power-breakdown`` with S24's per-instance
+       power: groups, units, flavours and gates of the release build against
+       records B1 and B2 (record B3)
+     -
+     -
+     -
+     -
+     -
+     -

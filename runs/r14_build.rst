@@ -63,7 +63,11 @@ them were unchanged. The recovery summary (excerpt of
    SS alone     setup   12.8 ps  hold   26.2 ps
    FF alone     setup  146.2 ps  hold    6.8 ps
 
-The 10,631 registers of the summary line are all register clock pins other
+The twelve buffers given back include those above every path: the port
+buffer and the root (BUFx16f) and the first trunk level (two BUFx12f) stay
+SLVT in the final database, with six further BUFx16f and two further
+BUFx12f. The
+10,631 registers of the summary line are all register clock pins other
 than SRAMs and clock gates; the mean counts those with a ``core_clk``
 arrival, as the clock check does (9,678). Each of the four SRAM chains
 needed one BUFx6f moved from SLVT to LVT. The clock step raised setup from

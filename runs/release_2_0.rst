@@ -308,9 +308,11 @@ R10 project checks
 Power breakdown after
 ---------------------
 
-The breakdown of release 1.1 is record B1, and the same breakdown of R10,
-set against it by group and by unit, is record B2. The lanes still take
-13.0 of the 26.9 mW, most of it in their combinational logic.
+The breakdown of release 1.1 is record B1, the same breakdown of R10 is
+record B2, and that of R14, the release build, set against both by group,
+unit and flavour, is record B3. The lanes take 13.3 of R14's 26.8 mW, 8.7 mW
+of it in their combinational logic, and the clock tree 1.67 of the 3.52 mW
+idle window.
 
 Not done
 --------
@@ -319,14 +321,14 @@ Not done
   pins, so each would need legalization and a new detailed route. Trial X1
   measured what it would give on R10 (0.03 mW, with setup below target), and
   it stays out of the flow.
-* The clock trunk's M5 piece in R12: a scripted reroute of
-  ``clknet_0_core_clk_port`` on the routed database, with M5 closed to it,
-  is not yet written (``tb/pending``).
-* The power breakdown by unit (records B1 and B2) was not run again on R12;
-  its groups above come from the idle check.
 * The LEF was not compared file to file with release 1.1's, which is not
   kept (integration notes, Release 2.0).
-* No release run (``--release``) was made, since neither S20 nor S22 passed.
+* No release run (``--release``) was made, since none of S20, S22, S23 and
+  S24 passed.
+* The remaining SLVT clock buffers (leaf BUFx8, delay BUFx2, the clock
+  gates) were not moved to LVT. Record X2 found every clock buffer at LVT
+  over the insertion limit in nine gate groups, and R14's hold at FF (+6.8
+  ps) lies at the recovery's floor of +6.7 ps.
 * ``.ci/run`` on a clean clone of commit 71bff71 with an empty ``HOME``
   passed in 19 min 41 s, beside the breakdown run, and on a clean clone of
   commit 9c9292a in 28 min 36 s, beside R11's detailed routing; on a clean
