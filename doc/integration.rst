@@ -36,8 +36,12 @@ start file (``signoff/plumbago_eq_start.def``) and passes in run S24. The
 LEF abstract is written by the same script from the same die, pins,
 reserved tracks and M9 straps (``flow/views.tcl``, ``flow/floorplan.tcl``
 and ``flow/pdn.tcl`` are unchanged since commit 54c6a5d), and the project's
-LEF check finds every reserved track open in it. It was not compared file
-to file with release 1.1's LEF, which is not kept. Every layer below M8 is
+LEF check finds every reserved track open in it. Release 1.1's LEF file is
+not kept, but its die, pins and grid are, as the frozen check's start file:
+``scripts/check_lef_frozen.py`` (``make check-lef-frozen``) finds R14's LEF
+outline and all 634 pins, with their direction, use, layer and rectangle,
+equal to that file's, and each supply pin's M9 rectangles equal to its M9
+stripes there (record R14). The obstructions were not compared. Every layer below M8 is
 new, so the top must take the new GDS, Liberty, netlist and SPEF, and the
 constraints per corner, which the Views section lists.
 

@@ -134,6 +134,26 @@ ps of hold at FF; hold stays above release 1.1's +6.7 ps and the
 specification's +5 ps. Neither power target is met, and both stay in
 ``tb/pending``.
 
+LEF against release 1.1
+-----------------------
+
+After P20, ``make check-lef-frozen check-lef-frozen-bad`` at the commit that
+adds ``scripts/check_lef_frozen.py`` read R14's LEF against the frozen
+check's start file, which holds release 1.1's die, pins and grid:
+
+.. code-block:: text
+
+   LEF build/plumbago_eq/plumbago_eq.lef: SIZE 265.68 by 179.28 um, 634 pins
+   start signoff/plumbago_eq_start.def: die 265.68 by 179.28 um, 634 pins
+   pins compared: 634, supply pins against their M9 stripes: 2
+   not compared: the obstructions (the start file holds no abstract)
+   check_lef_frozen: PASS, outline and every pin equal to release 1.1's
+
+Its bad input, the same LEF with ``ahb_haddr[0]`` moved one M5 track and one
+VDD rectangle left out, fails with both differences. The check is part of
+``make check-views`` and its bad input of ``make project-checks`` from now
+on; P20 ran before it existed.
+
 Scan enable
 -----------
 

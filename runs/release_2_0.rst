@@ -322,7 +322,8 @@ Not done
   measured what it would give on R10 (0.03 mW, with setup below target), and
   it stays out of the flow.
 * The LEF was not compared file to file with release 1.1's, which is not
-  kept (integration notes, Release 2.0).
+  kept. Its outline and pins were compared with release 1.1's start file and
+  found equal (record R14); its obstructions were not compared.
 * No release run (``--release``) was made, since none of S20, S22, S23 and
   S24 passed.
 * The remaining SLVT clock buffers (leaf BUFx8, delay BUFx2, the clock

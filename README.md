@@ -91,7 +91,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model tests, the four-state reset check with the engine clock gate around reset, the bad inputs of the reset, Vt, utilization and clock checks, the mutant proofs and the gate-activity check with its bad input and, side by side with those, a quick global placement, the early sign-off on it and the floorplan check with its spare bad input |
 | `make place` | synthesis, floorplan, power grid, scan and timing-driven placement under `build/plumbago_eq/` |
 | `make views` | clock tree, global routing (`grt`), detailed routing (`route`), the timing ECO (`eco`), leakage recovery with LVT clock buffers (`recover`), the clock trunk's jogs moved up to M7 and fill (`final`), GDS and the hand-off views under `build/plumbago_eq/views/`: GDS, LEF abstract with the reserved tracks open, Liberty and SPEF at SS, TT and FF, netlist, constraints per mode, the bump pads |
-| `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, and the reserved tracks against the LEF |
+| `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, the reserved tracks against the LEF, and the LEF's outline and pins against release 1.1's (the frozen check's start file) |
 | `make pictures` | the routed block by unit, the clock tree, the global-route congestion and the static drop map |
 | `make signoff` | every stage to the views, the full sign-off run and every project check (outside CI) |
 | `make mutants` | proofs that the surviving mutants 0, 6, 18 and 97 change no output of their module, each with a near miss that the proof refuses, and the reset and gate-activity checks on mutant 94 (record V2) |
