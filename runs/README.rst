@@ -949,3 +949,15 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - X3
+     - R14, commit abb0bae
+     - ``make clock-vt-trial CLOCK_TRIAL_SWAP=all`` on R14's final database:
+       the 575 remaining SLVT clock buffers at LVT would take 0.52 mW from
+       the cell power and 0.24 mW from the idle window, with setup at +3.4
+       ps and three SRAM leads over 80 ps (record X3)
+     - +3.4
+     -
+     - +5.6
+     -
+     -
+     -

@@ -326,10 +326,11 @@ Not done
   found equal (record R14); its obstructions were not compared.
 * No release run (``--release``) was made, since none of S20, S22, S23 and
   S24 passed.
-* The remaining SLVT clock buffers (leaf BUFx8, delay BUFx2, the clock
-  gates) were not moved to LVT. Record X2 found every clock buffer at LVT
-  over the insertion limit in nine gate groups, and R14's hold at FF (+6.8
-  ps) lies at the recovery's floor of +6.7 ps.
+* The remaining SLVT clock buffers (leaf BUFx8, delay BUFx2 and BUFx6f, and
+  the twelve trunk buffers that the recovery gave back) and the clock gates
+  were not moved to LVT. Record X3 measured all 575 buffers on R14: 0.52 mW
+  of cell power and 0.24 mW of the idle window, with setup at +3.4 ps and
+  three SRAM leads over 80 ps, which reaches neither power target.
 * ``.ci/run`` on a clean clone of commit 71bff71 with an empty ``HOME``
   passed in 19 min 41 s, beside the breakdown run, and on a clean clone of
   commit 9c9292a in 28 min 36 s, beside R11's detailed routing; on a clean
