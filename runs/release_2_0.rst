@@ -335,4 +335,6 @@ Not done
   passed in 19 min 41 s, beside the breakdown run, and on a clean clone of
   commit 9c9292a in 28 min 36 s, beside R11's detailed routing; on a clean
   clone of commit 04dbe68 in 11 min 51 s, beside R12's detailed routing, and
-  of commit b3edadc in 10 min 39 s, alone.
+  of commit b3edadc in 10 min 39 s, alone; on clean clones of commit 7a6bc70
+  in 13 min 28 s, beside breakdown B3, and of commit abb0bae in 12 min 35
+  s, beside trial X3.
