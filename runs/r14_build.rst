@@ -70,10 +70,10 @@ BUFx12f. The
 10,631 registers of the summary line are all register clock pins other
 than SRAMs and clock gates; the mean counts those with a ``core_clk``
 arrival, as the clock check does (9,678). Each of the four SRAM chains
-needed one BUFx6f moved from SLVT to LVT. The clock step raised setup from
-+17.0 to +14.2 ps, since launches below swapped buffers are clocked later
-than the captures of the worst paths, so the leakage passes then had more
-slack to use: the cell leakage at SS fell to 0.663 mW (R12 and R13: 0.835).
+needed one BUFx6f moved from SLVT to LVT. The clock step took setup from
++17.0 to +14.2 ps and the cell leakage at SS from 1.144 to 0.975 mW; the
+leakage passes after it then saved 0.31 mW, as they had in R12, and the
+stage ended at 0.663 mW (R12 and R13: 0.835).
 
 Sign-off S24 and project checks P20
 -----------------------------------
