@@ -43,8 +43,9 @@ At commit 73a24a6, ``make signoff-run`` (23 min 52 s; 1,414 s to its last
 check) and ``make -k project-checks`` (29 min 30 s) ran side by side after
 ``make views``. S23 ends in SIGNOFF OPEN with the same 28
 checks passed and only the goal ``cell_power_mw`` open, at 27.399 mW as in
-S22. Setup reads +12.7 ps at SS and hold +9.9 ps at FF (S22: +9.1 ps), since
-the trunk's M7 piece changed the root net's delay.
+S22. Setup reads +12.7 ps at SS and hold +9.9 ps at FF (S22: +9.1 ps). The
+only change to the routed block is the root net's M7 piece and the fill
+placed after it; the path that moved hold was not read.
 
 P19 passes every check and refuses every bad input, the new
 ``check-trunk-bad`` among them, except the idle ratio, which reads 12.5%
