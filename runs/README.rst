@@ -961,3 +961,14 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - M2
+     - release 2.0, commit 7ec7c56
+     - ``make views`` from an empty build folder in a clean clone: every
+       stage database, the final netlist, DEF, LEF and Liberty identical to
+       R14's; the GDS differs in its bytes, not compared further (record M2)
+     -
+     -
+     -
+     -
+     -
+     -

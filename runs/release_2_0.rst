@@ -324,6 +324,9 @@ Not done
 * The LEF was not compared file to file with release 1.1's, which is not
   kept. Its outline and pins were compared with release 1.1's start file and
   found equal (record R14); its obstructions were not compared.
+* ``make views`` from an empty build folder (run M2) rebuilt R14's stage
+  databases, final netlist, DEF, LEF and Liberty byte for byte; sign-off
+  was not run on it again.
 * No release run (``--release``) was made, since none of S20, S22, S23 and
   S24 passed.
 * The remaining SLVT clock buffers (leaf BUFx8, delay BUFx2 and BUFx6f, and
