@@ -153,7 +153,9 @@ writes.
      - ``CTRL``
      - RW
      - 0
-     - [0] enable, [2:1] modulation code (0 16-QAM, 1 64-QAM, 2 and 3 256-QAM)
+     - [0] enable, [2:1] modulation code (0 16-QAM, 1 64-QAM, 2 and 3
+       256-QAM); the enable stops only the sample input, and blocks already
+       taken finish their passes
    * - 0x008
      - ``STATUS``
      - R, W1C
@@ -193,6 +195,9 @@ writes.
      - staging buffer, ``STAGEi`` holds bits ``[32i+31:32i]`` of the word
 
 ``core ready`` is 1 when the core is out of reset and has its configuration.
+It crosses apart from the status report, so for a few fabric cycles after it
+rises the active bank, swap pending and epoch can still read their previous
+values (after power-on ``STATUS`` can read 0x00000040 before 0x00000140).
 ``VARIANCE`` (from release 1.1) gives the most recent turbo pass whose filter
 set has been fixed. Its count advances by one at every such pass and wraps
 from 255 to 0. A reading with a nonzero pass field whose count differs from
@@ -209,9 +214,12 @@ A write to ``CTRL`` or a ``THRESHi`` completes at once in the fabric domain and
 sends the whole configuration to the core in the background. A write to
 ``SWAP`` or ``COEF_COMMIT`` holds ``ahb_hreadyout`` low until the core has
 acknowledged it, and ends with OKAY or ERROR as the table of collisions gives.
-A commit typically waits 5 to 6 fabric cycles and a swap 11 to 12, because a
-swap is acknowledged only once the status showing it pending has reached the
-fabric side, so a ``STATUS`` read after an OKAY swap shows it pending.
+A commit typically waits 5 to 6 fabric cycles. A swap is acknowledged only
+once the status that shows it has reached the fabric side, so a ``STATUS`` read
+after an OKAY swap shows it pending or done. A swap that waits for a running
+pass typically waits 11 to 12 cycles and then reads as pending. A swap that
+takes effect at once waits 17 to 18 cycles, and ``STATUS`` then shows the new
+bank with nothing pending.
 
 The epoch is 1 after power-on and advances by one at every configuration
 replay, so at every core reset alone. The active bank and the epoch survive a
@@ -242,6 +250,15 @@ Collisions
    * - ``COEF_COMMIT`` or ``SWAP`` not acknowledged within 64 fabric cycles
      - ERROR; the command is not withdrawn and completes later with the data
        it carried, and a late swap still takes effect
+   * - ``COEF_COMMIT`` or ``SWAP`` while a command that timed out is still
+       outstanding
+     - waits for it, up to the 64-cycle limit; the first completes with its
+       own data
+   * - ``COEF_COMMIT`` or ``SWAP`` whose handshake a core or fabric reset
+       meets
+     - ERROR, and the command may still have acted (a swap already latched
+       takes effect at the core reset, a word already written stays written);
+       software repeats it, which is safe because commands are idempotent
    * - ``COEF_COMMIT`` or ``SWAP`` whose acknowledge shows that the core
        needed its configuration (a short core reset went unseen)
      - ERROR, nothing written; software repeats it, which is safe because
@@ -264,6 +281,11 @@ Collisions
      - 0, OKAY
    * - a sticky event and a W1C of the same bit in one cycle
      - the bit stays set
+   * - an access whose address phase falls on one of the first two
+       ``fabric_clk`` edges after ``fabric_rst_n`` rises, while the slave's
+       reset synchronizer still holds
+     - two-cycle ERROR; from the third edge on, accesses are answered
+       normally
    * - an access whose data phase a fabric reset cut off
      - the first access after the release ends with a two-cycle ERROR, which
        is left out when ``ahb_hready`` is high at the release (no master

@@ -328,9 +328,10 @@ vector until its next wait, so a surplus vector with the block's tag is dropped
 as mistagged. Since a waiting block is never read by
 a pass, priors are never written to a slot that a pass reads. A prior vector
 whose tag matches no waiting block is accepted with ``pri_ready`` high and
-dropped, and sets the tag status bit. A ``pri_last`` on any vector other than
-the 256th sets the prior framing status bit, and the block still closes on its
-256th vector. A 256th vector without ``pri_last`` also sets the bit.
+dropped, and sets only the tag status bit. Of the vectors written to a block's
+slot, a ``pri_last`` on any but the 256th sets the prior framing status bit,
+and the block still closes on its 256th vector. A 256th vector without
+``pri_last`` also sets the bit.
 
 Each sticky status bit raises ``ahb_irq`` while its mask bit is set.
 
@@ -356,8 +357,12 @@ Pass schedule
 -------------
 
 At 8 lanes a vector takes 10 cycles, so a block of three passes takes 7,680
-cycles plus three pipeline fills, about 36.5 M vectors per second. The fill, from the
-first buffer read of a pass to its first LLR at the port, is at most 40 cycles.
+cycles plus three pipeline fills, about 36.5 M vectors per second. The fill,
+from the first buffer read of a pass to its first LLR at the port, is at most
+40 cycles at 8 lanes, measured at the ports from the transfer that completes
+the pass's inputs to its first ``ext_valid``. At 7 lanes a turbo pass fills in
+at most 43 cycles and pass 0 in 39. At 10 lanes a turbo pass also waits for its
+variance and fills in at most 51 cycles, and pass 0 in 35.
 
 .. list-table::
    :header-rows: 1
@@ -549,8 +554,14 @@ Clocks, resets and modes
      - 3.333 ns (300 MHz)
      - AHB-Lite slave and register file
 
-The two clocks are asynchronous. Each domain has an active-low reset,
-``core_rst_n`` and ``fabric_rst_n``, asserted asynchronously and released
+The two clocks are asynchronous. Either clock may run below its rated
+frequency as long as ``core_clk`` is at least as fast as ``fabric_clk``, and
+``core_clk`` may stop while the core is out of reset. A command that the core
+then leaves unanswered ends as the interface manual's collisions table gives
+for the 64-cycle limit.
+
+Each domain has an active-low reset, ``core_rst_n`` and ``fabric_rst_n``,
+asserted asynchronously and released
 through a two-stage synchronizer (``eq_reset_sync``) in its domain. Every other
 flop has a synchronous reset or none, because no ASAP7 scan flop has an
 asynchronous one. The exceptions are the flops of ``smp_ready``, ``pri_ready``
@@ -590,7 +601,10 @@ modulation, thresholds and epoch, sent whole after any write to them), a
 coefficient commit (a word and its address) and a swap (the bank to make
 active). Each is idempotent and uses one four-phase request and acknowledge
 handshake with ``eq_sync2`` on each level. The data is held until the
-acknowledge returns. Status returns through a second handshake from the core,
+acknowledge returns. The core decides a command's result (OKAY or ERROR) when
+it takes the command and holds it until it takes the next, so a core reset
+that clears the acknowledge leaves the result that the fabric side answers
+with. Only a reset of both domains clears it. Status returns through a second handshake from the core,
 which carries the active bank, the pending swap, the epoch, the sticky error
 events and the variance reading, and is sent whenever it changes and after
 every fabric reset.
@@ -643,8 +657,9 @@ holding register, which reloads the most recent reading with its count. The
 core sees a fabric reset only through its own clock, so ``core_clk`` must run
 for at least 3 cycles while ``fabric_rst_n`` is asserted. A fabric reset that
 the core never sees leaves the fabric side waiting for the core's hold level,
-so ``STATUS`` and ``VARIANCE`` keep their reset values and every command ends
-with ERROR until the next core reset.
+so ``STATUS`` reads 0x00000040 (core ready, which crosses on its own level)
+rather than its reset value, ``VARIANCE`` keeps its reset value, and every
+command ends with ERROR until the next core reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -671,7 +686,9 @@ release. An address phase that the master holds on the bus through the reset
 is taken after that ERROR and completes normally. After the release the core
 sends its status, and the fabric side takes the active bank, the pending swap
 and the epoch from it. Until it has done so, a coefficient commit or a swap
-waits, and no configuration is sent.
+waits, and no configuration is sent. A sticky event whose report is in flight
+at the reset, or that occurs during it, is set after the release, while events
+reported earlier are cleared by the reset.
 
 A core reset alone keeps the active bank and the epoch, and a swap that was
 pending takes effect at that reset. A core reset that overlaps a fabric reset
@@ -787,13 +804,16 @@ placement would not match the list that the checks read.
 Clock structure
 ---------------
 
-``core_clk`` enters on M7 at the middle of the north edge, where a BUFx16f port
-buffer takes it, so that the port's driver sees one input. The root net and
-the first branch nets form the trunk, which runs on M6 and M7 under a rule of
-72 nm spacing at the 32 nm width (the widths that the kit allows on those
-layers are 32 nm and 160 nm and up) and keeps off the reserved tracks. The tree
-has one level of branch cells, so that every register is one cell below the
-root:
+``core_clk`` enters on M7 at the middle of the north edge and ``fabric_clk``
+on M5, 4.6 um west of it. Each is taken by a BUFx16f port buffer in the top
+row, within 2 um of its pin, so that the port's driver sees one input and the
+port net is only pin access. Each clock has its own trunk: the port net, the
+root net that the port buffer drives, and the first branch nets that the
+root's loads drive, which reach the first branch cells. The trunk runs on M6
+and M7 under a rule of 72 nm spacing at the 32 nm width (the widths that the
+kit allows on those layers are 32 nm and 160 nm and up) and keeps off the
+reserved tracks. The tree has one level of branch cells, so that every
+register is one cell below the root:
 
 .. list-table::
    :header-rows: 1
@@ -859,8 +879,8 @@ The insertion budget is 55 ps for the port buffer, 100 ps for the trunk, 35 ps
 for a branch cell and 120 ps for the leaves, 310 ps against the 350 ps limit.
 Skew is held to 80 ps over the flops, and every port register arrives within
 45.5 ps (5% of the period) of the mean register arrival of its clock at every
-corner. ``fabric_clk`` has a small tree near the
-north edge.
+corner. ``fabric_clk`` has a small tree of the same form, with its own port
+buffer and trunk, near the north edge.
 
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
