@@ -160,12 +160,22 @@ module eq_core_cfg (
     end
   end
 
+  // the command result is decided when the core takes a command and held until it takes the
+  // next, so that it stays valid for as long as the fabric can still see the acknowledge. a core
+  // reset alone clears the acknowledge but not the result; only a reset of both domains, with no
+  // command in flight, clears it
+  always_ff @(posedge clk) begin
+    if (power_on)
+      cmd_error <= 1'b0;
+    else if (cmd_state == CMD_IDLE && req_sync && !core_hold && !rst)
+      cmd_error <= (cmd_type == CMD_SWAP || cmd_type == CMD_COMMIT) && (cfg_needed || swap_pending);
+  end
+
   // commands from the fabric
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_state <= CMD_IDLE;
       cmd_ack <= 1'b0;
-      cmd_error <= 1'b0;
       cfg_needed <= 1'b1;
       coef_we <= 1'b0;
       coef_gate <= 1'b0;
@@ -187,7 +197,6 @@ module eq_core_cfg (
 
               CMD_SWAP: begin
                 if (cfg_needed || swap_pending) begin
-                  cmd_error <= 1'b1;
                   cmd_ack <= 1'b1;
                   cmd_state <= CMD_DONE;
                 end else if (cmd_bank == active_bank) begin
@@ -200,7 +209,6 @@ module eq_core_cfg (
 
               CMD_COMMIT: begin
                 if (cfg_needed || swap_pending) begin
-                  cmd_error <= 1'b1;
                   cmd_ack <= 1'b1;
                   cmd_state <= CMD_DONE;
                 end else begin
@@ -235,7 +243,6 @@ module eq_core_cfg (
         default: begin
           if (!req_sync) begin
             cmd_ack <= 1'b0;
-            cmd_error <= 1'b0;
             cmd_state <= CMD_IDLE;
           end
         end

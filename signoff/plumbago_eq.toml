@@ -957,10 +957,16 @@ reason = "command data is held from a fabric cycle before the request rises unti
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_cfg.sts_events", "core_cfg.sts_pending", "core_cfg.sts_bank", "core_cfg.sts_epoch", "core_cfg.cmd_error",
+from = ["core_cfg.sts_events", "core_cfg.sts_pending", "core_cfg.sts_bank", "core_cfg.sts_epoch",
   "core_cfg.sts_variance", "core_cfg.sts_set", "core_cfg.sts_pass", "core_cfg.sts_count"]
 modes = ["func"]
-reason = "status data and the command result are held with their request or acknowledge level, and the fabric side takes them under the synchronized level"
+reason = "the status word has no reset and is loaded only as a report starts, with the request and the synchronized acknowledge low, so it is held from request to acknowledge; a core reset drops the request and leaves the word, and the next report starts at least 10 core cycles later, after the fabric side has seen the request low at the rated clocks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_cfg.cmd_error"]
+modes = ["func"]
+reason = "the command result is set when the core takes a command and kept until it takes the next, which needs a new request after the acknowledge has fallen; a core reset clears the acknowledge but not the result, so the fabric side reads the core's decision under every synchronized acknowledge"
 
 # release 2.0 bound on standard-cell power, averaged by sign-off over the whole workload run at SS
 [[goal]]

@@ -1638,7 +1638,7 @@ module plumbago_eq_tb;
     int bank;
     int first_bank;
     int job;
-    watchdog_ns = 90000.0;
+    watchdog_ns = 250000.0;
     power_up();
     load_banks(1'b1);
     first_bank = active_bank();
@@ -1748,6 +1748,87 @@ module plumbago_eq_tb;
     wait_jobs_sent();
     wait_blocks(1);
     check_idle_end(1);
+
+    refused_command_resets();
+  endtask
+
+  // a pass 0 that a low ext_ready stops at a slot boundary keeps the swap pending
+  task automatic hold_pending_swap(int block);
+    logic [31:0] status;
+    int first = active_bank();
+    void'(push_job(block, 0, 256, 255, 1'b1));
+    wait_jobs_sent();
+    wait (ext_valid === 1'b1);
+    swap_now(1 - first);
+    read_status(status);
+    if (status[9:4] !== {2'(epoch), 3'b011, 1'(first)})
+      fail($sformatf("STATUS %h after a swap in a held pass, expected bank %0d active, swap pending, epoch %0d", status, first, epoch));
+  endtask
+
+  // every reset applies the pending swap and empties the loop, so each delay sets up its own block,
+  // pass and swap. The first four OKAY answers of each command are reported and the rest only
+  // counted, which keeps the run under the bench's error limit.
+  task automatic refused_command_resets();
+    logic [255:0] word = {8{32'h6b1d_93e4}};
+    string names [2] = '{"COEF_COMMIT of word 5", "second SWAP"};
+    int misses [2] = '{0, 0};
+    int first_miss [2] = '{-1, -1};
+    int id;
+    int first;
+    int done;
+    real delay;
+
+    configure(3);
+    if (word === bank0_mem[5] || word === bank1_mem[5])
+      fail("bench error: the refused word equals word 5 of a bank");
+    stage_word(word);
+    ext_force_low = 1'b1;
+
+    // core reset swept over the first 12 fabric cycles of the refused command
+    for (int step = 0; step < 160; step++)
+      for (int command = 0; command < 2; command++) begin
+        if (command == 1 && step % 4 != 0)
+          continue;
+        delay = 0.25 * step;
+        first = active_bank();
+        hold_pending_swap(3);
+        id = ahb_push(1'b1, command == 0 ? ADDR_COEF_COMMIT : ADDR_SWAP, command == 0 ? 32'd5 : 32'(first));
+        wait (ahb_data_valid && ahb_completed == id);
+        #(delay);
+        core_rst_n = 1'b0;
+        note_core_reset();
+        core_cycles(9);
+        #(0.4 * core_period);
+        core_rst_n = 1'b1;
+        ahb_wait(id);
+        if (!ahb_result_error[id]) begin
+          misses[command]++;
+          if (first_miss[command] < 0)
+            first_miss[command] = step;
+          if (misses[command] <= 4)
+            fail($sformatf("%s refused for a pending swap ended with OKAY after %0d wait states, core reset %0.2f ns after its address phase",
+                           names[command], ahb_result_waits[id], delay));
+        end
+      end
+
+    ext_force_low = 1'b0;
+    for (int command = 0; command < 2; command++)
+      if (misses[command] > 0)
+        fail($sformatf("%s ended with OKAY at %0d reset delays, the first at %0.2f ns", names[command], misses[command],
+                       0.25 * first_miss[command]));
+    wait_core_ready();
+    check_epoch("after the reset sweep");
+    check_bank_status("after the reset sweep");
+
+    // word 5 of both banks as loaded
+    done = blocks_done;
+    run_blocks('{3});
+    wait_blocks(done + 1);
+    swap_now(1 - active_bank());
+    check_bank_status("after a swap with no block in flight");
+    void'(push_job(3, 0, 256, 255, 1'b1));
+    wait_blocks(done + 2);
+    check_idle_end(done + 2);
   endtask
 
   task automatic test_fabric_reset();
