@@ -222,7 +222,7 @@ check-clock-final: views
 	$(MAKE) check-clock CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/plumbago_eq_SS.spef
 
 # the project's own checks, each on the latest database
-project-checks: prove-gating prove-gating-bad check-rules check-rules-bad check-trunk-bad check-floorplan check-clock-final checks checks-bad check-views \
+project-checks: prove-gating prove-gating-bad check-rules check-rules-bad check-rules-fabric-bad check-trunk-bad check-floorplan check-clock-final checks checks-bad check-views \
   check-liberty-bad check-lef-bad check-lef-frozen-bad check-gate-activity check-gate-activity-bad mutants
 
 # the whole build, the sign-off command and the project's own checks; every part runs even when

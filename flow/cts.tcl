@@ -130,23 +130,28 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# port buffer
-# the port's driver would otherwise carry the wire from the north edge to the root buffer at the middle,
+# port buffers
+# a port's driver would otherwise carry the wire from the north edge to the root buffer at the middle,
 # about 60 ps, so a large buffer takes the port's loads right at the pin. It sits in the top row, so that
-# the drop from the M7 pin to its input stays within the 2 um that the rules report counts as pin access.
-set port_net [[$block findBTerm core_clk] getNet]
-set port_box [[$block findBTerm core_clk] getBBox]
-set port_buffer [new_buffer core_clk_port_buffer BUFx16f_ASAP7_75t_SL \
-  [expr {[$port_box xMin] - round(1.0 * $dbu)}] [expr {[$core yMax] - round(0.27 * $dbu)}]]
-set port_loads [$port_net getITerms]
-set tree_net [odb::dbNet_create $block core_clk_port]
-$tree_net setSigType CLOCK
-foreach iterm $port_loads {
-  $iterm disconnect
-  $iterm connect $tree_net
+# the drop from the pin to its input stays within the 2 um that the rules report counts as pin access.
+# fabric_clk's pin is on M5, below the trunk layers, so its port net must end within that reach too.
+foreach clock_port {core_clk fabric_clk} {
+  set net [[$block findBTerm $clock_port] getNet]
+  set box [[$block findBTerm $clock_port] getBBox]
+  set buffer [new_buffer ${clock_port}_port_buffer BUFx16f_ASAP7_75t_SL \
+    [expr {[$box xMin] - round(1.0 * $dbu)}] [expr {[$core yMax] - round(0.27 * $dbu)}]]
+  set loads [$net getITerms]
+  set buffered [odb::dbNet_create $block ${clock_port}_port]
+  $buffered setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  dict set port_trees $clock_port [list $net $buffered]
 }
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm Y] connect $tree_net
+lassign [dict get $port_trees core_clk] port_net tree_net
 
 # clock gate sizes
 # an ICGx1 takes about 40 ps into its leaf tree's root buffer, so each gate becomes an SLVT ICGx2
@@ -198,18 +203,25 @@ foreach inst $balance_buffers {
 }
 puts "clock tree: [llength $balance_buffers] latency balance buffers removed"
 
-# trunk rule on the root net and the first branch nets
+# trunk rule on each clock's port net, root net and first branch nets
 # the kit allows only certain widths on M6 and M7, so the rule widens the spacing and keeps the width
 create_ndr -name clock_trunk -width {M6 0.032 M7 0.032} -spacing {M6 0.072 M7 0.072}
-set trunk_nets [list $port_net $tree_net]
-foreach iterm [$tree_net getITerms] {
-  set net [[[$iterm getInst] findITerm Y] getNet]
-  if {$net ne "NULL" && $net ne $tree_net} { lappend trunk_nets $net }
+set trunk_nets {}
+dict for {clock_port nets} $port_trees {
+  lassign $nets port_wire buffered
+  lappend trunk_nets $port_wire $buffered
+  foreach iterm [$buffered getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lappend trunk_nets [$output getNet]
+    }
+  }
 }
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "clock trunk: [llength $trunk_nets] nets"
+puts "clock trunk: [llength $trunk_nets] nets: [lmap net $trunk_nets { $net getName }]"
 
 # SRAM clocks
 # each SRAM is fed from the level of its own unit's tree whose arrival brings its pin closest to 60 ps ahead

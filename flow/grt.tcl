@@ -16,8 +16,9 @@ set_false_path -hold -from [get_ports {scan_en scan_mode}]
 set block [ord::get_db_block]
 
 # global routing
-# only the trunk nets, which carry the trunk rule, are routed as clock nets on M6 and M7. The leaf nets
-# are held as signals for this pass so that they keep M4 to M7, and are marked as clock nets again afterwards.
+# only the trunk nets of both clocks, which carry the trunk rule, are routed as clock nets on M6 and M7. The
+# leaf nets are held as signals for this pass, so they take the signal layers M2 to M7, and are marked as clock
+# nets again afterwards. Nets that the repair below routes again keep M4 to M7 if they are clock nets.
 set leaf_nets {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]

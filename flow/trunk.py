@@ -3,12 +3,13 @@
 # The specification's layout rules put the clock trunk, from the root through the first branch buffers, on M6
 # and M7 only (Plumbago-EQ requirements, layout rules). Detailed routing may still step a trunk wire from one
 # M6 track to the next through M5: a short M5 wire between two VIA56, away from every pin. This stage finds
-# such jogs on the nets with the trunk's routing rule and moves each up to M7 on the nearest M7 track: two
+# such jogs on the trunk of each clock port and moves each up to M7 on the nearest M7 track: two
 # VIA67 and an M7 wire with the trunk rule, the two M6 ends moved to that track. Every other wire, via and
 # patch of the net is written back as it was. A net with a jog in a form that this script does not know stops
 # the stage. The router's checker then reads a box around each moved jog; any marker there stops the stage.
 #
 # Reads STAGE_DIR/recover.odb, writes STAGE_DIR/trunk.odb and STAGE_DIR/trunk.rpt.
+import json
 import os
 import sys
 
@@ -22,7 +23,7 @@ tech = db.getTech()
 M5, M6, M7 = (tech.findLayer(n) for n in ("M5", "M6", "M7"))
 VIA56, VIA67 = tech.findVia("VIA56"), tech.findVia("VIA67")
 RULE_NAME = "clock_trunk"
-CLOCK_PORT = "core_clk"
+CLOCK_PORTS = [clock["port"] for clock in json.loads(open("design.json").read())["clocks"]]
 ndr = block.findNonDefaultRule(RULE_NAME)
 if ndr is None or VIA56 is None or VIA67 is None:
     sys.exit(f"trunk: rule {RULE_NAME}, VIA56 or VIA67 not found")
@@ -199,17 +200,19 @@ def driven_nets(nets):
     return out
 
 
-# the trunk: the port net, the root net driven by the cell on the port, and the nets driven by the root
+# each clock's trunk: the port net, the root net driven by the cell on the port, and the nets driven by the root
 # net's loads, which reach the first branch buffers. The SRAM feed wires also carry the trunk's rule but
 # are not trunk, so they are left as routed.
-port = block.findBTerm(CLOCK_PORT)
-if port is None or port.getNet() is None:
-    sys.exit(f"trunk: no connected {CLOCK_PORT} port")
-root_nets = driven_nets([port.getNet()])
-branch_nets = [n for n in driven_nets(root_nets) if n not in root_nets]
-if not root_nets or not branch_nets:
-    sys.exit(f"trunk: the trunk from {CLOCK_PORT} could not be traced to a branch level")
-trunk = [port.getNet()] + root_nets + branch_nets
+trunk = []
+for clock_port in CLOCK_PORTS:
+    port = block.findBTerm(clock_port)
+    if port is None or port.getNet() is None:
+        sys.exit(f"trunk: no connected {clock_port} port")
+    root_nets = driven_nets([port.getNet()])
+    branch_nets = [n for n in driven_nets(root_nets) if n not in root_nets]
+    if not root_nets or not branch_nets:
+        sys.exit(f"trunk: the trunk from {clock_port} could not be traced to a branch level")
+    trunk += [port.getNet()] + root_nets + branch_nets
 print("trunk nets: " + " ".join(n.getName() for n in trunk))
 
 report = []

@@ -2,13 +2,14 @@
 
 import argparse
 import bisect
+import json
 import math
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
-CLOCK_PORT = "core_clk"
+DESIGN = Path(__file__).resolve().parents[1] / "design.json"
 TRUNK_RULE = "clock_trunk"
 TRUNK_LAYERS = ("M6", "M7")
 PIN_REACH_UM = 2.0
@@ -176,41 +177,46 @@ def judge_trunks(block, report):
     report.heading("Clock trunk layers")
     report.say(f"Rule: the clock trunk, from the root through the first branch buffers, is routed on "
                f"{' and '.join(TRUNK_LAYERS)} only.")
-    report.say(f"The trunk is traced from the {CLOCK_PORT} port through the netlist. It is the port net, the root "
-               f"net driven by the cell on the port, and every net driven by a load of the root net. The last of "
-               f"these carry the clock to the inputs of the first branch buffers. Their routed wire and vias are "
-               f"judged, and cell pins and routing guides are not.")
+    clock_ports = [clock["port"] for clock in json.loads(DESIGN.read_text())["clocks"]]
+    report.say(f"The trunk of each clock port ({', '.join(clock_ports)}) is traced through the netlist. It is the "
+               f"port net, the root net driven by the cell on the port, and every net driven by a load of the root "
+               f"net. The last of these carry the clock to the inputs of the first branch buffers. Their routed wire "
+               f"and vias are judged, and cell pins and routing guides are not.")
     report.say(f"A low piece is a connected group of wire and vias below {TRUNK_LAYERS[0]}. A piece is pin access, "
                f"and not trunk wire, when it touches a pin of the net and lies within {PIN_REACH_UM:.1f} um of that "
                f"pin's outline. That covers the via stack from the trunk layer down to a cell pin and the short "
                f"wire that reaches the pin. Any other low piece, such as a jog between two trunk wires, is trunk "
                f"wire below {TRUNK_LAYERS[0]}.")
 
-    port = block.findBTerm(CLOCK_PORT)
-    if port is None or port.getNet() is None:
-        report.verdict(rule, unjudged=f"the block has no connected {CLOCK_PORT} port")
-        return
-    port_net = port.getNet()
-    root_nets = driven_nets([port_net])
-    branch_nets = [net for net in driven_nets(root_nets) if net not in root_nets]
-    trunk = [port_net] + root_nets + branch_nets
-    first_branch = sorted({iterm.getInst().getName() for net in branch_nets for iterm in net.getITerms()
-                           if iterm.isInputSignal()})
-    report.say()
-    report.say(f"port net: {port_net.getName()}")
-    report.say(f"root net: {' '.join(net.getName() for net in root_nets) or 'none'}")
-    report.say(f"nets driven by loads of the root net: {' '.join(net.getName() for net in branch_nets) or 'none'}")
-    report.say(f"loads of those nets, the first branch: {' '.join(first_branch) or 'none'}")
+    trunk = []
+    for clock_port in clock_ports:
+        port = block.findBTerm(clock_port)
+        if port is None or port.getNet() is None:
+            report.verdict(rule, unjudged=f"the block has no connected {clock_port} port")
+            return
+        port_net = port.getNet()
+        root_nets = driven_nets([port_net])
+        branch_nets = [net for net in driven_nets(root_nets) if net not in root_nets]
+        first_branch = sorted({iterm.getInst().getName() for net in branch_nets for iterm in net.getITerms()
+                               if iterm.isInputSignal()})
+        report.say()
+        report.say(f"{clock_port} port net: {port_net.getName()}")
+        report.say(f"{clock_port} root net: {' '.join(net.getName() for net in root_nets) or 'none'}")
+        report.say(f"{clock_port} nets driven by loads of the root net: "
+                   f"{' '.join(net.getName() for net in branch_nets) or 'none'}")
+        report.say(f"{clock_port} loads of those nets, the first branch: {' '.join(first_branch) or 'none'}")
+        if not root_nets or not branch_nets:
+            report.verdict(rule, unjudged=f"the trunk from {clock_port} could not be traced to a branch level")
+            return
+        trunk += [port_net] + root_nets + branch_nets
 
     ruled = sorted(net.getName() for net in block.getNets()
                    if net.getNonDefaultRule() is not None and net.getNonDefaultRule().getName() == TRUNK_RULE)
     traced = sorted(net.getName() for net in trunk)
     if ruled != traced:
+        report.say()
         report.say(f"note: the nets with the {TRUNK_RULE} routing rule differ from the traced trunk: "
                    f"{' '.join(ruled) or 'none'}")
-    if not root_nets or not branch_nets:
-        report.verdict(rule, unjudged=f"the trunk from {CLOCK_PORT} could not be traced to a branch level")
-        return
 
     report.say()
     findings = []

@@ -16,12 +16,12 @@ define expect_failure
 endef
 
 .PHONY: check-timing-bad checks checks-bad check-reset-x check-reset-x-bad check-reset-x-gate-bad check-scan check-scan-bad check-scan-spares-bad check-vt check-vt-bad \
-  check-util check-util-bad check-idle-power check-idle-power-bad check-rules-bad check-clock check-clock-bad check-trunk-bad
+  check-util check-util-bad check-idle-power check-idle-power-bad check-rules-bad check-rules-fabric-bad check-clock check-clock-bad check-trunk-bad
 
 checks: check-reset-x check-vt check-util check-scan check-idle-power check-clock-final
 
 checks-bad: check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-scan-bad check-scan-spares-bad \
-  check-idle-power-bad check-rules-bad check-clock-bad check-clock-spares-bad check-timing-bad
+  check-idle-power-bad check-rules-bad check-rules-fabric-bad check-clock-bad check-clock-spares-bad check-timing-bad
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x
@@ -65,6 +65,11 @@ RULES_DB ?= $(BUILD)/final.odb
 check-rules-bad:
 	$(call expect_failure,check-rules-bad,python3 scripts/check_rules.py $(RULES_DB) \
 	  --fault tests/faults/rules/four_breaks.py,4 of 4 rules broken)
+
+# the trunk of fabric_clk, the second clock, given a piece of M5 wire under its root net
+check-rules-fabric-bad:
+	$(call expect_failure,check-rules-fabric-bad,python3 scripts/check_rules.py $(RULES_DB) \
+	  --fault tests/cases/fabric_trunk_bad/low_wire.py,trunk wire below M6: fabric_clk)
 
 # the trunk jog stage's check around each moved jog, given every jog on the M7 track at x 126.032 um,
 # which crosses a VSS via stack at the one jog of build R12's recovered database
