@@ -121,9 +121,11 @@ recover: eco
 	  for corner in SS FF; do STAGE_DIR=$(BUILD) TIMING_CORNERS=$$corner $(OPENROAD) flow/recover_check.tcl || exit 1; done; })
 	@cat $(BUILD)/recover_summary.rpt
 
-# trunk jogs up to M7 (checked by the router's checker around each), then fill, names and the final files
+# fabric_clk's trunk routed again without the spacing rule, trunk jogs up to M7 (checked by the router's
+# checker around each), then fill, names and the final files
 final: recover
-	$(call stage,final,$(BUILD)/recover.odb flow/trunk.py flow/trunk_check.tcl flow/final.tcl $(SETUP),\
+	$(call stage,final,$(BUILD)/recover.odb flow/trunk_route.tcl flow/trunk.py flow/trunk_check.tcl flow/final.tcl $(SETUP),\
+	  STAGE_DIR=$(BUILD) $(OPENROAD_ROUTE) flow/trunk_route.tcl > $(BUILD)/trunk_route.log 2>&1 && \
 	  STAGE_DIR=$(BUILD) $(OPENROAD_PY) flow/trunk.py && \
 	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/trunk_check.tcl && \
 	  STAGE_DIR=$(BUILD) $(OPENROAD) flow/final.tcl)

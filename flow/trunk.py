@@ -8,7 +8,7 @@
 # patch of the net is written back as it was. A net with a jog in a form that this script does not know stops
 # the stage. The router's checker then reads a box around each moved jog; any marker there stops the stage.
 #
-# Reads STAGE_DIR/recover.odb, writes STAGE_DIR/trunk.odb and STAGE_DIR/trunk.rpt.
+# Reads STAGE_DIR/trunk_route.odb (or TRUNK_INPUT there), writes STAGE_DIR/trunk.odb and STAGE_DIR/trunk.rpt.
 import json
 import os
 import sys
@@ -17,7 +17,7 @@ import odb
 
 stage = os.environ["STAGE_DIR"]
 db = odb.dbDatabase.create()
-odb.read_db(db, os.path.join(stage, "recover.odb"))
+odb.read_db(db, os.path.join(stage, os.environ.get("TRUNK_INPUT", "trunk_route.odb")))
 block = db.getChip().getBlock()
 tech = db.getTech()
 M5, M6, M7 = (tech.findLayer(n) for n in ("M5", "M6", "M7"))
@@ -153,15 +153,63 @@ def find_jogs(paths):
     return jogs
 
 
-def move_jog(paths, i):
+# M7 shapes that a moved jog must clear: obstructions (the reserved tracks), the supply via stacks and the
+# routed wire of every other net, gathered once when the first jog is found
+blockages7 = None
+
+
+def m7_blockages(own):
+    found = [(box.xMin(), box.yMin(), box.xMax(), box.yMax(), None) for box in
+             (obstruction.getBBox() for obstruction in block.getObstructions())
+             if box.getTechLayer() is not None and box.getTechLayer().getName() == "M7"]
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    if box.isVia():
+                        via = box.getTechVia() or box.getBlockVia()
+                        if via is not None and "M7" in (via.getTopLayer().getName(), via.getBottomLayer().getName()):
+                            found.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), net))
+                    elif box.getTechLayer().getName() == "M7":
+                        found.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), net))
+            continue
+        if net.getWire() is None:
+            continue
+        walk = odb.dbWirePathItr()
+        walk.begin(net.getWire())
+        path = odb.dbWirePath()
+        while walk.getNextPath(path):
+            item = odb.dbWirePathShape()
+            while walk.getNextShape(item):
+                shape = item.shape
+                if shape.isVia():
+                    via = shape.getTechVia()
+                    if via is None or via.getName() not in ("VIA67", "VIA78"):
+                        continue
+                elif item.layer.getName() != "M7":
+                    continue
+                found.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), net))
+    return found
+
+
+def blocked7(net, track, y_low, y_high):
+    global blockages7
+    if blockages7 is None:
+        blockages7 = m7_blockages(net)
+    reach = rule7.getWidth() // 2 + rule7.getSpacing()
+    return any(x1 < track + reach and track - reach < x2 and y1 < y_high + reach and y_low - reach < y2
+               and owner != net for x1, y1, x2, y2, owner in blockages7)
+
+
+def move_jog(net, paths, i):
     (x, y1), (_, y2) = points(paths[i])
     ends = {(x, y1), (x, y2)}
     wires6 = [k for k, q in enumerate(paths) if is_segment(q, M6) and ends & set(points(q))]
-    candidates = sorted(tracks7, key=lambda t: abs(t - x))[:4]
+    candidates = sorted(tracks7, key=lambda t: abs(t - x))[:8]
     if FORCED_TRACK is not None:
         candidates = [FORCED_TRACK]
     for track in candidates:
-        ok = True
+        ok = FORCED_TRACK is not None or not blocked7(net, track, min(y1, y2), max(y1, y2))
         for k in wires6:
             pts = [(track, py) if (px, py) in ends else (px, py) for px, py in points(paths[k])]
             if pts[0] == pts[1]:
@@ -225,7 +273,7 @@ for net in trunk:
         jogs = find_jogs(paths)
         if not jogs:
             continue
-        boxes = [move_jog(paths, i) for i in jogs]
+        boxes = [move_jog(net, paths, i) for i in jogs]
         encode(net, paths)
     except RuntimeError as err:
         sys.exit(f"trunk: {net.getName()}: {err}")

@@ -77,7 +77,7 @@ TRUNK_BAD_DIR := $(CHECKS)/trunk_bad
 check-trunk-bad:
 	@rm -rf $(TRUNK_BAD_DIR); mkdir -p $(TRUNK_BAD_DIR)
 	@ln -s $(abspath $(BUILD)/recover.odb) $(TRUNK_BAD_DIR)/recover.odb
-	$(call expect_failure,check-trunk-bad,{ STAGE_DIR=$(TRUNK_BAD_DIR) TRUNK_FORCE_TRACK=126032 $(OPENROAD_PY) flow/trunk.py && \
+	$(call expect_failure,check-trunk-bad,{ STAGE_DIR=$(TRUNK_BAD_DIR) TRUNK_INPUT=recover.odb TRUNK_FORCE_TRACK=126032 $(OPENROAD_PY) flow/trunk.py && \
 	  STAGE_DIR=$(TRUNK_BAD_DIR) $(OPENROAD) flow/trunk_check.tcl; },router marker(s) around the moved jogs)
 
 # the gate-level bench of the latest database takes about 15 minutes to build and run, most of it in
