@@ -809,10 +809,13 @@ on M5, 4.6 um west of it. Each is taken by a BUFx16f port buffer in the top
 row, within 2 um of its pin, so that the port's driver sees one input and the
 port net is only pin access. Each clock has its own trunk: the port net, the
 root net that the port buffer drives, and the first branch nets that the
-root's loads drive, which reach the first branch cells. The trunk runs on M6
-and M7 under a rule of 72 nm spacing at the 32 nm width (the widths that the
-kit allows on those layers are 32 nm and 160 nm and up) and keeps off the
-reserved tracks. The tree has one level of branch cells, so that every
+root's loads drive, which reach the first branch cells. Both trunks run on
+M6 and M7 and keep off the reserved tracks. ``core_clk``'s trunk keeps a rule
+of 72 nm spacing at the 32 nm width (the widths that the kit allows on those
+layers are 32 nm and 160 nm and up). ``fabric_clk``'s trunk is routed again
+at the layers' own spacing in the final stage, because at 72 nm its M6 wires
+cleared the power via stacks over the standard-cell rows on too few tracks
+and the router passed under them on M4 and M5. The tree has one level of branch cells, so that every
 register is one cell below the root:
 
 .. list-table::
