@@ -8,6 +8,14 @@ synth = "build/plumbago_eq/synth.v"
 odb = "build/plumbago_eq/final.odb"
 gds = "build/plumbago_eq/final.gds"
 
+# release 1.1's die, rows, pins, SRAMs and grid on M8 and M9, written from R8d by flow/write_frozen_start.py
+# (make frozen-start)
+[frozen]
+start = "signoff/plumbago_eq_start.def"
+keep = ["pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 2.0 rebuilds the base layers under release 1.1's abstract, so the top keeps its LEF, pin order and bump pads on the M9 straps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -518,9 +526,22 @@ reason = "command data is held from a fabric cycle before the request rises unti
 
 [[crossing]]
 scheme = "qualified"
-from = ["core_cfg.sts_events", "core_cfg.sts_pending", "core_cfg.sts_bank", "core_cfg.sts_epoch", "core_cfg.cmd_error"]
+from = ["core_cfg.sts_events", "core_cfg.sts_pending", "core_cfg.sts_bank", "core_cfg.sts_epoch",
+  "core_cfg.sts_variance", "core_cfg.sts_set", "core_cfg.sts_pass", "core_cfg.sts_count"]
 modes = ["func"]
-reason = "status data and the command result are held with their request or acknowledge level, and the fabric side takes them under the synchronized level"
+reason = "the status word has no reset and is loaded only as a report starts, with the request and the synchronized acknowledge low, so it is held from request to acknowledge; a core reset drops the request and leaves the word, and the next report starts at least 10 core cycles later, after the fabric side has seen the request low at the rated clocks"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_cfg.cmd_error"]
+modes = ["func"]
+reason = "the command result is set when the core takes a command and kept until it takes the next, which needs a new request after the acknowledge has fallen; a core reset clears the acknowledge but not the result, so the fabric side reads the core's decision under every synchronized acknowledge"
+
+# release 2.0 bound on standard-cell power, averaged by sign-off over the whole workload run at SS
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 25.0
 
 [[allow]]
 what = "unread_input"
