@@ -19,7 +19,7 @@ abstract. The next two sections give what each changes for the top.
 Release 2.0
 -----------
 
-Release 2.0 (build R14, ``runs/release_2_0.rst``) recovers cell power with
+Release 2.0 (build R15, ``runs/release_2_0.rst``) recovers cell power with
 register clock gates in place of the hold multiplexers, SRAM enables only
 for reads whose data is used and for writes, lane operand registers that
 hold while their product is discarded, and slower cell flavours where slack
@@ -38,10 +38,10 @@ reserved tracks and M9 straps (``flow/views.tcl``, ``flow/floorplan.tcl``
 and ``flow/pdn.tcl`` are unchanged since commit 54c6a5d), and the project's
 LEF check finds every reserved track open in it. Release 1.1's LEF file is
 not kept, but its die, pins and grid are, as the frozen check's start file:
-``scripts/check_lef_frozen.py`` (``make check-lef-frozen``) finds R14's LEF
+``scripts/check_lef_frozen.py`` (``make check-lef-frozen``) finds R15's LEF
 outline and all 634 pins, with their direction, use, layer and rectangle,
 equal to that file's, and each supply pin's M9 rectangles equal to its M9
-stripes there (record R14). The obstructions were not compared. Every layer below M8 is
+stripes there (record R15). The obstructions were not compared. Every layer below M8 is
 new, so the top must take the new GDS, Liberty, netlist and SPEF, and the
 constraints per corner, which the Views section lists.
 
@@ -97,9 +97,9 @@ The 16 chains hold 10,495 flops (``scripts/check_scan.py``, run P20; the
 place stage's chain record gives each chain's length). The test patterns
 must be generated again from the release 2.0 netlist. ``scan_en`` now
 reaches its 10,495 flop enables and 93 clock gate enables through a balanced
-tree of 308 buffers in seven levels, built in the place stage. On R14's
+tree of 308 buffers in seven levels, built in the place stage. On R15's
 final database with its SPEF, one corner a session
-(``scripts/scan_en_arrival.tcl``, record R14):
+(``scripts/scan_en_arrival.tcl``, record R15):
 
 .. list-table::
    :header-rows: 1
@@ -108,23 +108,23 @@ final database with its SPEF, one corner a session
      - SS
      - FF
    * - latest flop enable
-     - 430.8 ps
-     - 236.2 ps
+     - 449.9 ps
+     - 257.5 ps
    * - earliest flop enable
-     - 300.6 ps
-     - 160.0 ps
+     - 322.6 ps
+     - 172.4 ps
    * - latest clock gate enable
-     - 345.0 ps
-     - 224.6 ps
+     - 330.7 ps
+     - 215.2 ps
    * - change ahead of a capture edge, for setup at every enable
-     - 407.6 ps
-     - 271.7 ps
+     - 452.1 ps
+     - 281.3 ps
    * - no change after a clock edge, for hold at every enable
-     - 23.4 ps
-     - 54.4 ps
+     - 33.1 ps
+     - 67.1 ps
 
 The tester must hold ``scan_en`` at its new value from 1.0 ns before each
-capture edge (release 1.1: 3 ns), which leaves 0.59 ns over the 407.6 ps
+capture edge (release 1.1: 3 ns), which leaves 0.55 ns over the 452.1 ps
 needed at SS. ``scan_en`` must still not change within 0.5 ns after a
 clock edge.
 

@@ -5,21 +5,21 @@ plumbago_eq,bench_idle_end_ns,15214.5
 plumbago_eq,bench_idle_start_ns,12214.5
 plumbago_eq,bench_load_end_ns,72176.2
 plumbago_eq,bench_load_start_ns,16082
-plumbago_eq,cell_area_um2,12251.3
-plumbago_eq,cell_power_mw,26.8023
+plumbago_eq,cell_area_um2,12043.9
+plumbago_eq,cell_power_mw,26.3792
 plumbago_eq,core_area_um2,45727.5
 plumbago_eq,die_area_um2,47631.1
 plumbago_eq,excepted_endpoints,3662
 plumbago_eq,exceptions,16
-plumbago_eq,hold_slack_ns,0.006811
+plumbago_eq,hold_slack_ns,0.007846
 plumbago_eq,max_delays_ns,10.909
 plumbago_eq,period_ns,0.909
-plumbago_eq,power_mw,129.384
-plumbago_eq,setup_slack_ns,0.012828
-plumbago_eq,synth_cells,81223
+plumbago_eq,power_mw,128.965
+plumbago_eq,setup_slack_ns,0.012639
+plumbago_eq,synth_cells,81936
 plumbago_eq,throughput_mvps,36.5449
 plumbago_eq,timed_endpoints,45348
-plumbago_eq,wire_length_um,561727
+plumbago_eq,wire_length_um,558228
 plumbago_eq-eco1,bench_cycles_per_vector,30.1
 plumbago_eq-eco1,bench_fill_cycles,40
 plumbago_eq-eco1,bench_idle_end_ns,15214.5
