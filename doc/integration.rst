@@ -32,7 +32,7 @@ The outline, the pins and their order, the SRAM placement, the M8 and M9
 grid with its V7 and V8 vias, the bump pad landing and the reserved M6 and
 M7 tracks are those of release 1.1. Sign-off's frozen check compares the
 pins, the pin order, the outline and M8, M9, V7 and V8 with release 1.1's
-start file (``signoff/plumbago_eq_start.def``) and passes in run S24. The
+start file (``signoff/plumbago_eq_start.def``) and passes in run S25. The
 LEF abstract is written by the same script from the same die, pins,
 reserved tracks and M9 straps (``flow/views.tcl``, ``flow/floorplan.tcl``
 and ``flow/pdn.tcl`` are unchanged since commit 54c6a5d), and the project's
@@ -46,27 +46,27 @@ new, so the top must take the new GDS, Liberty, netlist and SPEF, and the
 constraints per corner, which the Views section lists.
 
 The clock latency that the top balances against changes with the new tree
-(``scripts/check_clock.py`` with SS SPEF, run P20):
+(``scripts/check_clock.py`` with SS SPEF, run P21). ``fabric_clk`` now enters
+through a port buffer in the top row, as ``core_clk`` does:
 
 .. list-table::
    :header-rows: 1
 
    * - figure at SS
      - release 1.1 (P13)
-     - release 2.0 (P20)
+     - release 2.0 (P21)
    * - ``core_clk`` mean insertion, skew
      - 285.8 ps, 65.3 ps
-     - 289.4 ps, 46.8 ps
+     - 316.6 ps, 57.3 ps
    * - ``fabric_clk`` mean insertion, skew
      - not reported
-     - 209.8 ps, 39.5 ps
+     - 200.5 ps, 38.4 ps
    * - SRAM clock lead on the register mean
      - 40.8 to 73.0 ps
-     - 49.6 to 76.2 ps
+     - 67.4 to 77.4 ps
 
-Hold inside the block reads +6.8 ps at FF in sign-off (run S24), where the
-block is timed alone; build R13, before the clock buffers went to LVT, read
-+9.9 ps (run S23). Release 1.1 signed off with +6.7 ps. Flat timing at the
+Hold inside the block reads +7.8 ps at FF in sign-off (run S25), where the
+block is timed alone. Release 1.1 signed off with +6.7 ps. Flat timing at the
 top, with the block's netlist and SPEF, should check hold into and inside
 the block at FF, since a top's own clock tree and its wires beside the
 block can take a few picoseconds from that margin.
@@ -74,7 +74,7 @@ block can take a few picoseconds from that margin.
 Spare cells
 ~~~~~~~~~~~
 
-The block carries 1,234 spare cells, 1.5% of its placed cells, in 37
+The block carries 1,216 spare cells, 1.4% of its placed cells, in 37
 clusters. The clusters are spread over the standard-cell area in proportion
 to its logic and are twice as dense in the north centre, beside the
 sequencer and the register file. The spares are the 17 gate kinds that the
@@ -93,7 +93,7 @@ on the leaf net that it joins.
 Scan
 ~~~~
 
-The 16 chains hold 10,495 flops (``scripts/check_scan.py``, run P20; the
+The 16 chains hold 10,495 flops (``scripts/check_scan.py``, run P21; the
 place stage's chain record gives each chain's length). The test patterns
 must be generated again from the release 2.0 netlist. ``scan_en`` now
 reaches its 10,495 flop enables and 93 clock gate enables through a balanced
@@ -425,7 +425,9 @@ south          ``scan_*``                                        M5     34
 and M7. The floorplan draws it 0.4 um long, centred on the edge; the ECO stage
 extends it 1.0 um into the block, so that in the routed block and its LEF it
 runs from y = 178.08 um, 1.2 um inside the edge, to 0.2 um beyond it. A
-BUFx16f at the pin takes the clock, and the pin sees one input.
+BUFx16f at the pin takes the clock, and the pin sees one input. In release
+2.0 the ``fabric_clk`` pin, which stays on M5, is taken the same way by a
+BUFx16f in the top row beside it.
 
 Clocks
 ------
@@ -541,7 +543,8 @@ behind it is in reset.
        holds
    * - AHB slave
      - ``COEF_COMMIT`` and ``SWAP`` end with ERROR until about 5 fabric
-       cycles after the release
+       cycles after the release, and so does one whose handshake the reset
+       meets
      - ``ahb_hreadyout`` low during the slave's reset, an access cut off in
        its data phase ends with a two-cycle ERROR after the release
    * - configuration

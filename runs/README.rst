@@ -972,3 +972,37 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - R15
+     - fe1aff0, flow of fd6b99a
+     - ``make place`` and ``make views`` from an empty build folder: the
+       command result held through a core reset, ``fabric_clk``'s port
+       buffer and trunk, routed again at the layers' spacing in the final
+       stage; leakage 0.532 mW (record R15)
+     - +12.6
+     -
+     - +7.8
+     - 0
+     - 0
+     - 12,044
+   * - S25
+     - R15, commit 6ff567b
+     - ``signoff run -j 8 --record``: SIGNOFF OPEN, 28 passed, ``goals``
+       open (``cell_power_mw`` 26.379 against 25.0); power 128.96 mW
+       (record R15)
+     - +12.6
+     - 0
+     - +7.8
+     -
+     - none in the judged rules
+     - 12,044
+   * - P21
+     - R15, commit 6ff567b
+     - ``make -k project-checks``: the rules report passes with both
+       clocks' trunks traced; the idle check misses (11.2% against the 10%
+       target) (record R15)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,28 +1,119 @@
 Release 2.0
 ===========
 
-Release 2.0 of ``plumbago_eq`` is build R14, new base layers under release
+Release 2.0 of ``plumbago_eq`` is build R15, new base layers under release
 1.1's abstract. Register clock gates take the place of the hold
 multiplexers, the SRAMs are enabled only for reads whose data is used and
 for writes, and the lane operand registers hold while their product is
 discarded. A recovery stage swaps cells with slack to slower flavours and
-the clock tree's BUFx16f and BUFx12f to LVT, and 1,234 spare cells stand
-ready for metal-only changes. R14 is build R12 (record ``runs/r12_build.rst``)
-through the timing ECO, with the final stage of build R13, which moves a
-clock trunk jog from M5 to M7 (record ``runs/r13_build.rst``), and the
-recovery stage of record ``runs/r14_build.rst``. The earlier builds R10 and
-R12, below, were the release candidates before it.
+the clock tree's BUFx16f and BUFx12f to LVT, and 1,216 spare cells stand
+ready for metal-only changes. The core holds a command's result through a
+core reset, so that a refused ``COEF_COMMIT`` or ``SWAP`` always ends with
+ERROR, and ``fabric_clk`` has a port buffer and a trunk on M6 and M7 as
+``core_clk`` has. R15 is a run of the whole flow from an empty build folder
+(record ``runs/r15_build.rst``). The earlier builds R10, R12 and R14, below,
+were the release candidates before it.
 
-Release 2.0 is not signed off. Sign-off run S24 on R14 ends in SIGNOFF OPEN:
+Release 2.0 is not signed off. Sign-off run S25 on R15 ends in SIGNOFF OPEN:
 28 checks pass, ``frozen``, ``rtl`` and ``electrical`` among them, and the
-one open item is the goal ``cell_power_mw``, 26.802 mW against 25.0, the
-best figure of the release. Of the project's checks (run P20), the idle
-check reads 11.7% against the release target of 10%; every other check
-passes and refuses its bad input. Both items stand in ``tb/pending`` with
-their causes.
+one open item is the goal ``cell_power_mw``, 26.379 mW against 25.0, the
+best figure of the release. Of the project's checks (run P21), the idle
+check reads 11.2% against the release target of 10%. Both items stand in
+``tb/pending`` with their causes, beside a crossing weakness at clock ratios
+above the rated one, found by reasoning.
 
-R14 runs
+R15 runs
 --------
+
+* R15: ``make place`` and ``make views`` from an empty build folder, the
+  RTL of commit fe1aff0, the tree to the recovery at b5ab104 and the final
+  stage at fd6b99a (record R15, with each stage's time).
+* S25: ``make signoff-run`` at commit 6ff567b, that is ``signoff run
+  signoff/plumbago_eq.toml -j 8 --record --out build/signoff_full``, which
+  wrote ``runs/signoff.csv``; 37 min 13 s.
+* P21: ``make -k project-checks`` at commit 6ff567b, side by side with S25,
+  on the final database.
+
+R15 verdict
+-----------
+
+Run S25::
+
+   PASS  lock, placement, size, structure, design, grid, equiv, frozen,
+         bench, crossings, macros, parasitics, electrical, slack, corners,
+         coverage, lvs, power, constrained, clocks, exceptions, sdc, ir,
+         routing, gatesim, rtl, drc, mutants
+   OPEN  goals    cell_power_mw: 26.379 (at most 25)
+   N/A   rebuilt, antenna, levels, faults, record (a recording run)
+   SIGNOFF OPEN plumbago_eq (not signed off): 28 passed; open: goals
+
+R15 figures
+-----------
+
+From S25 and P21, with R14's (S24, P20) beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R15 (release 2.0)
+     - R14
+     - source
+   * - setup WNS at 909 ps, hold WNS
+     - +12.6 ps, +7.8 ps (FF)
+     - +12.8 ps, +6.8 ps (FF)
+     - S25
+   * - throughput, pipeline fill
+     - 36.5 M vectors/s (30.1 cycles a vector), 40 cycles
+     - the same
+     - S25 bench ``workload``
+   * - power at SS over ``workload`` (SRAMs estimated)
+     - 128.96 mW
+     - 129.38 mW
+     - S25
+   * - cell power, goal 25.0 mW
+     - 26.379 mW
+     - 26.802 mW
+     - S25 goal ``cell_power_mw``
+   * - sign-off's clock, register and combinational power
+     - 4.917, 8.247, 13.215 mW
+     - 4.900, 8.205, 13.697 mW
+     - S25
+   * - idle to full load, cell power at SS
+     - 11.2% (3.333 against 29.763 mW)
+     - 11.7% (3.524 against 30.200 mW)
+     - ``scripts/check_idle_power.py`` (P21)
+   * - cells after synthesis, cell area
+     - 81,936, 12,044 um2
+     - 81,223, 12,251 um2
+     - S25
+   * - SLVT share, utilization with the spares
+     - 5.5% (4,750 of 86,018), 51.6%
+     - 7.4% (6,545 of 88,633), 52.0%
+     - ``scripts/check_vt.py``, ``scripts/check_util.py`` (P21)
+   * - ``core_clk`` skew and mean insertion, ``fabric_clk`` the same
+     - 57.3 and 316.6 ps, 38.4 and 200.5 ps
+     - 46.8 and 289.4 ps, 39.5 and 209.8 ps
+     - ``scripts/check_clock.py`` (P21)
+   * - SRAM clock lead on the register mean
+     - 67.4 to 77.4 ps on all 14
+     - 49.6 to 76.2 ps
+     - ``scripts/check_clock.py`` (P21)
+   * - rules report
+     - all four pass, trunks of both clocks traced
+     - all four pass, ``core_clk``'s trunk alone traced
+     - ``scripts/check_rules.py`` (P21)
+   * - latest ``scan_en`` arrival at a flop, SS
+     - 449.9 ps
+     - 430.8 ps
+     - ``scripts/scan_en_arrival.tcl`` (record R15)
+
+The new netlist and placement, not a power step, moved the cell power by
+0.42 mW; combinational power fell by 0.48 mW. No power breakdown was run on
+R15, so where the change lies was not read.
+
+R14 runs (candidate)
+--------------------
 
 * R14: ``make views`` at commit b61f965 on R12's build folder, which reran
   the recovery, final, GDS and view stages (record R14); R13 before it, at
@@ -309,7 +400,7 @@ Power breakdown after
 ---------------------
 
 The breakdown of release 1.1 is record B1, the same breakdown of R10 is
-record B2, and that of R14, the release build, set against both by group,
+record B2, and that of R14, the release candidate before R15, set against both by group,
 unit and flavour, is record B3. The lanes take 13.3 of R14's 26.8 mW, 8.7 mW
 of it in their combinational logic, and the clock tree 1.67 of the 3.52 mW
 idle window.

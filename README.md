@@ -7,27 +7,29 @@ with the decoder's priors, and returns 6-bit extrinsic LLRs. The block,
 `plumbago_eq`, is implemented flat on ASAP7 at 1.1 GHz with 14 SRAM macros,
 eight complex multiplier lanes and an AHB-Lite register interface.
 
-![routed block of build R14 (release 2.0), cells coloured by unit](runs/r14_units.png)
+![routed block of build R15 (release 2.0), cells coloured by unit](runs/r15_units.png)
 
-![spare cells of build R12, whose placement builds R13 and R14 keep, in their 37 clusters](runs/r12_spares.png)
+![spare cells of build R15 in their 37 clusters](runs/r15_spares.png)
 
 **Status: release 2.0 is built; sign-off ends in SIGNOFF OPEN, not PASS.** Release 2.0
 is a new set of base layers under release 1.1's abstract. Register clock gates
 take the place of the hold multiplexers, the SRAMs are enabled only for used
 reads and for writes, the lane operands hold while their product is
 discarded, a recovery stage swaps cells with slack to slower flavours and the
-clock tree's large buffers to LVT, and 1,234 spare cells stand ready for
-metal-only changes. Release 2.0 is build R14: build R12's stages through the
-timing ECO, then the recovery stage with LVT clock buffers and a final stage
-that moves a clock trunk jog from M5 to M7 (records R12, R13 and R14 give each
-stage's commit). Sign-off run S24 passes 28 checks, `frozen`, `rtl` and
-`electrical` among them, with setup +12.8 ps and hold +6.8 ps; the one open
-item is the cell power goal, 26.802 mW against 25.0, the best figure so far.
-Of the project's checks (run P20) one misses: the idle ratio, 11.7% against
+clock tree's large buffers to LVT, and 1,216 spare cells stand ready for
+metal-only changes. The core holds a command's result through a core reset,
+so a refused `COEF_COMMIT` or `SWAP` always ends with ERROR, and both clocks
+have a trunk on M6 and M7. Release 2.0 is build R15, run from an empty build
+folder (record R15). Sign-off run S25 passes 28 checks, `frozen`, `rtl` and
+`electrical` among them, with setup +12.6 ps and hold +7.8 ps; the one open
+item is the cell power goal, 26.379 mW against 25.0, the best figure so far.
+Of the project's checks (run P21) one misses: the idle ratio, 11.2% against
 the release target of 10% (the specification's 15% holds). Both stand in
-`tb/pending` with their causes. The figures below are R14's. The bench and its
-stimulus are those of release 1.1 and stay unchanged through release 2.0, so
-every power figure rests on the same activity. The record is
+`tb/pending` with their causes, beside a crossing weakness at clock ratios
+above the rated one that was found by reasoning. The figures below are R15's.
+The stimulus is release 1.1's, and the bench's `workload` and `idle` runs are
+unchanged, so every power figure rests on the same activity; the `coreReset`
+run gained the reset sweep over a refused command. The record is
 `runs/release_2_0.rst`.
 
 `make signoff` builds release 2.0 from an empty build folder, runs the
@@ -51,31 +53,31 @@ S18). The records are `runs/release_1_0_1.rst`, `runs/release_1_1.rst` and
 The table gives each target of the specification against the measured
 figure of releases 1.1 and 2.0, with the run it comes from (records in
 `runs/`). Release 1.1 is R8d (runs S15, S18 and P13, P15 at commits 92271d2
-and 4c4e79a), and release 2.0 is R14 (runs S24 and P20 at commit b61f965; the earlier builds R10, R12 and R13 are runs S20 and P16, S22 and P18, S23 and P19).
+and 4c4e79a), and release 2.0 is R15 (runs S25 and P21 at commit 6ff567b; the earlier builds R10, R12, R13 and R14 are runs S20 and P16, S22 and P18, S23 and P19, S24 and P20).
 
-| target (specification) | limit | release 1.1, R8d | release 2.0, R14 |
+| target (specification) | limit | release 1.1, R8d | release 2.0, R15 |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | WNS +10 ps at 909 ps | +12.6 ps (S15) | +12.8 ps (S24) |
-| fabric clock at SS | WNS 0 at 3,333 ps | met (S15) | met (S24) |
-| hold at SS, TT and FF | +5 ps | +6.7 ps (S15) | +6.8 ps at FF (S24; R13: +9.9 ps, S23) |
-| throughput | 25 M vectors/s | 36.5 M vectors/s, 30.1 cycles a vector (S15) | the same (S24) |
-| pipeline fill | 40 cycles | 40 cycles (S15) | 40 cycles (S24) |
-| SLVT share | 28% of cells | 11.5%, 10,526 of 91,729 (P13) | 7.4%, 6,545 of 88,633 (`scripts/check_vt.py`, P20) |
-| clock skew | 80 ps | 65.3 ps over the core flops (P13) | 46.8 ps core, 39.5 ps fabric (`scripts/check_clock.py` with SPEF, P20) |
-| clock insertion | 350 ps | 285.8 ps mean (P13) | 289.4 ps core, 209.8 ps fabric (P20) |
-| port register skew | 45.5 ps | met (S15) | met, 20.4 ps (S24) |
-| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 73.0 ps (P13) | 49.6 to 76.2 ps (P20) |
-| cell power over `workload` at SS | 25.0 mW (release 2.0 goal) | 31.604 mW (S18, record B1) | **26.802 mW (S24), missed; R13: 27.399 mW (S23)** |
-| idle power | 15% of load, 10% release target | 14.4%, 5.10 against 35.49 mW (P13) | **11.7%, 3.52 against 30.20 mW (`scripts/check_idle_power.py`, P20), target missed** |
-| power at SS | | 134.2 mW on `workload`, SRAMs estimated (S15) | 129.4 mW (S24) |
-| utilization | 53% +/- 3 points, spares counted | 52.9% (P13) | 52.0% (`scripts/check_util.py`, P20) |
-| outline | 47,700 um2 | 47,631 um2, 265.68 um by 179.28 um (S15) | unchanged (S24, frozen) |
-| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV) at the 80 bump pads (S15) | passes (S24) |
-| DRC and LVS | no marker beyond a stock block's | pass (S15) | pass (S24) |
-| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | all four hold (P13) | all four hold (`scripts/check_rules.py`, P20) |
-| hand-off views | Liberty within 2 ps of the block, reserved tracks open in the LEF | pass (P13) | pass (`make check-views`, P20) |
-| RTL against the netlist | sign-off `rtl` | pass (S15) | pass (S24) |
-| size | about 50,000 cells planned, corrected to the synthesized size | 91,187 cells after synthesis (S15) | 81,223 (S24) |
+| core clock at SS, 0.63 V, 100 C, OCV | WNS +10 ps at 909 ps | +12.6 ps (S15) | +12.6 ps (S25) |
+| fabric clock at SS | WNS 0 at 3,333 ps | met (S15) | met (S25) |
+| hold at SS, TT and FF | +5 ps | +6.7 ps (S15) | +7.8 ps at FF (S25; R14: +6.8 ps, S24) |
+| throughput | 25 M vectors/s | 36.5 M vectors/s, 30.1 cycles a vector (S15) | the same (S25) |
+| pipeline fill | 40 cycles | 40 cycles (S15) | 40 cycles (S25) |
+| SLVT share | 28% of cells | 11.5%, 10,526 of 91,729 (P13) | 5.5%, 4,750 of 86,018 (`scripts/check_vt.py`, P21) |
+| clock skew | 80 ps | 65.3 ps over the core flops (P13) | 57.3 ps core, 38.4 ps fabric (`scripts/check_clock.py` with SPEF, P21) |
+| clock insertion | 350 ps | 285.8 ps mean (P13) | 316.6 ps core, 200.5 ps fabric (P21) |
+| port register skew | 45.5 ps | met (S15) | met, 29.7 ps (S25) |
+| SRAM clock lead | 40 to 80 ps ahead | 40.8 to 73.0 ps (P13) | 67.4 to 77.4 ps (P21) |
+| cell power over `workload` at SS | 25.0 mW (release 2.0 goal) | 31.604 mW (S18, record B1) | **26.379 mW (S25), missed; R14: 26.802 mW (S24)** |
+| idle power | 15% of load, 10% release target | 14.4%, 5.10 against 35.49 mW (P13) | **11.2%, 3.33 against 29.76 mW (`scripts/check_idle_power.py`, P21), target missed** |
+| power at SS | | 134.2 mW on `workload`, SRAMs estimated (S15) | 129.0 mW (S25) |
+| utilization | 53% +/- 3 points, spares counted | 52.9% (P13) | 51.6% (`scripts/check_util.py`, P21) |
+| outline | 47,700 um2 | 47,631 um2, 265.68 um by 179.28 um (S15) | unchanged (S25, frozen) |
+| static IR drop | 3% per rail | 2.00% VDD (12.6 mV), 1.29% VSS (8.15 mV) at the 80 bump pads (S15) | passes (S25) |
+| DRC and LVS | no marker beyond a stock block's | pass (S15) | pass (S25) |
+| manufacturability rules | trunk on M6/M7, pin-dense cells padded, reserved tracks free, a quarter reserved | all four hold (P13) | all four hold, trunks of both clocks traced (`scripts/check_rules.py`, P21) |
+| hand-off views | Liberty within 2 ps of the block, reserved tracks open in the LEF | pass (P13) | pass (`make check-views`, P21) |
+| RTL against the netlist | sign-off `rtl` | pass (S15) | pass (S25) |
+| size | about 50,000 cells planned, corrected to the synthesized size | 91,187 cells after synthesis (S15) | 81,936 (S25) |
 
 ## Tools
 
