@@ -846,8 +846,7 @@ The flavours in the table are those of the built tree. After routing, the
 recovery stage moves the tree's BUFx16f and BUFx12f, the SRAM column
 drivers among them, to LVT wherever the paths below keep release 1.1's
 margins. A buffer above a path that would fall under them keeps its
-flavour, as the port buffer, the root and the first trunk level do, since
-every path lies below them. The stage also moves an SRAM's own buffers one
+flavour. The stage also moves an SRAM's own buffers one
 flavour slower where the faster tree above the registers would otherwise
 put that SRAM more than 78 ps ahead of the register mean, 2 ps inside the
 lead target below.
