@@ -997,9 +997,9 @@ standard-cell area without fill and taps.
      - 12,044
    * - P21
      - R15, commit 6ff567b
-     - ``make -k project-checks``: the rules report passes with both
-       clocks' trunks traced; the idle check misses (11.2% against the 10%
-       target) (record R15)
+     - ``make -k project-checks``: every check and bad input passes but the
+       idle check (11.2% against the 10% target); the rules report traces
+       both clocks' trunks (record R15)
      -
      -
      -

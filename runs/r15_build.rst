@@ -121,7 +121,7 @@ Sign-off S25 and project checks P21
 -----------------------------------
 
 At commit 6ff567b, ``make signoff-run`` (37 min 13 s) and ``make -k
-project-checks`` ran side by side after ``make views``. S25 ends in SIGNOFF
+project-checks`` (66 min 44 s) ran side by side after ``make views``. S25 ends in SIGNOFF
 OPEN with 28 checks passed and only the goal ``cell_power_mw`` open:
 
 .. code-block:: text
@@ -178,9 +178,11 @@ The rules report (``build/plumbago_eq/views/plumbago_eq_rules.txt``) traces
 both trunks and passes all four rules; ``check-rules-fabric-bad`` (an M5
 wire on ``fabric_clk``'s root net) and ``check-rules-bad`` are refused. The
 scan check passes 16 chains of 10,495 flops and the 1,216 spares, and the
-reset, Vt, utilization and clock checks pass. The idle ratio misses the
-release target at 11.2%, as in R14. The remaining project checks of P21 are
-given in the run table.
+reset, Vt, utilization and clock checks pass, as do the gating proof, the
+views (Liberty within 2 ps at every corner, reserved tracks open in the LEF,
+outline and all pins equal to release 1.1's), the gate activity check and
+the mutant proofs, and every bad input is refused. The one miss of P21 is
+the idle ratio, 11.2% against the release target of 10%, as in R14.
 
 ``scripts/scan_en_arrival.tcl`` on R15's final database with its SS and FF
 SPEF, one corner a session: 308 buffers in seven levels; latest flop enable
