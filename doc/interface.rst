@@ -244,16 +244,22 @@ Collisions
    * - ``COEF_COMMIT`` or ``SWAP`` while the core is in reset (until about 5
        fabric cycles after ``core_rst_n`` rises)
      - ERROR at once
-   * - ``COEF_COMMIT`` or ``SWAP`` while a configuration replay or the status
+   * - ``COEF_COMMIT`` or ``SWAP`` while a configuration send (after a write
+       to ``CTRL`` or a ``THRESHi``), a configuration replay or the status
        reload after a fabric reset is still in progress
-     - waits, up to the 64-cycle limit
-   * - ``COEF_COMMIT`` or ``SWAP`` not acknowledged within 64 fabric cycles
+     - waits, up to the 64-cycle limit; a command that reaches the limit while
+       it still waits ends with ERROR and is dropped, never sent to the core,
+       so software repeats it
+   * - ``COEF_COMMIT`` or ``SWAP`` sent to the core and not acknowledged
+       within 64 fabric cycles
      - ERROR; the command is not withdrawn and completes later with the data
        it carried, and a late swap still takes effect
    * - ``COEF_COMMIT`` or ``SWAP`` while a command that timed out is still
        outstanding
      - waits for it, up to the 64-cycle limit; the first completes with its
-       own data
+       own data. A second command that reaches the limit while it still waits
+       ends with ERROR and is dropped, never sent to the core, so software
+       repeats it
    * - ``COEF_COMMIT`` or ``SWAP`` whose handshake a core or fabric reset
        meets
      - ERROR, and the command may still have acted (a swap already latched

@@ -555,10 +555,13 @@ Clocks, resets and modes
      - AHB-Lite slave and register file
 
 The two clocks are asynchronous. Either clock may run below its rated
-frequency as long as ``core_clk`` is at least as fast as ``fabric_clk``, and
-``core_clk`` may stop while the core is out of reset. A command that the core
-then leaves unanswered ends as the interface manual's collisions table gives
-for the 64-cycle limit.
+frequency as long as ``core_clk`` is at least as fast as ``fabric_clk`` and at
+most 5 times as fast (so ``fabric_clk`` at 220 MHz or more with ``core_clk``
+at 1.1 GHz), and ``core_clk`` may stop while the core is out of reset. Within
+that ratio the command result and the status word stay still while the
+fabric side takes them across a core reset (Configuration and crossings). A
+command that the core then leaves unanswered ends as the interface manual's
+collisions table gives for the 64-cycle limit.
 
 Each domain has an active-low reset, ``core_rst_n`` and ``fabric_rst_n``,
 asserted asynchronously and released
@@ -604,10 +607,19 @@ handshake with ``eq_sync2`` on each level. The data is held until the
 acknowledge returns. The core decides a command's result (OKAY or ERROR) when
 it takes the command and holds it until it takes the next, so a core reset
 that clears the acknowledge leaves the result that the fabric side answers
-with. Only a reset of both domains clears it. Status returns through a second handshake from the core,
-which carries the active bank, the pending swap, the epoch, the sticky error
-events and the variance reading, and is sent whenever it changes and after
-every fabric reset.
+with. Only a reset of both domains clears it. Status returns through a second
+handshake from the core, which carries the active bank, the pending swap, the
+epoch, the sticky error events and the variance reading, and is sent whenever
+it changes and after every fabric reset.
+
+The fabric side takes the command result, and the status word, at the second
+``fabric_clk`` edge after the first stage of its synchronizer has taken the
+acknowledge or the request. A core reset drops both levels, and once the core
+leaves its internal reset, at least 11 core cycles after ``core_rst_n`` falls,
+it may take a request that is still high again, which sets a new result, and
+start a new status report, which loads a new word. With ``core_clk`` at most 5
+times as fast as ``fabric_clk`` (Clocks, resets and modes) those 11 core cycles outlast two
+fabric cycles, so neither value changes while the fabric side takes it.
 
 Each side ignores the other while the other's synchronized reset is asserted.
 ``ahb_hreadyout`` is low while an access waits for the core. An access that

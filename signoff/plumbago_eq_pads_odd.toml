@@ -529,13 +529,13 @@ scheme = "qualified"
 from = ["core_cfg.sts_events", "core_cfg.sts_pending", "core_cfg.sts_bank", "core_cfg.sts_epoch",
   "core_cfg.sts_variance", "core_cfg.sts_set", "core_cfg.sts_pass", "core_cfg.sts_count"]
 modes = ["func"]
-reason = "the status word has no reset and is loaded only as a report starts, with the request and the synchronized acknowledge low, so it is held from request to acknowledge; a core reset drops the request and leaves the word, and the next report starts at least 10 core cycles later, after the fabric side has seen the request low at the rated clocks"
+reason = "the status word has no reset and is loaded only as a report starts, with the request and the synchronized acknowledge low, so it is held from request to acknowledge; a core reset drops the request and leaves the word, and the next report starts at least 11 core cycles after core_rst_n falls, which with core_clk at most 5 times as fast as fabric_clk (specification, Clocks, resets and modes) is after the fabric side has taken the word at the second edge after its first synchronizer stage took the request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["core_cfg.cmd_error"]
 modes = ["func"]
-reason = "the command result is set when the core takes a command and kept until it takes the next, which needs a new request after the acknowledge has fallen; a core reset clears the acknowledge but not the result, so the fabric side reads the core's decision under every synchronized acknowledge"
+reason = "the command result is set when the core takes a command and kept until it takes the next, which without a reset needs a new request after the acknowledge has fallen; a core reset clears the acknowledge but not the result, and the core takes a request again, the same one if it is still high, at least 11 core cycles after core_rst_n falls, which with core_clk at most 5 times as fast as fabric_clk (specification, Clocks, resets and modes) is after the fabric side has taken the result at the second edge after its first synchronizer stage took the acknowledge"
 
 # release 2.0 bound on standard-cell power, averaged by sign-off over the whole workload run at SS
 [[goal]]

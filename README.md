@@ -25,8 +25,7 @@ folder (record R15). Sign-off run S25 passes 28 checks, `frozen`, `rtl` and
 item is the cell power goal, 26.379 mW against 25.0, the best figure so far.
 Of the project's checks (run P21) one misses: the idle ratio, 11.2% against
 the release target of 10% (the specification's 15% holds). Both stand in
-`tb/pending` with their causes, beside a crossing weakness at clock ratios
-above the rated one that was found by reasoning. The figures below are R15's.
+`tb/pending` with their causes. The figures below are R15's.
 The stimulus is release 1.1's, and the bench's `workload` and `idle` runs are
 unchanged, so every power figure rests on the same activity; the `coreReset`
 run gained the reset sweep over a refused command. The record is
