@@ -1006,3 +1006,14 @@ standard-cell area without fill and taps.
      -
      -
      -
+   * - S26
+     - R15, commit 06c50da
+     - ``signoff run --only crossings -j 4`` with the crossing entries that
+       give the 5 to 1 clock ratio: 9 of 9 items pass, 102 s; partial run,
+       no sign-off (release record, clock ratio)
+     -
+     -
+     -
+     -
+     -
+     -

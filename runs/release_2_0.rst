@@ -19,8 +19,7 @@ Release 2.0 is not signed off. Sign-off run S25 on R15 ends in SIGNOFF OPEN:
 one open item is the goal ``cell_power_mw``, 26.379 mW against 25.0, the
 best figure of the release. Of the project's checks (run P21), the idle
 check reads 11.2% against the release target of 10%. Both items stand in
-``tb/pending`` with their causes, beside a crossing weakness at clock ratios
-above the rated one, found by reasoning.
+``tb/pending`` with their causes.
 
 R15 runs
 --------
@@ -111,6 +110,38 @@ From S25 and P21, with R14's (S24, P20) beside them.
 The new netlist and placement, not a power step, moved the cell power by
 0.42 mW; combinational power fell by 0.48 mW. No power breakdown was run on
 R15, so where the change lies was not read.
+
+Clock ratio and waiting commands
+--------------------------------
+
+After S25 the documents changed, and the layout did not. A core reset drops
+the acknowledge and the status request, and the core can take a request that
+is still high again, and start a new status report, once it leaves its
+internal reset, at least 11 core cycles after ``core_rst_n`` falls. The
+fabric side takes the command result and the status word at the second
+``fabric_clk`` edge after its first synchronizer stage took the level, so
+the two values stay still only while 11 core cycles outlast two fabric
+cycles, a ratio of 5.5. The specification (Clocks) therefore lets
+``core_clk`` run at most 5 times as fast as ``fabric_clk``, where it had
+allowed any slower ``fabric_clk``; the rated clocks are at 3.7. The
+sign-off configuration's crossing entries for ``core_cfg.cmd_error`` and
+for the status word give that reason, and the pending row on the clock
+ratio was taken out. This limit was reached by reasoning on the RTL; the
+project's bench runs the rated clocks only and did not simulate other
+ratios.
+
+The interface manual's collisions table now says that a ``COEF_COMMIT`` or
+``SWAP`` that reaches the 64-cycle limit while it still waits, behind a
+command that timed out, a configuration send, a replay or the status
+reload, ends with ERROR and is never sent to the core, so software repeats
+it; only a command already sent completes later. This is what the RTL of
+``eq_ahb_regs`` does (a command starts only while its own access waits);
+no RTL changed.
+
+S26, ``signoff run signoff/plumbago_eq.toml --only crossings -j 4 --out
+build/signoff_s26`` at commit 06c50da with the new reasons, passed 9 of 9
+crossing items in 102 s; it is a partial run and signs nothing off, and S25
+stands as the release's sign-off run.
 
 R14 runs (candidate)
 --------------------
