@@ -38,7 +38,7 @@ define stage
 endef
 
 .PHONY: all picture pictures libs synth floorplan pdn power-sources scan place place-quick ci early early-quick check-floorplan check-floorplan-quick \
-  check-floorplan-bad ci-function ci-flow sizing signoff cts grt route eco recover final views check-rules check-clock-final project-checks clean
+  check-floorplan-bad ci-function ci-flow ci-lanes sizing signoff cts grt route eco recover final views check-rules check-clock-final project-checks clean
 
 all: place
 
@@ -122,7 +122,8 @@ recover: eco
 	@cat $(BUILD)/recover_summary.rpt
 
 # fabric_clk's trunk routed again without the spacing rule, trunk jogs up to M7 (checked by the router's
-# checker around each), then fill, names and the final files
+# checker around each), then the SRAM supply stacks at the edge of an M9 strap taken out, fill, names and
+# the final files
 final: recover
 	$(call stage,final,$(BUILD)/recover.odb flow/trunk_route.tcl flow/trunk.py flow/trunk_check.tcl flow/final.tcl $(SETUP),\
 	  STAGE_DIR=$(BUILD) $(OPENROAD_ROUTE) flow/trunk_route.tcl > $(BUILD)/trunk_route.log 2>&1 && \
@@ -188,15 +189,19 @@ early: place
 early-quick: place-quick
 	signoff run signoff/plumbago_eq.toml --early $(BUILD)/place_quick.odb --out build/signoff_early_quick
 
-# the function checks and the quick flow run side by side, each taking about a quarter hour
+# the function checks, the quick flow and the bench at the other LANES values run side by side, each
+# taking about a quarter hour at most
 ci:
-	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j 3 --output-sync=target ci-function ci-flow ci-lanes
 
 ci-function:
 	signoff run signoff/plumbago_eq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci
 	python3 -m unittest discover -s model -p 'test_*.py'
 	$(MAKE) check-reset-x check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-clock-bad check-clock-spares-bad
 	$(MAKE) -j 4 mutants check-gate-activity check-gate-activity-bad
+
+ci-lanes:
+	$(MAKE) check-lanes check-lanes-bad check-metal-rules-bad
 
 ci-flow:
 	$(MAKE) place-quick

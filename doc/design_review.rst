@@ -43,8 +43,9 @@ and the results are in the run records and the testbench's run list.
      - serious
      - ``LANES`` is 7, 8 or 10, and at 10 lanes each set carries its own
        channel taps (64 words, 8 cycles)
-     - model test of cycles and words at 7, 8 and 10 lanes, and the sizing
-       record in the run records
+     - model test of cycles and words at 7, 8 and 10 lanes, the sizing
+       record in the run records, and the bench at 7 and 10 lanes
+       (``scripts/check_lanes.py``)
    * - DR-4
      - with ``r(256)`` missing, ``z(255)`` keeps ``W(+1) H1 m(255)``, so the
        decoder gets its own prior back for vector 255

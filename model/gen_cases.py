@@ -211,7 +211,7 @@ def block_thresholds(index, variances):
     return BLOCK_THRESHOLDS[index]
 
 
-def generate():
+def generate(lanes=LANES):
     rng = random.Random(SEED)
     h0, h1 = make_channel(rng)
     energy = symbol_energy(DESIGN_KB)
@@ -228,8 +228,8 @@ def generate():
 
     banks = [make_bank(h0, h1, noise, sample_scale, output_scale),
              make_bank(h0_estimate, h1_estimate, noise, sample_scale, output_scale)]
-    bank_words = [eq.pack_bank(sets, LANES) for sets in banks]
-    bank_views = [eq.unpack_bank(words, LANES) for words in bank_words]
+    bank_words = [eq.pack_bank(sets, lanes) for sets in banks]
+    bank_views = [eq.unpack_bank(words, lanes) for words in bank_words]
 
     samples = []
     priors = []
@@ -287,8 +287,10 @@ def main():
     default = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "blocks")
     parser = argparse.ArgumentParser(description="write the block test vectors")
     parser.add_argument("--out", default=default)
+    parser.add_argument("--lanes", type=int, default=LANES, choices=sorted(eq.SUPPORTED_LANES),
+                        help="the LANES value whose bank layout bank0.hex and bank1.hex take")
     args = parser.parse_args()
-    cases = generate()
+    cases = generate(args.lanes)
     write_cases(args.out, cases)
     sample_scale, output_scale, noise = cases["scales"]
     print("sample scale %d, output scale %d, noise %.3g" % (sample_scale, output_scale, noise))

@@ -16,12 +16,14 @@ define expect_failure
 endef
 
 .PHONY: check-timing-bad checks checks-bad check-reset-x check-reset-x-bad check-reset-x-gate-bad check-scan check-scan-bad check-scan-spares-bad check-vt check-vt-bad \
-  check-util check-util-bad check-idle-power check-idle-power-bad check-rules-bad check-rules-fabric-bad check-clock check-clock-bad check-trunk-bad
+  check-util check-util-bad check-idle-power check-idle-power-bad check-rules-bad check-rules-fabric-bad check-clock check-clock-bad check-trunk-bad \
+  check-metal-rules check-metal-rules-bad check-lanes check-lanes-bad
 
-checks: check-reset-x check-vt check-util check-scan check-idle-power check-clock-final
+checks: check-reset-x check-vt check-util check-scan check-idle-power check-clock-final check-metal-rules
 
 checks-bad: check-reset-x-bad check-reset-x-gate-bad check-vt-bad check-util-bad check-scan-bad check-scan-spares-bad \
-  check-idle-power-bad check-rules-bad check-rules-fabric-bad check-clock-bad check-clock-spares-bad check-timing-bad
+  check-idle-power-bad check-rules-bad check-rules-fabric-bad check-clock-bad check-clock-spares-bad check-timing-bad \
+  check-metal-rules-bad check-lanes-bad
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out $(CHECKS)/reset_x
@@ -111,3 +113,23 @@ check-clock-spares-bad:
 check-timing-bad:
 	$(call expect_failure,check-timing-bad,python3 scripts/compare_timing.py tests/cases/timing_bad/flow \
 	  tests/cases/timing_bad/signoff --modes func --corners SS,differ by more than 5 ps)
+
+# rules of the upper metal on every shape of the final GDS, which sign-off's DRC reads in windows only
+METAL_GDS ?= $(BUILD)/final.gds
+check-metal-rules:
+	$(PYTHON_EXE) scripts/check_metal_rules.py $(METAL_GDS)
+
+# a bend on M6 and M7, two M6 tips too close, a short M9 edge, a tip-to-side and a tip-to-tip gap on M8 and
+# M9 and a V8 cut without M9
+check-metal-rules-bad:
+	$(call expect_failure,check-metal-rules-bad,$(PYTHON_EXE) scripts/check_metal_rules.py \
+	  --shapes tests/cases/metal_rules_bad/shapes.txt,7 of 25 rules broken)
+
+# the bench at LANES 7 and 10, with the banks laid out for each
+check-lanes:
+	python3 scripts/check_lanes.py --out $(CHECKS)/lanes
+
+# the group adders' lane-range test in eq_combine inverted, which changes no output at 8 lanes
+check-lanes-bad:
+	$(call expect_failure,check-lanes-bad,python3 scripts/check_lanes.py --lanes 10 --tests workload \
+	  --mutate tests/cases/lanes_bad/combine_group_split.txt --out $(CHECKS)/lanes_bad,ext_llr of block)

@@ -89,7 +89,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model tests, the four-state reset check with the engine clock gate around reset, the bad inputs of the reset, Vt, utilization and clock checks, the mutant proofs and the gate-activity check with its bad input and, side by side with those, a quick global placement, the early sign-off on it and the floorplan check with its spare bad input |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model tests, the four-state reset check with the engine clock gate around reset, the bad inputs of the reset, Vt, utilization and clock checks, the mutant proofs and the gate-activity check with its bad input and, side by side with those, a quick global placement, the early sign-off on it and the floorplan check with its spare bad input, and the bench at 7 and 10 lanes with its bad input and the metal rules' bad input |
 | `make place` | synthesis, floorplan, power grid, scan and timing-driven placement under `build/plumbago_eq/` |
 | `make views` | clock tree, global routing (`grt`), detailed routing (`route`), the timing ECO (`eco`), leakage recovery with LVT clock buffers (`recover`), `fabric_clk`'s trunk routed again at the layers' own spacing, the trunk jogs moved up to M7 and fill (`final`), GDS and the hand-off views under `build/plumbago_eq/views/`: GDS, LEF abstract with the reserved tracks open, Liberty and SPEF at SS, TT and FF, netlist, constraints per mode, the bump pads |
 | `make check-views` | each Liberty's port arcs against the routed block's own timing at its corner, the reserved tracks against the LEF, and the LEF's outline and pins against release 1.1's (the frozen check's start file) |
@@ -101,6 +101,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make register-loads`, `make power-breakdown` | the power breakdown of the latest database by group, unit, gate and register group (record B1) |
 | `make spares-list`, `make check-spares-list` | the place stage's spare list taken as `flow/spares.csv`, or compared with it |
 | `make checks`, `make checks-bad` | the project's own checks (four-state reset, scan shift, Vt mix, utilization, idle power, clock tree) and the kept bad input of each |
+| `make check-lanes`, `make check-lanes-bad` | the unchanged bench, every run of `design.json`, at `LANES` 7 and 10 with the banks laid out for each (`scripts/check_lanes.py`); a failing run passes only as a row `project:lanes:LANES<N>:<test>` of `tb/pending`, and the bad input inverts the lane-range test of `eq_combine`'s group adders, which no output shows at 8 lanes |
+| `make check-metal-rules`, `make check-metal-rules-bad` | rules of the ASAP7 design rule manual for M4 to M9 and V4 to V8 on every shape of the final GDS (`scripts/check_metal_rules.py`): no bends on M4 to M7, their spacing across and along the routing direction, M8 and M9 feature length and spacing by edge length, vias inside their metals; sign-off's DRC reads a large die in windows only |
 | `make check-rules`, `make check-clock-final` | the manufacturability rules report, which traces the trunk of both clocks, and the clock tree report on the routed block; `make check-rules-bad` breaks each rule once and `make check-rules-fabric-bad` puts an M5 wire on `fabric_clk`'s trunk, both refused; `make check-trunk-bad` gives the final stage's trunk check a jog moved onto a supply via stack, which it refuses |
 | `python3 -m unittest discover -s model -p 'test_*.py'` | reference model tests |
 
