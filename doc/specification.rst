@@ -1143,6 +1143,16 @@ chosen clear of both the rail and the SRAM stacks. Where a group has no such
 track, the SRAM stacks on its chosen track are left out, and the pdn stage
 reports each one and the stacks of every SRAM supply pin.
 
+Where an SRAM supply pin ends under the edge of an M9 strap of its net, the
+overlap is narrower than a two-cut V8 via, so its stack would put an M9 pad
+past the strap with edges under M9's 40 nm feature length, and V5 to V7 pads
+a few nm apart that bend M6 and M7 (ASAP7 design rule manual, sections 3.16
+and 3.18). The final stage takes each such stack out whole, from M4 up, and
+stops if a pin shape would lose its last stack; every such pin keeps the
+stacks under the full straps of its net. On this floorplan they are the 165
+VDD stacks at the west edge of the three ``llr_if.prior[1]`` buffer macros,
+55 on each.
+
 The grid is fed from the top level's bump pads, which land on the M9 straps
 in an array over the block. The pads are 15 um square, so that each covers two
 or three straps of its net and the bottom row stays inside the die. They stand

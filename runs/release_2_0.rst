@@ -10,16 +10,106 @@ the clock tree's BUFx16f and BUFx12f to LVT, and 1,216 spare cells stand
 ready for metal-only changes. The core holds a command's result through a
 core reset, so that a refused ``COEF_COMMIT`` or ``SWAP`` always ends with
 ERROR, and ``fabric_clk`` has a port buffer and a trunk on M6 and M7 as
-``core_clk`` has. R15 is a run of the whole flow from an empty build folder
-(record ``runs/r15_build.rst``). The earlier builds R10, R12 and R14, below,
+``core_clk`` has. Release 2.0 is build R16 (record ``runs/r16_build.rst``),
+a run of the whole flow from an empty build folder that repeats R15's
+stages figure for figure and takes out, in its final stage, the 165 SRAM
+supply stacks that stood at the edge of an M9 strap and broke rules of the
+ASAP7 design rule manual. The earlier builds R10, R12, R14 and R15, below,
 were the release candidates before it.
 
-Release 2.0 is not signed off. Sign-off run S25 on R15 ends in SIGNOFF OPEN:
-28 checks pass, ``frozen``, ``rtl`` and ``electrical`` among them, and the
-one open item is the goal ``cell_power_mw``, 26.379 mW against 25.0, the
-best figure of the release. Of the project's checks (run P21), the idle
-check reads 11.2% against the release target of 10%. Both items stand in
+Release 2.0 is not signed off. Sign-off run S27 on R16 ends in SIGNOFF OPEN:
+27 checks pass, ``drc``, ``lvs``, ``rtl`` and ``electrical`` among them, and
+two items are open: the goal ``cell_power_mw``, 26.379 mW against 25.0, the
+best figure of the release, and ``frozen``, whose M8, M9, V7 and V8 layers
+lose the vias and pads of those 165 stacks of release 1.1's grid. Of the
+project's checks (run P22), the idle check reads 11.2% against the release
+target of 10%, and the bench run at other ``LANES`` values (run L1) fails
+``coreReset`` at 10 lanes on a race of the bench. All four items stand in
 ``tb/pending`` with their causes.
+
+R16 runs
+--------
+
+* R16: ``make views`` from an empty build folder at commit 1d0f196 (record
+  R16, with each stage's time).
+* G1, G2: ``scripts/check_metal_rules.py`` on GDS files streamed with
+  ``flow/gds.py`` from R16's ``route.odb`` (G1), and from the same database
+  after the final stage's stack step (G2): 4 of 25 rules broken, then none.
+* L1: ``python3 scripts/check_lanes.py`` at commit 40fbc45 (``make
+  check-lanes``), the bench at ``LANES`` 7 and 10.
+* S27: ``make signoff-run`` after R16, at commit 1d0f196 with the frozen row
+  of ``tb/pending``, which lands with this record; 22 min 9 s.
+* P22: ``make -k project-checks`` side by side with S27, on R16's final
+  database.
+* S28: ``signoff run signoff/plumbago_eq.toml --only drc --seed 53 -j 4 --out
+  build/signoff_s28`` on R16, a draw of windows said to cover the first of
+  the stacks (which windows it read was not looked at): ``drc`` passes, 3 of
+  3 items, in 899 s; a partial run.
+
+R16 verdict
+-----------
+
+Run S27::
+
+   PASS  lock, placement, size, structure, grid, design, equiv, crossings,
+         parasitics, electrical, slack, corners, lvs, coverage, bench,
+         macros, power, constrained, clocks, exceptions, sdc, ir, routing,
+         rtl, gatesim, drc, mutants
+   OPEN  frozen   layer/M8, layer/M9, layer/V7, layer/V8: VDD (via8_9 and
+                  via7_8 gone from 246.797 22.224 and 246.784 22.243, the
+                  first of the 165 stacks)
+   OPEN  goals    cell_power_mw: 26.379 (at most 25)
+   N/A   rebuilt, antenna, levels, faults, record
+   SIGNOFF OPEN plumbago_eq (not signed off): 27 passed; open: frozen, goals
+
+Every figure of S27 and of P22 equals R15's (S25, P21): setup +12.6 ps at
+SS, hold +7.8 ps at FF, 26.379 mW of cell power and 128.96 mW in all over
+``workload``, 81,936 synthesized cells, port register skew 29.7 ps,
+``core_clk`` skew 57.3 ps with a mean insertion of 316.6 ps, ``fabric_clk``
+38.4 and 200.5 ps, SRAM clock leads 67.4 to 77.4 ps, SLVT 5.5% (4,750 of
+86,018), utilization 51.6%, idle 3.333 against 29.763 mW (11.2%). The
+figures table below is therefore R15's and R16's alike. In P22 every check
+passes but the idle check, ``scripts/check_metal_rules.py`` passes all 25
+rules on R16's ``final.gds``, and every bad input is refused.
+
+Metal rules and other lane counts
+---------------------------------
+
+Sign-off's DRC reads a die of this size in 98 of its 486 windows of 10 um,
+and its draw did not cover the stacks at x 246.8 um in S25 or earlier runs.
+``scripts/check_metal_rules.py`` measures, on every shape, the bends of M4 to
+M7, their spacing across and along the routing direction whatever the edges'
+lengths, M8 and M9 feature length and their spacing by edge length (40, 43
+or 46 nm as both, one or neither of the facing edges is 80 nm long), and
+the vias V4 to V8 inside their metals. It runs in ``make signoff`` (P22:
+pass on R16); its bad input, 16 rectangles with one break each of seven
+rules and one legal pair, runs in CI. The record R16 gives the stacks, the rules
+they broke and the step that takes them out.
+
+``LANES`` may be 7, 8 or 10 (specification, Parameters), and sign-off's
+bench and mutant checks elaborate the RTL at 8 only. An inverted lane-range
+test in the group split table of ``eq_combine`` gives the same LLRs at 8
+lanes and wrong ones at 7 and 10. ``scripts/check_lanes.py`` (``make
+check-lanes``, in CI) runs every bench test of ``design.json`` at 7 and 10
+lanes, on block vectors whose banks ``model/gen_cases.py --lanes`` lays out
+for that value, and takes that change as its bad input (refused at 10
+lanes in CI and in P22). In L1, 23 of the 24 runs pass; the workload run
+measures 36.11 cycles a vector with a fill of 43 cycles at 7 lanes and 24.11
+with 51 at 10, the fills that the specification (Pass schedule) gives. At
+10 lanes ``coreReset`` fails:
+
+.. code-block:: text
+
+   check_lanes: LANES 10 coreReset         1 s  listed miss: BENCH FAIL at 30035.0 ns: port open during core reset (smp_ready 1, pri_ready 1, ext_valid 1)
+
+A waveform of that run (Verilator, the same sources, 29.0 to 30.2 us) shows
+``core_rst_n`` falling at 30035.005 ns, on a rising edge of ``core_clk``, and
+the three ports falling in the same time step; the bench's port check on
+that edge read the new reset with the ports' old values. With 10 lanes the
+blocks take fewer cycles, so the bench's resets fall at other times than at
+8 lanes, and one lands on a clock edge. The bench is locked with the
+stimulus, so the run stays as a listed miss in ``tb/pending``, which the
+check reads; a listed run that passes fails the check.
 
 R15 runs
 --------
