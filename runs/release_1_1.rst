@@ -86,6 +86,15 @@ does not apply to a recording run; ``signoff lock`` in the workspace at
 check. S15, the earlier recording run of the ECO's configuration, passed 29
 checks with its lock check among them.
 
+Sign-off's DRC reads a die of this size in some windows only. Release 1.1's
+supply grid, as the frozen start written from R8d holds it
+(``signoff/plumbago_eq_start.def``), has the 165 VDD stacks at the east edge
+of the M9 strap over the west edge of the ``llr_if.prior[1]`` buffer macros
+whose V8 pads stand 26 nm past the strap, which breaks M9.L.1 of the ASAP7
+design rule manual; on the release 2.0 layout the same stacks also bent M6
+and M7 (record R16). R8d itself was not rebuilt or checked with
+``scripts/check_metal_rules.py``, and no release 1.1 file was changed.
+
 Frozen check and goals (S18 and S19, as in S15)::
 
    pins, pin_order, outline, placement, clock_tree: 0 changes

@@ -1,8 +1,8 @@
 Release 2.0
 ===========
 
-Release 2.0 of ``plumbago_eq`` is build R15, new base layers under release
-1.1's abstract. Register clock gates take the place of the hold
+Release 2.0 of ``plumbago_eq`` is new base layers under release 1.1's
+abstract. Register clock gates take the place of the hold
 multiplexers, the SRAMs are enabled only for reads whose data is used and
 for writes, and the lane operand registers hold while their product is
 discarded. A recovery stage swaps cells with slack to slower flavours and
@@ -76,15 +76,16 @@ Metal rules and other lane counts
 ---------------------------------
 
 Sign-off's DRC reads a die of this size in 98 of its 486 windows of 10 um,
-and its draw did not cover the stacks at x 246.8 um in S25 or earlier runs.
+and S25 and the earlier runs passed it with the stacks at x 246.8 um in
+place.
 ``scripts/check_metal_rules.py`` measures, on every shape, the bends of M4 to
 M7, their spacing across and along the routing direction whatever the edges'
 lengths, M8 and M9 feature length and their spacing by edge length (40, 43
 or 46 nm as both, one or neither of the facing edges is 80 nm long), and
 the vias V4 to V8 inside their metals. It runs in ``make signoff`` (P22:
 pass on R16); its bad input, 16 rectangles with one break each of seven
-rules and one legal pair, runs in CI. The record R16 gives the stacks, the rules
-they broke and the step that takes them out.
+rules and one legal pair, runs in CI. The record R16 gives the stacks, the
+rules they broke and the step that takes them out.
 
 ``LANES`` may be 7, 8 or 10 (specification, Parameters), and sign-off's
 bench and mutant checks elaborate the RTL at 8 only. An inverted lane-range
