@@ -160,3 +160,13 @@ side in 264 and 265 s:
 and wrong at 7 (``ext_llr of block 0 (tag 40) pass 0 vector 0``), and at 10
 lanes in ``check-lanes-bad`` wrong at vector 1. The release record gives the
 cause of the ``coreReset`` miss.
+
+Not run or not checked
+----------------------
+
+``scripts/check_metal_rules.py`` covers M4 to M9 and V4 to V8 only; M1 to
+M3, V0 to V3 and the device layers rest on sign-off's windows, and M8.S.4
+to M8.S.8 and M9.S.4 to M9.S.8, which ask more space of longer edges, are
+not measured (the M8 straps over the rails stand 80 nm apart along their
+whole length). Which windows S27 and S28 read was not looked at. R8d, the
+final database of release 1.1, was not rebuilt or checked.
