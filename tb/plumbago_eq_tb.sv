@@ -25,6 +25,7 @@ module plumbago_eq_tb;
   // ports
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b1;
+  realtime      core_reset_fell_ns = -1.0;
   logic         fabric_clk = 1'b0;
   logic         fabric_rst_n = 1'b1;
   logic         smp_valid = 1'b0;
@@ -654,7 +655,8 @@ module plumbago_eq_tb;
 
   always @(posedge core_clk) begin
     cycle++;
-    if (!core_rst_n && (smp_ready !== 1'b0 || pri_ready !== 1'b0 || ext_valid !== 1'b0))
+    // the ports hold their values from before a reset that falls in this edge's time step
+    if (!core_rst_n && core_reset_fell_ns != $realtime && (smp_ready !== 1'b0 || pri_ready !== 1'b0 || ext_valid !== 1'b0))
       fail($sformatf("port open during core reset (smp_ready %b, pri_ready %b, ext_valid %b)", smp_ready, pri_ready, ext_valid));
     if (core_rst_n && cycle > 4 && ($isunknown(smp_ready) || $isunknown(pri_ready) || $isunknown(ext_valid)))
       fail("unknown value on smp_ready, pri_ready or ext_valid");
@@ -693,6 +695,7 @@ module plumbago_eq_tb;
   task automatic core_reset(int cycles);
     @(posedge core_clk);
     #(0.3 * core_period);
+    core_reset_fell_ns = $realtime;
     core_rst_n = 1'b0;
     note_core_reset();
     core_cycles(cycles);
@@ -882,6 +885,7 @@ module plumbago_eq_tb;
 
   task automatic power_up();
     #0.1;
+    core_reset_fell_ns = $realtime;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     #20.3;
@@ -1614,6 +1618,7 @@ module plumbago_eq_tb;
     join_none
     wait (busy_hit);
     #(0.3 * core_period);
+    core_reset_fell_ns = $realtime;
     core_rst_n = 1'b0;
     note_core_reset();
     core_cycles(12);
@@ -1656,6 +1661,7 @@ module plumbago_eq_tb;
     #(0.3 * core_period);
     if (!(jobs_done == job && fe_pos > 0 && pass_open))
       fail("core reset missed the bit_one of a block or of a pass");
+    core_reset_fell_ns = $realtime;
     core_rst_n = 1'b0;
     note_core_reset();
     ahb_wait(id);
@@ -1699,6 +1705,7 @@ module plumbago_eq_tb;
     reg_write(ADDR_CTRL, {29'd0, meta_mem[current_config][93:92], 1'b1});
     @(posedge core_clk);
     #(0.3 * core_period);
+    core_reset_fell_ns = $realtime;
     core_rst_n = 1'b0;
     note_core_reset();
     core_cycles(20);
@@ -1720,6 +1727,7 @@ module plumbago_eq_tb;
     fabric_rst_n = 1'b0;
     fabric_cycles(5);
     #(0.2 * core_period);
+    core_reset_fell_ns = $realtime;
     core_rst_n = 1'b0;
     note_core_reset();
     epoch = 1;
@@ -1795,6 +1803,7 @@ module plumbago_eq_tb;
         id = ahb_push(1'b1, command == 0 ? ADDR_COEF_COMMIT : ADDR_SWAP, command == 0 ? 32'd5 : 32'(first));
         wait (ahb_data_valid && ahb_completed == id);
         #(delay);
+        core_reset_fell_ns = $realtime;
         core_rst_n = 1'b0;
         note_core_reset();
         core_cycles(9);
@@ -1910,6 +1919,7 @@ module plumbago_eq_tb;
 
     // a core reset afterwards must keep the active bank
     #(0.3 * core_period);
+    core_reset_fell_ns = $realtime;
     core_rst_n = 1'b0;
     note_core_reset();
     core_cycles(20);
@@ -2414,6 +2424,7 @@ module plumbago_eq_tb;
 
     @(posedge core_clk);
     #(0.3 * core_period);
+    core_reset_fell_ns = $realtime;
     core_rst_n = 1'b0;
     note_core_reset();
     core_cycles(20);
@@ -2456,6 +2467,7 @@ module plumbago_eq_tb;
     shown_word = 32'd0;
     fabric_cycles(5);
     #(0.2 * core_period);
+    core_reset_fell_ns = $realtime;
     core_rst_n = 1'b0;
     note_core_reset();
     clear_captures();
