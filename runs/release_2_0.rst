@@ -23,9 +23,9 @@ two items are open: the goal ``cell_power_mw``, 26.379 mW against 25.0, the
 best figure of the release, and ``frozen``, whose M8, M9, V7 and V8 layers
 lose the vias and pads of those 165 stacks of release 1.1's grid. Of the
 project's checks (run P22), the idle check reads 11.2% against the release
-target of 10%, and the bench run at other ``LANES`` values (run L1) fails
-``coreReset`` at 10 lanes on a race of the bench. All four items stand in
-``tb/pending`` with their causes.
+target of 10%. The bench passes all 12 of its runs at each of ``LANES`` 7, 8
+and 10 (run L2). These three items stand in ``tb/pending`` with their
+causes.
 
 R16 runs
 --------
@@ -36,11 +36,34 @@ R16 runs
   ``flow/gds.py`` from R16's ``route.odb`` (G1), and from the same database
   after the final stage's stack step (G2): 4 of 25 rules broken, then none.
 * L1: ``python3 scripts/check_lanes.py`` at commit 40fbc45 (``make
-  check-lanes``), the bench at ``LANES`` 7 and 10.
+  check-lanes``), the bench at ``LANES`` 7 and 10: 23 of 24 runs passed.
+  ``coreReset`` at 10 lanes ended in ``BENCH FAIL at 30035.0 ns: port open
+  during core reset (smp_ready 1, pri_ready 1, ext_valid 1)``. A waveform of
+  that run (Verilator, the same sources, 29.0 to 30.2 us) showed
+  ``core_rst_n`` falling at 30035.005 ns, on a rising edge of ``core_clk``,
+  and the three ports falling in the same time step; the bench's port check
+  on that edge read the new reset with the ports' old values. With 10 lanes
+  the blocks take fewer cycles, so the bench's resets fall at other times
+  than at 8 lanes, and one landed on a clock edge. The run was listed in
+  ``tb/pending`` as a miss of the bench.
+* L2: ``python3 scripts/check_lanes.py --lanes 7 --lanes 8 --lanes 10`` at
+  commit 10a342b, with the bench of the lock whose port check leaves out the
+  edge in whose time step ``core_rst_n`` fell (``core_reset_fell_ns``, noted
+  at each of the bench's ten drops of the reset; every later edge of a reset
+  is checked as before, and no stimulus changed): 36 of 36 runs pass, in 5
+  min 13 s. The same check at that commit with the ``coreReset`` row put
+  back in ``tb/pending`` (run L3, ``--lanes 10 --tests coreReset``) fails:
+  ``LANES 10 test coreReset passes and its row in tb/pending must go``.
 * S27: ``make signoff-run`` after R16, at commit 1d0f196 with the frozen row
   of ``tb/pending``, which lands with this record; 22 min 9 s.
 * P22: ``make -k project-checks`` side by side with S27, on R16's final
   database.
+* S29: ``signoff run signoff/plumbago_eq.toml -j 8 --out build/signoff_s29``
+  on R16 at commit 10a342b, with the bench of the lock that L2 ran; 22 min
+  15 s. Its verdict, its figures line and its mutant survivors equal S27's,
+  and its ``record`` check, which S27's ``--record`` had written rather than
+  compared, passes 23 of 23 figures against ``runs/signoff.csv``: SIGNOFF
+  OPEN, 28 passed, open ``frozen`` and ``goals``.
 * S28: ``signoff run signoff/plumbago_eq.toml --only drc --seed 53 -j 4 --out
   build/signoff_s28`` on R16, a draw of windows said to cover the first of
   the stacks (which windows it read was not looked at): ``drc`` passes, 3 of
@@ -94,23 +117,11 @@ lanes and wrong ones at 7 and 10. ``scripts/check_lanes.py`` (``make
 check-lanes``, in CI) runs every bench test of ``design.json`` at 7 and 10
 lanes, on block vectors whose banks ``model/gen_cases.py --lanes`` lays out
 for that value, and takes that change as its bad input (refused at 10
-lanes in CI and in P22). In L1, 23 of the 24 runs pass; the workload run
-measures 36.11 cycles a vector with a fill of 43 cycles at 7 lanes and 24.11
-with 51 at 10, the fills that the specification (Pass schedule) gives. At
-10 lanes ``coreReset`` fails:
-
-.. code-block:: text
-
-   check_lanes: LANES 10 coreReset         1 s  listed miss: BENCH FAIL at 30035.0 ns: port open during core reset (smp_ready 1, pri_ready 1, ext_valid 1)
-
-A waveform of that run (Verilator, the same sources, 29.0 to 30.2 us) shows
-``core_rst_n`` falling at 30035.005 ns, on a rising edge of ``core_clk``, and
-the three ports falling in the same time step; the bench's port check on
-that edge read the new reset with the ports' old values. With 10 lanes the
-blocks take fewer cycles, so the bench's resets fall at other times than at
-8 lanes, and one lands on a clock edge. The bench is locked with the
-stimulus, so the run stays as a listed miss in ``tb/pending``, which the
-check reads; a listed run that passes fails the check.
+lanes in CI and in P22). A run that fails passes the check only as a row of
+``tb/pending``, and a listed run that passes fails it. In L2 every run passes
+at 7, 8 and 10 lanes; the workload run measures 36.11 cycles a vector with a
+fill of 43 cycles at 7 lanes, 30.10 with 40 at 8 and 24.11 with 51 at 10,
+the fills that the specification (Pass schedule) gives.
 
 R15 runs
 --------
@@ -553,4 +564,9 @@ Not done
   clone of commit 04dbe68 in 11 min 51 s, beside R12's detailed routing, and
   of commit b3edadc in 10 min 39 s, alone; on clean clones of commit 7a6bc70
   in 13 min 28 s, beside breakdown B3, and of commit abb0bae in 12 min 35
-  s, beside trial X3.
+  s, beside trial X3; of commit 3d56ad3 in 10 min 28 s, alone, in a folder
+  with no lock beside it, so that sign-off's ``lock`` check was not
+  applicable; of commit 10a342b in 11 min 5 s, beside S29, in a folder
+  beside the lock, where ``lock`` passed 3 of 3 items with ``design``,
+  ``bench``, ``coverage`` and ``mutants``, ``check-lanes`` passed 24 of 24
+  runs at 7 and 10 lanes, and ``check-lanes-bad`` was refused.

@@ -32,11 +32,12 @@ setup +12.6 ps and hold +7.8 ps. Two items are open: the cell power goal,
 stacks' vias and pads were part of release 1.1's grid on M8, M9, V7 and V8;
 the abstract keeps release 1.1's pins and outline. Of the project's checks
 (run P22) one misses: the idle ratio, 11.2% against the release target of
-10% (the specification's 15% holds). The bench, run at `LANES` 7 and 10 as
-well (run L1), passes 23 of its 24 runs there; `coreReset` at 10 lanes fails
-on a race of the bench, which drops `core_rst_n` on a `core_clk` edge. All
-four items stand in `tb/pending` with their causes. The figures below are
-R16's.
+10% (the specification's 15% holds). The bench passes all 12 of its runs at
+each of `LANES` 7, 8 and 10 (run L2). These three items stand in
+`tb/pending` with their causes. Sign-off run S29, on R16 at commit 10a342b,
+gives S27's verdict and figures with the present bench, and passes the
+`record` check against `runs/signoff.csv` as well (28 passed). The figures
+below are R16's.
 The stimulus is release 1.1's, and the bench's `workload` and `idle` runs are
 unchanged, so every power figure rests on the same activity; the `coreReset`
 run gained the reset sweep over a refused command. The record is
